@@ -1,0 +1,608 @@
+.. ===========================================================================
+.. spec.rst  Rudderfish-FBC block specification
+.. ===========================================================================
+
+==============================
+Rudderfish-FBC Specification
+==============================
+
+1. Design
+=========
+
+Rudderfish-FBC is the delta-compressing frame writer of an automotive
+recording SoC. It takes every frame of up to twelve cameras from the ISP on a
+128-bit AXI4-Stream, cuts each four-line strip into tiles of 8 pixels by 4
+lines, codes each tile against the co-located tile of its camera's last key
+frame, against its own left neighbours, or not at all, and writes the coded
+payload and a 32-bit header per tile to memory over a 256-bit AXI4 write
+master. Key-frame tiles are read back over a 256-bit AXI4 read master. A
+32-bit APB slave holds the frame descriptor, the camera table and the status.
+
+The block is one flat level, ``fbc``, built for ASAP7 at 1.1 GHz. It holds
+fourteen ``fakeram_256x64`` macros: six for the strip buffer, four for the
+reference window and four for the output staging buffer. The parameter
+``LANES`` (4 or 8) sets the number of pixels coded per cycle.
+
+2. Ports
+========
+
+Every port name starts with its interface's prefix. Every stream and AXI
+input is registered on entry and every such output leaves from a flip-flop,
+except ``arready``, ``awready`` and ``wready``, which advance their channel's
+output register in the same cycle because AXI forbids withdrawing a valid.
+The table lists the interfaces.
+
+=========================  ============  =========  ======  ==============
+Interface                  Prefix        Clock      Edge    Signal pins
+=========================  ============  =========  ======  ==============
+Reference read (AR, R)     ``m_ref_``    core_clk   north   328
+Pixel stream, slave        ``s_axis_``   core_clk   north   136
+Output write (AW, W, B)    ``m_out_``    core_clk   north   362
+APB slave                  ``apb_``      pclk       west    85
+Interrupt                  ``irq``       pclk       west    1
+Clocks and resets                                   west    4
+Scan                       ``scan_*``,              west    34
+                           ``test_mode``
+=========================  ============  =========  ======  ==============
+
+The stream carries ``tdata[127:0]``, ``tvalid``, ``tready``, ``tlast`` (end
+of line), ``tuser`` (start of frame) and ``tdest[3:0]`` (camera). Both AXI4
+masters have 32-bit addresses, 4-bit IDs and the full AR, R, AW, W and B
+channels. The block drives these constant fields on both masters.
+
+==============  ==========  ======================================
+Field           Value       Meaning
+==============  ==========  ======================================
+``arid/awid``   0           one ID, so responses return in order
+``arsize``      3'b101      32 bytes a beat
+``arburst``     2'b01       INCR
+``arlock``      0           normal access
+``arcache``     4'b0011     normal, non-cacheable, bufferable
+``arprot``      3'b000      data, secure, unprivileged
+``arqos``       0
+``wstrb``       all ones    whole words only
+==============  ==========  ======================================
+
+The ``aw*`` fields are the same. Bursts are 1 to 16 beats and never cross a
+4 KB boundary. ``rid`` and ``bid`` are ignored. An ``rresp`` or ``bresp``
+other than OKAY sets the status bit AXI_ERROR, and the data is used as
+returned.
+
+The north edge holds, west to east, ``m_ref_`` (AR, then R), ``s_axis_`` and
+``m_out_`` (AW, W, B), each bus in ascending bit order. The scan ports are
+``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``; the RTL
+drives ``scan_out`` low and the chains are stitched in the layout.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+===========  ========  ==================  ==================================
+Clock        Period    Setup / hold unc.   Contents
+===========  ========  ==================  ==================================
+core_clk     909 ps    27 / 8 ps           all logic but the APB side
+pclk         10 ns     300 / 10 ps         APB side of the bridge, ``irq``
+===========  ========  ==================  ==================================
+
+The register file runs on core_clk. The APB bridge carries each access into
+core_clk with a request toggle and held address and data, and returns an
+acknowledge toggle with held read data. The interrupt level reaches pclk
+through a two-stage synchronizer.
+
+3.2 Resets
+----------
+
+``core_rst_n`` resets the core_clk domain and ``presetn`` the pclk domain.
+Both are active low and may be asserted at any time. Each passes through its
+own three-stage synchronizer, so assertion and release both take effect on a
+clock edge. The second stage gates every valid and ready output of the domain
+one cycle before the third stage resets the logic, so no port accepts or
+offers a transfer while the logic behind it is in reset. Every other
+flip-flop resets synchronously from the third stage. A reset must be held for
+at least four cycles of its clock. In test mode (``test_mode`` = 1) the
+synchronizers are bypassed.
+
+A core reset alone has these effects.
+
+* ``s_axis_tready`` and every AXI valid and ready output are low from the
+  second synchronizer stage until reset ends.
+* All core state is lost: the armed descriptor, the camera table (every
+  camera loses its reference), the status, frames in flight and their data.
+* After reset the tile former drops stream beats until the next beat with
+  ``tuser``.
+* AXI transfers in flight are abandoned. The AXI slaves behind ``m_ref_`` and
+  ``m_out_`` must be reset with ``core_rst_n``. Otherwise software sets
+  CTRL.STOP, waits for STATUS.IDLE, and only then resets the core.
+* APB accesses made while the core is in reset, or before the bridge has
+  resynchronized after it, complete at once with ``pslverr`` set, and a read
+  returns zero. An access that was pending when the core reset began also
+  ends with ``pslverr``, and its write is not performed.
+
+An APB reset alone has these effects.
+
+* ``apb_pready``, ``apb_pslverr`` and ``irq`` are low while the APB side is in
+  reset.
+* The core keeps running, and frames in flight complete.
+* After release the bridge resynchronizes with the core side (section 3.3)
+  before it completes the first access, so an access in the first cycle
+  after reset waits a few cycles and is neither lost nor replayed.
+
+3.3 APB crossing
+----------------
+
+Every access crosses by a request toggle with the address, data and strobes
+held until its acknowledge returns. After either reset the two sides run a
+four-phase resynchronization handshake before they take new accesses. The
+pclk side raises a resync request. The core side, seeing it, sets its
+acknowledge toggle equal to the request toggle and answers. The pclk side then
+lowers its request, and the core side its answer. The core side performs no
+access between its reset and that handshake.
+
+A core reset sets a core-in-reset flag that stays set until the pclk side
+has seen it and started the handshake, so a core reset of any length is
+seen. While the pclk side sees the flag, it completes every access at once
+with ``pslverr``. The acknowledge toggle is not reset by the core reset, so a
+pending access cannot be taken as completed by a reset alone.
+
+3.4 Modes
+---------
+
+The block is timed in two modes.
+
+=======  ========  ========  ===================================
+Mode     core_clk  pclk      Case analysis
+=======  ========  ========  ===================================
+func     909 ps    10 ns     ``scan_en`` = 0, ``test_mode`` = 0
+shift    10 ns     10 ns     ``scan_en`` = 1, ``test_mode`` = 1
+=======  ========  ========  ===================================
+
+Scan is full, in 16 chains. Chains 0 to 14 hold the core_clk flip-flops, with
+lengths within one of each other, and chain 15 the pclk flip-flops. The reset
+synchronizers are the only flip-flops outside the chains. The scan flip-flop
+has only an inverted output, so each chain inverts. Clock gates pass the
+clock while ``scan_en`` is high.
+
+4. Frame and tile formats
+=========================
+
+4.1 Pixels
+----------
+
+A beat carries eight YUV 4:2:2 pixels in YUYV order, byte b in bits
+``8b+7:8b``: Y0 U0 Y1 V0 Y2 U1 Y3 V1 Y4 U2 Y5 V2 Y6 U3 Y7 V3. Pixel 2p and
+2p+1 share U(p) and V(p). A frame is 8 to 2,048 pixels wide in steps of 8 and
+4 to 2,048 lines high in steps of 4. A line of W pixels is ``T = W/8`` beats,
+and ``tlast`` marks its last beat. The first beat of a frame carries
+``tuser``. A strip is four lines, and a frame of H lines has ``S = H/4``
+strips.
+
+4.2 Tiles and subblocks
+-----------------------
+
+Tile k of a strip covers beat k of each of the strip's four lines. Row r of
+the tile is beat k of line r. The tile image is 512 bits, row r in bits
+``128r+127:128r``. A tile holds four subblocks of 16 samples.
+
+=========  ==========================  ================================
+Subblock   Samples of row r            Sample j (j = 4r + c, c = 0..3)
+=========  ==========================  ================================
+0          Y0 Y1 Y2 Y3                 Y(c)
+1          Y4 Y5 Y6 Y7                 Y(4+c)
+2          U0 U1 U2 U3                 U(c)
+3          V0 V1 V2 V3                 V(c)
+=========  ==========================  ================================
+
+4.3 Residuals
+-------------
+
+Residuals are 9-bit two's complement values.
+
+* The delta residual of a sample is the sample minus the co-located sample of
+  the reference tile.
+* The intra residual of a sample is the sample minus its left neighbour of the
+  same component in the same row of the tile (Y(i) minus Y(i-1), U(i) minus
+  U(i-1), V(i) minus V(i-1)). Y0, U0 and V0 are taken against 128. Subblock 1
+  thus predicts Y4 from Y3. A tile decodes without any other tile.
+
+4.4 Subblock code
+-----------------
+
+The width ``w`` of a subblock is the fewest two's complement bits that hold
+all 16 of its residuals, 0 when all are zero and at most 9. A value v fits in
+w bits when ``-2^(w-1) <= v <= 2^(w-1) - 1``, so -1 alone gives width 1. A
+subblock codes as a 4-bit width code equal to w, then its 16 samples, j = 0
+to 15, each as the low w bits of its residual. A tile codes its subblocks in
+the order 0, 1, 2, 3, so a delta or intra tile is ``sum(4 + 16 w)`` bits,
+from 16 to 592.
+
+Bits are packed from the least significant end. Bit p of the code is bit
+``p mod 256`` of word ``p / 256``. Each field is written with its least
+significant bit first. The code of a tile is padded with zeros to whole
+256-bit words.
+
+4.5 Modes
+---------
+
+Each tile is coded in the mode with the fewest bits.
+
+=====  =======  =============================  =================================
+Code   Mode     Size in bits                   Payload
+=====  =======  =============================  =================================
+0      skip     0                              none; allowed only when every
+                                               delta residual is zero
+1      delta    sum of 4 + 16 w (delta)        subblock codes of delta residuals
+2      intra    sum of 4 + 16 w (intra)        subblock codes of intra residuals
+3      raw      512                            the tile image
+=====  =======  =============================  =================================
+
+Ties go to skip, then delta, intra and raw. Key frames use only intra and
+raw. A delta or intra code of more than 512 bits therefore always loses to
+raw, and every coded tile is 0, 1 or 2 words.
+
+4.6 Memory layout
+-----------------
+
+The payload of a frame starts at its payload base. Tiles are stored in
+raster order (strip by strip, tile by tile), each starting on a word. The
+word offset of a tile is its distance in 256-bit words from the payload
+base. A skipped tile takes no words, and its offset is that of the next
+coded tile.
+
+Each tile has a 32-bit header.
+
+=======  ==========================================
+Bits     Field
+=======  ==========================================
+31:12    word offset from the frame's payload base
+11:2     coded size in bits (0 for a skipped tile)
+1:0      mode code
+=======  ==========================================
+
+A strip's headers form a header row of ``R = ceil(T/8)`` words, eight
+headers a word, header i of the row in bits ``32(i mod 8)+31:32(i mod 8)`` of
+word ``i / 8``. Unused header slots of the last word are zero. The header row
+of strip s is written at ``header base + 32 R s``. A strip's header row is
+written only after every payload burst of that strip has its write
+response. Bases are 32-byte aligned.
+
+5. Operation
+============
+
+5.1 Descriptor and frame start
+------------------------------
+
+Software writes the frame descriptor (camera, key flag, width, height,
+header base, payload base) and sets CTRL.ARM. A frame starts at a beat with
+``tuser``. The armed descriptor then becomes the frame's own context and is
+disarmed, and the next descriptor can be armed at once. Every tile carries
+its frame's context through the pipeline, so a frame can start while the
+previous frame's payload, headers and write responses are still in flight.
+The writer keeps two frame contexts. A third frame waits, with ``tready``
+low, until the oldest has had its last header write response.
+
+If no descriptor is armed when a ``tuser`` beat arrives, ``tready`` stays low,
+the beat waits and STATUS.DESC_NEEDED is set. While CTRL.STOP is set, no
+frame starts. A ``tdest`` of 12 or above, or one that differs from the armed
+camera, drops the frame: its beats are taken and discarded up to the next
+``tuser``, the descriptor stays armed and STATUS.FRAME_ERROR is set.
+
+Every line must have exactly T beats. A ``tlast`` before beat T-1, a beat T-1
+without ``tlast``, or a ``tuser`` before the frame's last beat ends the frame
+with an error. Beats are then discarded up to the next ``tuser`` (a ``tuser``
+beat starts the next frame at once). Tiles coded before the error are written
+as payload, the header row of the unfinished strip is not written, and
+FRAME_ERROR is set. Beats that arrive after a frame's last beat and before the
+next ``tuser`` are discarded without an error.
+
+5.2 Camera table
+----------------
+
+The camera table holds, for each of the twelve cameras, the header base,
+payload base, width and height of its reference key frame, a valid flag, a
+4-bit key tag and a count of the reference's strips whose header rows have
+their write responses.
+
+* A key frame writes its own bases and size, a zero count, the valid flag
+  and the next key tag into its camera's entry at its ``tuser``. The frame's
+  context keeps that tag. Each of its strips raises the count when its header
+  row's write response returns, if the entry's tag is still the frame's own.
+* A key frame that ends with an error clears its camera's valid flag at the
+  error.
+* A delta frame uses its camera's entry as latched at its ``tuser``. If the
+  entry is not valid, or its width or height differs from the frame's, the
+  frame is coded as a key frame instead (and becomes the camera's new
+  reference), and STATUS.KEY_FALLBACK is set.
+* The headers of reference strip s are read only once the count exceeds s
+  and the entry still carries the tag seen when the reference job started.
+
+5.3 Reference fetch
+-------------------
+
+A delta descriptor whose camera has a valid reference of the same size
+starts a reference job as soon as it is armed, before its ``tuser``, so the
+first strip's reference is on its way when the frame starts. The fetcher
+reads header rows into a 32-word header ring as many strips ahead as fit,
+and payload words continuously across strips into a 224-word payload ring.
+Each burst is issued only when its space in the window is reserved. The
+decoder reads the window with priority over returning read data. A job whose
+frame falls back to a key frame, or whose frame ends with an error, is
+abandoned: no further reads are issued for it, and its data is discarded.
+
+5.4 Coding pipeline
+-------------------
+
+Lines 0 to 2 of a strip are written to the strip buffer at one beat a cycle.
+During line 3 the tile former reads rows 0 to 2 of tile k from the strip
+buffer and sends them to the residual lanes, then accepts the line-3 beat of
+tile k in the cycle before its row 3 enters the lanes. ``tready`` follows
+this schedule, so no line-3 beat waits in the skid buffer. The lanes code
+``LANES`` pixels a cycle. Mode selection, packing and the staging write
+follow in a fixed pipeline.
+
+5.5 Writer
+----------
+
+The writer gives each coded tile its word offset, stores its words in the
+payload ring of the staging buffer, and collects the strip's headers into
+its header ring. Payload bursts never include words of two strips. When the
+last payload burst of a strip has its response, the writer sends the strip's
+header row. A frame is done when its last header row has its response. A
+frame that ended with an error is done when its last payload burst has its
+response. STATUS.FRAME_DONE is then set and DONE_INFO describes the frame.
+
+6. Registers
+============
+
+Registers are 32 bits at word addresses on ``apb_paddr[11:0]``. Writes honour
+``apb_pstrb``. Reads of unmapped addresses return zero and writes to them are
+ignored. Event bits of STATUS are cleared by writing 1. The interrupt is high
+while any event bit is set whose enable in IRQ_ENABLE is set.
+
+=======  ===============  ======  ============================================
+Offset   Name             Access  Fields
+=======  ===============  ======  ============================================
+0x000    FEATURE          RO      [7:0] LANES, [15:8] cameras (12),
+                                  [23:16] version (1)
+0x004    CTRL             RW      [0] ARM: write 1 to arm, reads 1 while armed;
+                                  [1] STOP
+0x008    STATUS           RO/W1C  [0] IDLE, [1] ARMED, [2] SLOT0_BUSY,
+                                  [3] SLOT1_BUSY, [8] FRAME_DONE,
+                                  [9] DESC_NEEDED, [10] FRAME_ERROR,
+                                  [11] AXI_ERROR, [12] KEY_FALLBACK
+0x00C    IRQ_ENABLE       RW      [12:8] enables for STATUS[12:8]
+0x010    DESC_FRAME       RW      [3:0] camera, [8] key
+0x014    DESC_SIZE        RW      [11:0] width in pixels, [27:16] height in
+                                  lines
+0x018    DESC_HDR_BASE    RW      [31:5] header base; [4:0] read as zero
+0x01C    DESC_PAY_BASE    RW      [31:5] payload base; [4:0] read as zero
+0x020    DONE_INFO        RO      last finished frame: [3:0] camera, [8] key,
+                                  [9] fell back to key, [10] ended with error
+0x024    LATENCY_MAX      RO/W    [7:0] largest stall-free ingest latency in
+                                  cycles; any write clears it
+0x028    FRAME_COUNT      RO      [15:0] frames finished since reset
+0x100    CAM_HDR_BASE(c)  RO      camera c at 0x100 + 16c, c = 0..11
+0x104    CAM_PAY_BASE(c)  RO
+0x108    CAM_SIZE(c)      RO      [11:0] width, [27:16] height
+0x10C    CAM_STATE(c)     RO      [9:0] strip count, [16] valid,
+                                  [23:20] key tag
+=======  ===============  ======  ============================================
+
+STATUS.IDLE is 1 when no frame is in flight, no descriptor waits to start
+and the fetcher has no read outstanding. Writing DESC registers while ARM is
+set changes the armed descriptor and is not allowed. Width and height must
+be valid (section 4.1). Other values give undefined output.
+
+7. Throughput and latency
+=========================
+
+With ``LANES`` pixels a cycle, lines 0 to 2 of a strip take T cycles each and
+line 3 takes ``32/LANES`` cycles a tile, so a strip of T tiles takes
+``(3 + 32/LANES) T`` cycles: 7 cycles a tile at eight lanes and 11 at four.
+This holds while reference reads return within 400 cycles.
+
+The ingest latency of a tile is counted from the cycle in which its line-3
+beat is accepted to the cycle in which its last word is written to the
+staging buffer (for a skipped tile, the cycle its header enters the header
+row). On a tile that met no back-pressure it is at most 16 cycles. The block
+keeps the largest such latency in LATENCY_MAX, and an assertion in the RTL
+checks the bound on every tile.
+
+8. Units and internal interfaces
+================================
+
+8.1 Units
+---------
+
+The top instantiates these units. Every unit but the pclk half of the bridge
+runs on core_clk.
+
+==================  ===============  =======================================
+Instance            Module           Function
+==================  ===============  =======================================
+u_tile_former       fbc_tile_former  stream input, frame and line checks,
+                                     strip buffer (6 macros), tile rows
+u_ref_fetch         fbc_ref_fetch    reference jobs, AR and R, reference
+                                     window (4 macros)
+u_ref_decoder       fbc_ref_decoder  width codes, funnel, intra rebuild
+u_residual          fbc_residual     delta and intra residuals, widths, sizes
+u_mode_select       fbc_mode_select  mode by size, header fields
+u_packer            fbc_packer       tile image, words to the writer
+u_writer            fbc_writer       staging (4 macros), AW, W, B, headers
+u_regs              fbc_regs         descriptor, camera table, status
+u_apb_bridge        fbc_apb_bridge   APB slave and the crossing
+u_core_reset_sync   fbc_reset_sync   core reset synchronizer
+u_apb_reset_sync    fbc_reset_sync   APB reset synchronizer
+==================  ===============  =======================================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``fbc_sram_256x64``, ``fbc_clock_gate`` and ``fbc_sync``. Each unit gates its
+own clock through ``fbc_clock_gate`` with an enable that includes its reset.
+
+8.2 Common signals
+------------------
+
+Every core unit has ``clk`` (core_clk), ``rst_n`` (the synchronous logic
+reset, active low), ``port_en`` where it drives block ports (high when the
+port may transfer; AND it into every valid and ready output) and ``scan_en``
+for its clock gates. Inside the core every inter-unit output comes from a
+flip-flop, except a ``ready``, which may depend only on the receiving unit's
+own flip-flops and never on another unit's ``ready``. A transfer happens in a
+cycle in which both ``valid`` and ``ready`` are high.
+
+Each tile carries a context (``fbc_pkg::tile_ctx_t``).
+
+==================  =====  ================================================
+Field               Bits   Meaning
+==================  =====  ================================================
+slot                1      writer frame context of the tile's frame
+key                 1      frame is coded as key (intra or raw only)
+ref_id              2      reference job of a delta frame
+first_in_strip      1      tile 0 of its strip
+last_in_strip       1      tile T-1 of its strip
+last_in_frame       1      last tile of the frame
+abort               1      marker record: the frame ended with an error here;
+                           carries no tile data
+stalled             1      the tile met back-pressure; not counted in
+                           LATENCY_MAX
+stamp               8      ``stamp_now`` when the line-3 beat was accepted
+==================  =====  ================================================
+
+``stamp_now[7:0]`` is a free-running cycle counter in the tile former, on an
+ungated clock, shared with the writer.
+
+8.3 Frame start (tile former and register file)
+-----------------------------------------------
+
+=====================  =====  =========  =====================================
+Signal                 Width  Direction  Meaning
+=====================  =====  =========  =====================================
+fs_req                 1      former     a ``tuser`` beat waits; held until
+                                         fs_ack or fs_drop
+fs_camera              4      former     its ``tdest``
+fs_ack                 1      regs       one-cycle pulse: the frame starts
+fs_drop                1      regs       one-cycle pulse: drop this frame
+fs_slot                1      regs       with fs_ack
+fs_key                 1      regs       with fs_ack: coded as key
+fs_ref_id              2      regs       with fs_ack
+fs_width_tiles         9      regs       with fs_ack: T, 1 to 256
+fs_strips              10     regs       with fs_ack: S, 1 to 512
+line_error             1      former     one-cycle pulse: the frame in slot
+                                         line_error_slot ended with an error
+line_error_slot        1      former
+former_idle            1      former     no frame in progress, no rows held
+stop                   1      regs       CTRL.STOP
+=====================  =====  =========  =====================================
+
+8.4 Reference job (register file and fetcher)
+---------------------------------------------
+
+A job is offered while a delta descriptor is armed whose camera has a valid
+reference of the same size, once for each arming.
+
+=====================  =====  =========  =====================================
+Signal                 Width  Direction  Meaning
+=====================  =====  =========  =====================================
+job_valid, job_ready   1      regs/fetch handshake
+job_id                 2      regs       increments with every job offered
+job_camera             4      regs
+job_tag                4      regs       the camera entry's key tag
+job_hdr_base           32     regs       reference header base
+job_pay_base           32     regs       reference payload base
+job_width_tiles        9      regs       T
+job_strips             10     regs       S
+job_abort              1      regs       one-cycle pulse: drop job job_abort_id
+job_abort_id           2      regs
+cam_select             4      fetch      camera whose entry is shown
+cam_valid              1      regs       registered view of that entry
+cam_tag                4      regs
+cam_count              10     regs
+fetch_idle             1      fetch      no job, no read outstanding
+read_error             1      fetch      pulse: an R beat with an error
+=====================  =====  =========  =====================================
+
+The register file aborts a job when its frame falls back to a key frame at
+``tuser`` and when a delta frame ends with an error.
+
+8.5 Rows (tile former to residual)
+----------------------------------
+
+=====================  =====  =========  =====================================
+Signal                 Width  Direction  Meaning
+=====================  =====  =========  =====================================
+row_valid, row_ready   1      former/res handshake
+row_data               128    former     one beat (a tile row)
+row_index              2      former     0 to 3, in order for each tile
+row_ctx                17     former     tile context, the same on all rows;
+                                         an abort marker is one transfer
+=====================  =====  =========  =====================================
+
+8.6 Reference tiles (decoder to residual)
+-----------------------------------------
+
+=====================  =====  =========  =====================================
+Signal                 Width  Direction  Meaning
+=====================  =====  =========  =====================================
+ref_valid, ref_ready   1      dec/res    handshake
+ref_tile               512    decoder    decoded tile image
+ref_id                 2      decoder    job of the tile
+=====================  =====  =========  =====================================
+
+A delta tile takes one reference tile. The residual unit drops any reference
+tile whose ``ref_id`` differs from its tile's ``ctx.ref_id``.
+
+8.7 Coded words (packer to writer)
+----------------------------------
+
+=====================  =====  =========  =====================================
+Signal                 Width  Direction  Meaning
+=====================  =====  =========  =====================================
+pk_valid, pk_ready     1      pack/wr    handshake
+pk_has_word            1      packer     pk_word carries a payload word
+pk_word                256    packer
+pk_tile_end            1      packer     last transfer of the tile; a skipped
+                                         tile or an abort marker is one
+                                         transfer without a word
+pk_mode                2      packer     valid with pk_tile_end
+pk_size                10     packer     valid with pk_tile_end
+pk_ctx                 17     packer     tile context
+=====================  =====  =========  =====================================
+
+8.8 Writer and register file
+----------------------------
+
+=====================  =====  =========  =====================================
+Signal                 Width  Direction  Meaning
+=====================  =====  =========  =====================================
+slot_hdr_base          2x32   regs       descriptor of each frame context
+slot_pay_base          2x32   regs
+slot_width_tiles       2x9    regs
+strip_done             1      writer     pulse: a strip's header row has its
+                                         response
+strip_done_slot        1      writer
+frame_done             1      writer     pulse: a frame is done
+frame_done_slot        1      writer
+frame_done_error       1      writer     the frame ended with an error
+write_error            1      writer     pulse: a B response with an error
+lat_valid              1      writer     pulse: a stall-free tile's latency
+lat_cycles             8      writer
+writer_idle            1      writer     no frame context open
+=====================  =====  =========  =====================================
+
+8.9 Register access (bridge to register file)
+---------------------------------------------
+
+=====================  =====  =========  =====================================
+Signal                 Width  Direction  Meaning
+=====================  =====  =========  =====================================
+reg_req                1      bridge     one-cycle pulse: an access
+reg_write              1      bridge
+reg_addr               12     bridge
+reg_wdata              32     bridge
+reg_strb               4      bridge
+reg_rdata              32     regs       valid in the cycle after reg_req
+irq_core               1      regs       interrupt level on core_clk
+=====================  =====  =========  =====================================
