@@ -1,0 +1,175 @@
+.. ===========================================================================
+.. design_review.rst  Design review findings and their coverage
+.. ===========================================================================
+
+==================================
+Rudderfish-FBC Design Review
+==================================
+
+1. Scope
+========
+
+The architecture plan was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets: area and pin counts
+against the floorplan, timing across boundaries and corners, the clock and
+power plans, and the design's own hazards. Every finding was shown with a
+failing case. Findings 1 to 22 are from that review. Findings 23 to 28 came
+from a second reading of the plan, and for each of them the Fix column says
+whether the specification handles it and how.
+
+2. Findings
+===========
+
+The table gives each failing case, its severity, the fix or the reason for
+none, and the testbench run (by its plusarg) or flow check that covers it.
+Sections named in the Fix column are those of the Rudderfish-FBC
+Specification. A serious finding breaks a requirement or the function, and
+a minor one breaks a figure or a margin of the plan.
+
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| No. | Case                                       | Severity | Fix                                        | Covered by                     |
++=====+============================================+==========+============================================+================================+
+| 1   | One camera, key frame K then delta frame D | serious  | K writes its bases, size and a zero strip  | +test=key_chain: K then D at   |
+|     | back to back. The camera table took K's    |          | count into its camera entry at its own     | several heights, one strip     |
+|     | bases only after K's last header response, |          | tuser. D latches the entry at its tuser    | included, and K, D, D of one   |
+|     | so D was coded against the older key frame |          | and reads the headers of strip s only once | camera                         |
+|     | and its bases changed mid-frame.           |          | the count exceeds s (section 5.2).         |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 2   | The plan coded three width codes per pixel | serious  | Four subblocks of 16 samples per tile (two | Model self-test; every bench   |
+|     | subblock. The requirement codes each 4x4   |          | Y, one U, one V), one width code each, 16  | run compares the memory image  |
+|     | subblock at one width with one 4-bit code. |          | to 592 bits per coded tile (sections 4.2   | with the model and decodes it; |
+|     |                                            |          | to 4.4).                                   | +test=frames                   |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 3   | Line 3 with tvalid held high. The two-     | serious  | During line 3 tready follows the tile      | +test=latency with tvalid held |
+|     | entry skid buffer refills after each pop,  |          | former's schedule, so no line-3 beat waits | high through line 3 and across |
+|     | so each line-3 beat waits 2x32/LANES-1     |          | in the skid buffer (section 5.4).          | the line 2 to 3 boundary; RTL  |
+|     | cycles and the latency is 17 cycles at 8   |          |                                            | latency assertion in every run |
+|     | lanes and 26 at 4.                         |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 4   | LANES of 5, 6 or 7. An 8-pixel row takes 2 | serious  | LANES is 4 or 8 only (section 1).          | +test=workload:                |
+|     | cycles, so a tile takes 9 to 11 cycles     |          |                                            | cycles_per_tile against 3 +    |
+|     | against 7.57 to 9.4 required.              |          |                                            | 32/lanes, with lanes read from |
+|     |                                            |          |                                            | FEATURE                        |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 5   | APB toggle handshake with request, seen    | serious  | A core-in-reset flag answers every access  | +test=resets: core reset alone |
+|     | and acknowledge all 1. A core reset alone  |          | with pslverr. Both sides run a four-phase  | during an APB write and a      |
+|     | clears seen and the held request replays   |          | resynchronization after either reset       | read, presetn alone mid-       |
+|     | the last write. An access during a core    |          | (sections 3.2 and 3.3).                    | access, an access in the first |
+|     | reset returns stale data. A presetn alone  |          |                                            | cycle after each reset         |
+|     | toggles the request and makes a spurious   |          |                                            |                                |
+|     | access.                                    |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 6   | Core reset while a unit's clock gate is    | serious  | Every gate enable includes the reset, and  | +test=resets in mid-traffic    |
+|     | closed. With no clock edge the synchronous |          | a reset lasts at least four cycles of its  | with idle units, also on the   |
+|     | reset never lands, so the armed descriptor |          | clock (sections 3.2 and 8.1).              | netlist                        |
+|     | and irq survive and pointers disagree.     |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 7   | Reset asserted just after an edge. tready, | serious  | Valid and ready outputs are closed by the  | +test=resets: core reset at    |
+|     | arready or awready still show 1, so the    |          | reset synchronizer one cycle before the    | random phases in mid-traffic,  |
+|     | master counts a transfer that the block    |          | logic resets. The AXI slaves are reset     | and stop, idle, reset, restart |
+|     | discards. Bursts outstanding at reset pair |          | with core_rst_n, or software sets STOP and |                                |
+|     | a later W stream with an old AW, and stale |          | waits for IDLE first (section 3.2).        |                                |
+|     | R beats fill the window.                   |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 8   | South-west region of 60 x 26 um held the   | serious  | Regions are sized from unit areas at 60 to | Floorplan check: placed        |
+|     | decoder, register file and APB bridge,     |          | 65% density, the register file moved to    | density per region             |
+|     | about 2,560 um2 of cells in 1,560 um2.     |          | the south centre and the south-west region |                                |
+|     |                                            |          | widened to 110 um.                         |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 9   | Delta frame 2,048 pixels wide with         | serious  | Header rows are prefetched into a 32-word  | +test=workload at 400-cycle    |
+|     | 400-cycle reads. The first payload returns |          | ring while the current strip is coded,     | read latency                   |
+|     | at about 800 cycles, but tile 0 of line 3  |          | payload is read continuously across        | (cycles_per_tile);             |
+|     | is needed at 768, so every strip is about  |          | strips, and the first strip's job starts   | +test=narrow                   |
+|     | 40 cycles late.                            |          | from the armed descriptor (section 5.3).   |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 10  | A synthesized estimate of 49,000 cells     | serious  | LANES is chosen after the first synthesis  | Cell counts at synthesis and   |
+|     | becomes about 58,000 placed after hold,    |          | so that the placed count comes nearest     | placement in the run table     |
+|     | scan, port and clock buffers.              |          | 50,000.                                    |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 11  | AXI master outputs with a registered ready | serious  | arready, awready and wready advance their  | +test=axi_random: random ready |
+|     | only. In cycle N wvalid and wready are 1,  |          | channel's output register in the same      | patterns on every channel,     |
+|     | the output register does not advance, and  |          | cycle (section 2).                         | beats, bursts and wlast        |
+|     | beat D0 is sent again.                     |          |                                            | counted                        |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 12  | Width 2,040 (255 tiles). Strip 1's         | minor    | Each strip's header row starts on a word   | +test=widths with widths 8,    |
+|     | headers, packed densely, span 33 words     |          | and is ceil(T/8) words long (section 4.6). | 2,008 and 2,040; model self-   |
+|     | against a 32-word buffer.                  |          |                                            | test                           |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 13  | A camera's key frame is 1920x1080 and its  | minor    | The camera table keeps the key frame's     | +test=key_chain: size change   |
+|     | next frame a 2048x2048 delta, so reads run |          | size, and a size mismatch codes a key      | between a key and a delta      |
+|     | past the reference.                        |          | frame with KEY_FALLBACK (section 5.2).     | frame                          |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 14  | 320-pixel frames. Two per-strip header     | minor    | One header ring in the staging buffer is   | +test=narrow with long write-  |
+|     | buffers stall when write responses take    |          | shared by all strips (section 5.5).        | response latency               |
+|     | more than about 350 cycles.                |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 15  | The staging load in line 3 with all-raw    | minor    | Figure corrected. The staging payload ring | +test=workload with all-raw    |
+|     | tiles is 103%, not 88%.                    |          | absorbs the excess within a strip.         | frames                         |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 16  | Tier coordinates. Ten macros and six       | minor    | Coordinates corrected. The floorplan       | Floorplan check: macro         |
+|     | channels need 254.2 um, not 254.           |          | script reads macro sizes by query.         | placement and halos            |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 17  | A 262 x 131 um core with equal margins     | minor    | The die is 2:1 and the core follows from   | Floorplan check: die aspect    |
+|     | gives a die that is not 2:1.               |          | its margins.                               | ratio                          |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 18  | Frame K of camera A ends and frame F of    | serious  | Every tile carries its frame's context,    | +test=cameras: 2,048x4 and 8x4 |
+|     | camera B starts in the next cycle. K's     |          | and the writer keeps two frame contexts    | frames of two cameras back to  |
+|     | last tiles, headers and camera-table       |          | until each frame's last header response    | back, addresses and camera     |
+|     | update would use F's bases, camera and key |          | (sections 5.1, 5.5 and 8.2).               | table checked                  |
+|     | flag.                                      |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 19  | Bank pair 2 is written until line 2's last | serious  | Tile 0's row 2 comes from a register that  | +test=workload:                |
+|     | beat, so tile 0 of line 3 reaches the      |          | holds line 2's first beat, so a strip      | cycles_per_tile                |
+|     | lanes late and a strip takes 7T + 1        |          | takes 7T cycles.                           |                                |
+|     | cycles.                                    |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 20  | The ingest latency ends at a staging       | serious  | LATENCY_MAX keeps the largest stall-free   | +test=workload:                |
+|     | write, which the testbench cannot observe. |          | latency, read over APB, and an RTL         | ingest_latency_max;            |
+|     |                                            |          | assertion bounds every tile at 16 cycles   | +test=latency; assertion in    |
+|     |                                            |          | (section 7).                               | every run                      |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 21  | Tile k+1's rows 0 to 2 are formed while    | minor    | The residual store holds two tiles.        | +test=frames: back-to-back     |
+|     | tile k is packed, so one residual store is |          |                                            | tiles in line 3 compared with  |
+|     | overwritten.                               |          |                                            | the model                      |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 22  | The window port reaches 100% in the second | minor    | The decoder keeps priority and the         | +test=workload with an all-raw |
+|     | half of line 3 with an all-raw reference.  |          | prefetch margin carries line 3. Header     | key frame; +test=axi_random    |
+|     | The macro has no write mask, and write     |          | words are gathered in flip-flops. The 4 KB | checks burst boundaries        |
+|     | bursts need the 4 KB rule too.             |          | rule and 32-byte bases apply to reads and  |                                |
+|     |                                            |          | writes (sections 2 and 5.3).               |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 23  | A late write response of key frame K1      | serious  | Handled. The camera entry and each key     | +test=key_chain: K1 with       |
+|     | raises the strip count after K2 of the     |          | frame's context carry a key tag. The count | delayed write responses, then  |
+|     | same camera has started, and releases a    |          | rises only while the entry's tag is the    | K2 and a delta frame of the    |
+|     | delta frame's reference reads early.       |          | frame's own, and reference headers are     | same camera                    |
+|     |                                            |          | read only while the entry keeps the tag    |                                |
+|     |                                            |          | seen at job start (section 5.2).           |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 24  | Asynchronous reset assertion made tready   | serious  | Handled. Assertion is synchronized in      | +test=resets: each reset alone |
+|     | and pready fall mid-cycle into a running   |          | three stages, and the second stage closes  | at random phases in mid-       |
+|     | master.                                    |          | the ports on an edge one cycle before the  | traffic                        |
+|     |                                            |          | third resets the logic (section 3.2).      |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 25  | The reference window port is overloaded in | serious  | Handled in part. The decoder reads the     | +test=workload with an all-raw |
+|     | the second half of line 3 when the         |          | window ahead of returning data, and a      | reference                      |
+|     | reference is all raw.                      |          | burst is issued only when its window space |                                |
+|     |                                            |          | is reserved (section 5.3). No bypass or    |                                |
+|     |                                            |          | finer space request is specified, so the   |                                |
+|     |                                            |          | prefetch margin must carry the rate, which |                                |
+|     |                                            |          | the workload run measures.                 |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 26  | A core reset shorter than a pclk period is | serious  | Handled. A core-in-reset flag stays set    | +test=resets: a four-cycle     |
+|     | invisible to the bridge, so a lost write   |          | until the pclk side has seen it, and a     | core reset during an APB write |
+|     | reports OKAY.                              |          | pending access ends with pslverr (section  |                                |
+|     |                                            |          | 3.3).                                      |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 27  | Loading a toggle from the other side       | serious  | Handled. A four-phase resynchronization    | +test=resets: presetn alone    |
+|     | during presetn leaves a request            |          | runs after either reset, and the           | with an access pending, then   |
+|     | circulating.                               |          | acknowledge toggle is not reset by the     | an access in the first cycle   |
+|     |                                            |          | core reset (section 3.3).                  | after release                  |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 28  | Fetching headers only one strip ahead      | serious  | Handled. The header ring is shared by      | +test=narrow                   |
+|     | misses the tile rate on narrow frames.     |          | strips and filled as many strips ahead as  |                                |
+|     |                                            |          | it holds (section 5.3).                    |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

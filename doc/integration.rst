@@ -1,0 +1,222 @@
+.. ===========================================================================
+.. integration.rst  Chip integration notes
+.. ===========================================================================
+
+==================================
+Rudderfish-FBC Integration Notes
+==================================
+
+1. Block
+========
+
+Rudderfish-FBC is delivered as one hard block, ``fbc``, for ASAP7. It is a
+2:1 rectangle with its long edge to the north, and it holds fourteen
+``fakeram_256x64`` macros. The pixel stream and both AXI4 masters leave on
+the north edge, in the frozen port order of the abutting camera-island
+switch. APB, clocks, resets, the interrupt and scan leave on the west edge.
+Signals route on M1 to M7, and M8 and M9 carry power only. The behaviour at
+the ports and registers is given in Rudderfish-FBC Ports and Registers.
+
+2. Clocks
+=========
+
+The block has two clock inputs, asynchronous to each other. Every flip-flop
+in the block is clocked by one of them, and the only crossings are the APB
+bridge, the interrupt synchronizer and the reset synchronizers. The table
+gives the clocks of functional mode.
+
+==========  ==========  ===============  ===============  ==========================
+Clock       Period      Setup uncert.    Hold uncert.     Contents
+==========  ==========  ===============  ===============  ==========================
+core_clk    909 ps      27 ps            8 ps             stream, AXI, all coding
+pclk        10 ns       300 ps           10 ps            APB side, ``irq``
+==========  ==========  ===============  ===============  ==========================
+
+Both clocks must run while their resets are asserted, because every
+flip-flop but those of the reset synchronizers resets synchronously. Both
+must also run whenever software uses the APB slave, because each access
+crosses into ``core_clk`` and back.
+
+3. Resets
+=========
+
+``core_rst_n`` and ``presetn`` are active low and can be asserted and
+released at any time and in any order. Each goes through its own
+synchronizer inside the block, so both assertion and release act on an edge
+of the domain's own clock. The table gives the shortest reset pulses.
+
+============  ============  ================================
+Reset         Domain        Shortest pulse
+============  ============  ================================
+core_rst_n    core_clk      4 core_clk cycles (3.64 ns)
+presetn       pclk          4 pclk cycles (40 ns)
+============  ============  ================================
+
+A core reset abandons the AXI bursts that are outstanding on ``m_ref_`` and
+``m_out_``, because the block drops its valid and ready outputs without the
+handshake. The AXI slaves behind both masters (interconnect ports and the
+memory controller) must therefore be reset by ``core_rst_n`` too. Where that
+cannot be arranged, software must set CTRL.STOP, wait until STATUS.IDLE reads
+1, and only then reset the core. The stream source may stay out of reset,
+because the block holds ``s_axis_tready`` low during the reset and discards
+stream beats up to the next frame start afterwards.
+
+An APB reset alone leaves the core running. A core reset alone is seen by the
+APB side whatever its length. After either reset the bridge resynchronizes,
+and APB accesses during a core reset end with ``pslverr``.
+
+4. Pins
+=======
+
+4.1 West edge
+-------------
+
+The west-edge pins are placed on M4. They hold ``core_clk``, ``core_rst_n``,
+``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+``scan_out[15:0]``, the APB slave (``apb_psel``, ``apb_penable``,
+``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+``apb_pstrb[3:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``)
+and ``irq``. Their order along the edge is not fixed.
+
+4.2 North edge
+--------------
+
+The 826 north-edge pins are placed on M5 in the order of the abutting
+switch, from west to east. Each bus runs in ascending bit order, so bit 0 is
+its westmost pin. The table gives the order, with each pin's position
+counted from 0 at the west end.
+
+=====  =====  ==========================  =======
+First  Last   Port                        Channel
+=====  =====  ==========================  =======
+0      3      ``m_ref_arid[3:0]``         AR
+4      35     ``m_ref_araddr[31:0]``      AR
+36     43     ``m_ref_arlen[7:0]``        AR
+44     46     ``m_ref_arsize[2:0]``       AR
+47     48     ``m_ref_arburst[1:0]``      AR
+49     49     ``m_ref_arlock``            AR
+50     53     ``m_ref_arcache[3:0]``      AR
+54     56     ``m_ref_arprot[2:0]``       AR
+57     60     ``m_ref_arqos[3:0]``        AR
+61     61     ``m_ref_arvalid``           AR
+62     62     ``m_ref_arready``           AR
+63     66     ``m_ref_rid[3:0]``          R
+67     322    ``m_ref_rdata[255:0]``      R
+323    324    ``m_ref_rresp[1:0]``        R
+325    325    ``m_ref_rlast``             R
+326    326    ``m_ref_rvalid``            R
+327    327    ``m_ref_rready``            R
+328    455    ``s_axis_tdata[127:0]``     stream
+456    456    ``s_axis_tvalid``           stream
+457    457    ``s_axis_tready``           stream
+458    458    ``s_axis_tlast``            stream
+459    459    ``s_axis_tuser``            stream
+460    463    ``s_axis_tdest[3:0]``       stream
+464    467    ``m_out_awid[3:0]``         AW
+468    499    ``m_out_awaddr[31:0]``      AW
+500    507    ``m_out_awlen[7:0]``        AW
+508    510    ``m_out_awsize[2:0]``       AW
+511    512    ``m_out_awburst[1:0]``      AW
+513    513    ``m_out_awlock``            AW
+514    517    ``m_out_awcache[3:0]``      AW
+518    520    ``m_out_awprot[2:0]``       AW
+521    524    ``m_out_awqos[3:0]``        AW
+525    525    ``m_out_awvalid``           AW
+526    526    ``m_out_awready``           AW
+527    782    ``m_out_wdata[255:0]``      W
+783    814    ``m_out_wstrb[31:0]``       W
+815    815    ``m_out_wlast``             W
+816    816    ``m_out_wvalid``            W
+817    817    ``m_out_wready``            W
+818    821    ``m_out_bid[3:0]``          B
+822    823    ``m_out_bresp[1:0]``        B
+824    824    ``m_out_bvalid``            B
+825    825    ``m_out_bready``            B
+=====  =====  ==========================  =======
+
+5. Port timing
+==============
+
+Each port has a budget for the logic outside the block. An input may arrive
+up to its budget after the mean arrival of its clock at the block's port
+registers, and an output is valid early enough for an outside path of its
+budget before the next edge. Hold is checked with no outside delay. The
+registers on port paths are clocked within 30 ps of the mean arrival, so the
+chip can time every port against one clock latency per domain. The table
+gives the budgets.
+
+=====================  ======  ========  ==========  ==========
+Ports                  Mode    Clock     Input       Output
+=====================  ======  ========  ==========  ==========
+``s_axis_*``           func    core_clk  365 ps      365 ps
+``m_ref_*``            func    core_clk  410 ps      410 ps
+``m_out_*``            func    core_clk  410 ps      410 ps
+``apb_*``, ``irq``     func    pclk      4.5 ns      4.5 ns
+every port             shift   both      4.5 ns      4.5 ns
+=====================  ======  ========  ==========  ==========
+
+The budgets assume a BUFx2_ASAP7_75t_L driving each input and a load of 4 fF
+on each output. ``m_ref_arready``, ``m_out_awready`` and ``m_out_wready`` are
+the ends of the longest input paths, because each advances its channel's
+output register in the same cycle.
+
+``core_rst_n`` and ``presetn`` are asynchronous inputs and need no timing
+from outside. ``irq`` is a level synchronized to ``pclk``. The receiver may
+treat it as asynchronous.
+
+6. Scan
+=======
+
+The block has full scan in 16 chains, with ``scan_in[i]`` and
+``scan_out[i]`` as the ends of chain i. Chains 0 to 14 hold the core_clk
+flip-flops, with lengths within one of each other, and chain 15 holds the
+pclk flip-flops. The flip-flops of the two reset synchronizers are the only
+ones outside the chains. The kit's scan flip-flop has only an inverting
+output, so each chain inverts the data between its ends.
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at
+1. ``test_mode`` bypasses the reset synchronizers, so the tester drives both
+reset inputs directly. The clock gates pass the clock while ``scan_en`` is
+high. In functional use ``scan_en`` and ``test_mode`` must be tied or driven
+to 0.
+
+7. Power
+========
+
+The block has one supply, VDD at 0.7 V nominal, and ground VSS. Its supply
+pins are on M9 across the whole block, and M8 and M9 carry only power. The
+chip grid connects to the M9 pins from above.
+
+Static IR drop inside the block is held to 3% of the supply per rail,
+measured from the M9 pins to the cell rails, with each SRAM at 1.5 mW
+(21 mW for the fourteen). The chip's own grid drop to the block's M9 pins
+adds to this, so the chip must hold its own drop at the pins within the
+share of the chip budget that it leaves outside the block.
+
+8. Hand-off views
+=================
+
+Every view is built from the routed database of the block by the
+repository's Makefile. The table lists the views.
+
+=========================  ====================================================
+View                       Contents
+=========================  ====================================================
+Routed database            OpenROAD database of the routed block
+GDS                        layout, with the kit's cells and macros merged
+Netlist                    Verilog after scan insertion and routing, with
+                           power pins
+SPEF                       extracted parasitics of the routed block
+LEF                        abstract with pins, blockages and M9 supply pins
+Liberty                    timing model of the block at its ports
+SDC                        constraints of each mode (func and shift)
+North-edge pin order       the table of section 4.2
+Kit set-up script          builds the macro set from the installed kit
+=========================  ====================================================
+
+The release withdraws ``fakeram_256x128``. The kit set-up script
+(``flow/kit_setup.sh``) builds the macro set from the installed ASAP7 kit
+without it, so an instance of it fails to link. The chip must link the block
+against the same macro set. The SRAM model has only a typical view, so the
+timing figures of paths through the macros are estimates, derated by 10% at
+every corner.
