@@ -24,7 +24,6 @@ MODE_SKIP  = 0
 MODE_DELTA = 1
 MODE_INTRA = 2
 MODE_RAW   = 3
-MODE_NAMES = ("skip", "delta", "intra", "raw")
 
 # Byte of a row holding sample c of each subblock (YUYV order)
 SUBBLOCK_BYTES = (
