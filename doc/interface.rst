@@ -365,8 +365,7 @@ payload base, width and height into its camera's entry at its ``tuser``,
 together with a zero count, the valid flag and a key tag one greater (modulo
 16) than the entry's previous tag. The count rises by one when the write
 response of the last burst of one of the key frame's header rows returns, as
-long as the entry's tag is still that of the frame. The count rises even when
-the response is not OKAY. A key frame that ends with an error
+long as the entry's tag is still that of the frame. A key frame that ends with an error
 clears its entry's valid flag. A delta frame does not change the table.
 
 7. Interrupt
