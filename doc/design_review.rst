@@ -72,9 +72,9 @@ a minor one breaks a figure or a margin of the plan.
 |     | a later W stream with an old AW, and stale |          | waits for IDLE first (section 3.2).        |                                |
 |     | R beats fill the window.                   |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 8   | South-west region of 60 x 26 um held the   | serious  | Regions are sized from unit areas at 60 to | Floorplan check: placed        |
-|     | decoder, register file and APB bridge,     |          | 65% density, the register file moved to    | density per region             |
-|     | about 2,560 um2 of cells in 1,560 um2.     |          | the south centre and the south-west region |                                |
+| 8   | South-west region of 60 x 26 um held the   | serious  | Regions are sized from unit areas at 60 to | Global placement in CI; no     |
+|     | decoder, register file and APB bridge,     |          | 65% density, the register file moved to    | check yet reads the density of |
+|     | about 2,560 um2 of cells in 1,560 um2.     |          | the south centre and the south-west region | each region                    |
 |     |                                            |          | widened to 110 um.                         |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 9   | Delta frame 2,048 pixels wide with         | serious  | Header rows are prefetched into a 32-word  | +test=workload at 400-cycle    |
@@ -107,11 +107,12 @@ a minor one breaks a figure or a margin of the plan.
 | 15  | The staging load in line 3 with all-raw    | minor    | Figure corrected. The staging payload ring | +test=workload with all-raw    |
 |     | tiles is 103%, not 88%.                    |          | absorbs the excess within a strip.         | frames                         |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 16  | Tier coordinates. Ten macros and six       | minor    | Coordinates corrected. The floorplan       | Floorplan check: macro         |
-|     | channels need 254.2 um, not 254.           |          | script reads macro sizes by query.         | placement and halos            |
+| 16  | Tier coordinates. Ten macros and six       | minor    | Coordinates corrected. The floorplan       | Floorplan check items          |
+|     | channels need 254.2 um, not 254.           |          | script reads macro sizes by query.         | macros/keepout and             |
+|     |                                            |          |                                            | macros/orientation             |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 17  | A 262 x 131 um core with equal margins     | minor    | The die is 2:1 and the core follows from   | Floorplan check: die aspect    |
-|     | gives a die that is not 2:1.               |          | its margins.                               | ratio                          |
+| 17  | A 262 x 131 um core with equal margins     | minor    | The die is 2:1 and the core follows from   | Floorplan check item outline   |
+|     | gives a die that is not 2:1.               |          | its margins.                               |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 18  | Frame K of camera A ends and frame F of    | serious  | Every tile carries its frame's context,    | +test=cameras: 2,048x4 and 8x4 |
 |     | camera B starts in the next cycle. K's     |          | and the writer keeps two frame contexts    | frames of two cameras back to  |
