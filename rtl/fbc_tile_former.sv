@@ -1,0 +1,755 @@
+// ============================================================================
+// fbc_tile_former.sv  Stream input, strip buffer and tile rows
+// ============================================================================
+
+module fbc_tile_former
+  import fbc_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_en,
+  input  logic         scan_en,
+
+  // Pixel stream
+  input  logic [127:0] s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic         s_axis_tlast,
+  input  logic         s_axis_tuser,
+  input  logic [3:0]   s_axis_tdest,
+
+  // Frame start
+  output logic         fs_req,
+  output logic [3:0]   fs_camera,
+  input  logic         fs_ack,
+  input  logic         fs_drop,
+  input  logic         fs_slot,
+  input  logic         fs_key,
+  input  logic [1:0]   fs_ref_id,
+  input  logic [8:0]   fs_width_tiles,
+  input  logic [9:0]   fs_strips,
+  input  logic         stop,
+  output logic         line_error,
+  output logic         line_error_slot,
+  output logic         former_idle,
+
+  // Rows
+  output logic         row_valid,
+  input  logic         row_ready,
+  output logic [127:0] row_data,
+  output logic [1:0]   row_index,
+  output tile_ctx_t    row_ctx,
+
+  output logic [7:0]   stamp_now
+);
+
+  localparam int ROW_CYCLES = 8 / LANES;
+
+  typedef enum logic [1:0] {
+    STATE_SEEK,
+    STATE_START,
+    STATE_FRAME
+  } state_t;
+
+  typedef enum logic [2:0] {
+    SOURCE_ROW0,
+    SOURCE_ROW1,
+    SOURCE_ROW2,
+    SOURCE_LINE2_FIRST,
+    SOURCE_PORT,
+    SOURCE_HEAD
+  } row_source_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic         last;
+    logic         user;
+    logic [3:0]   dest;
+  } beat_t;
+
+  // ==========================================================================
+  // Clock gates and cycle stamp
+  // ==========================================================================
+
+  logic former_clk;
+  logic strip_clk;
+  logic former_enable;
+  logic strip_enable;
+
+  fbc_clock_gate u_former_clock_gate (
+    .clk       (clk),
+    .enable    (former_enable),
+    .scan_en   (scan_en),
+    .gated_clk (former_clk)
+  );
+
+  fbc_clock_gate u_strip_clock_gate (
+    .clk       (clk),
+    .enable    (strip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (strip_clk)
+  );
+
+  // Free-running, so the writer can difference stamps across gated periods
+  logic [7:0] stamp_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp_q <= '0;
+    end else begin
+      stamp_q <= stamp_q + 8'd1;
+    end
+  end
+
+  assign stamp_now = stamp_q;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  // Input skid buffer
+  logic       tready_q;
+  logic       head_valid_q;
+  logic       spare_valid_q;
+  beat_t      head_q;
+  beat_t      spare_q;
+  logic [1:0] port_line_q;
+
+  // Frame and line position of the beats leaving the skid buffer
+  state_t     state_q;
+  logic       fs_req_q;
+  logic       slot_q;
+  logic       key_q;
+  logic [1:0] ref_id_q;
+  logic [7:0] last_beat_q;
+  logic [8:0] last_strip_q;
+  logic [1:0] line_q;
+  logic [7:0] beat_q;
+  logic [8:0] strip_q;
+  logic       first_beat_q;
+
+  // Tile being sent to the lanes
+  logic [7:0] tile_q;
+  logic [1:0] phase_q;
+  logic [8:0] read_tile_q;
+  logic       beat_held_q;
+  logic [7:0] beat_stamp_q;
+
+  // Error report
+  logic       line_error_q;
+  logic       line_error_slot_q;
+  logic       abort_pending_q;
+  logic [1:0] abort_index_q;
+  tile_ctx_t  abort_ctx_q;
+
+  // Strip reads
+  logic [2:0]        read_landing_q;
+  logic [2:0]        strip_ready_q;
+  logic [2:0][127:0] strip_row_q;
+  logic [127:0]      line2_first_q;
+
+  // Row output
+  logic         row_valid_q;
+  logic [1:0]   row_index_q;
+  tile_ctx_t    row_ctx_q;
+  logic [127:0] row_data_q;
+
+  // ==========================================================================
+  // Next state
+  // ==========================================================================
+
+  beat_t       port_beat;
+  logic        accept;
+  logic        in_frame;
+  logic        row_free;
+  logic        last_beat;
+  logic        last_tile;
+  logic        last_strip;
+  logic        lines_active;
+  logic        line_beat_error;
+  logic        tile_beat_accept;
+  logic        tile_beat_error;
+  logic        head_beat_error;
+  tile_ctx_t   tile_ctx;
+  tile_ctx_t   marker_ctx;
+
+  logic        pop;
+  logic        push;
+  logic        head_valid_next;
+  logic        spare_valid_next;
+  beat_t       head_next;
+  beat_t       spare_next;
+  logic [1:0]  port_line_next;
+
+  state_t      state_next;
+  logic        fs_req_next;
+  logic [1:0]  line_next;
+  logic [7:0]  beat_next;
+  logic [8:0]  strip_next;
+  logic        first_beat_next;
+  logic [7:0]  tile_next;
+  logic [1:0]  phase_next;
+  logic [8:0]  read_tile_next;
+  logic [1:0]  phase_loaded;
+  logic        beat_held_next;
+  logic        frame_load;
+
+  logic        error;
+  logic        line_abort;
+  logic        tile_abort;
+  logic        tile_done;
+
+  logic        row_load;
+  row_source_t row_source;
+  logic [1:0]  row_index_next;
+  tile_ctx_t   row_ctx_next;
+  logic        row_valid_next;
+
+  logic [1:0]  tile0_read;
+  logic [2:0]  row_taken;
+  logic        next_read;
+  logic [7:0]  read_address;
+  logic [2:0]  bank_write;
+  logic [2:0]  bank_read;
+
+  logic        tuser_hold;
+  logic        room;
+  logic        wanted;
+  logic        tready_next;
+
+  assign port_beat.data = s_axis_tdata;
+  assign port_beat.last = s_axis_tlast;
+  assign port_beat.user = s_axis_tuser;
+  assign port_beat.dest = s_axis_tdest;
+
+  assign s_axis_tready = tready_q && port_en;
+  assign accept        = s_axis_tvalid && s_axis_tready;
+  assign in_frame      = state_q == STATE_FRAME;
+  assign row_free      = !row_valid_q || row_ready;
+  assign last_beat     = beat_q == last_beat_q;
+  assign last_tile     = tile_q == last_beat_q;
+  assign last_strip    = strip_q == last_strip_q;
+
+  // Lines 0 to 2 are checked as they leave the skid buffer
+  assign lines_active    = in_frame && (line_q != 2'd3) && head_valid_q;
+  assign line_beat_error = (head_q.user && !first_beat_q) || (head_q.last != last_beat);
+
+  // A line-3 beat is checked at the port, or in the skid buffer when row 2
+  // was still held by the lanes. The port counts lines by tlast alone, so a
+  // line-2 error found in the same cycle turns the beat into a discarded one.
+  assign tile_beat_accept = accept && in_frame && (port_line_q == 2'd3) && (phase_q == 2'd3) &&
+                            !line_abort;
+  assign tile_beat_error  = s_axis_tuser || (s_axis_tlast != last_tile);
+  assign head_beat_error  = head_q.user || (head_q.last != last_tile);
+
+  always_comb begin
+    tile_ctx                = '0;
+    tile_ctx.slot           = slot_q;
+    tile_ctx.key            = key_q;
+    tile_ctx.ref_id         = ref_id_q;
+    tile_ctx.first_in_strip = tile_q == 8'd0;
+    tile_ctx.last_in_strip  = last_tile;
+    tile_ctx.last_in_frame  = last_tile && last_strip;
+
+    marker_ctx        = '0;
+    marker_ctx.slot   = slot_q;
+    marker_ctx.key    = key_q;
+    marker_ctx.ref_id = ref_id_q;
+    marker_ctx.abort  = 1'b1;
+  end
+
+  // Frame start, discard and lines 0 to 2
+  always_comb begin
+    pop             = 1'b0;
+    state_next      = state_q;
+    line_next       = line_q;
+    beat_next       = beat_q;
+    strip_next      = strip_q;
+    first_beat_next = first_beat_q;
+    frame_load      = 1'b0;
+    line_abort      = 1'b0;
+    tile0_read      = 2'b00;
+
+    case (state_q)
+      STATE_SEEK: begin
+        if (head_valid_q) begin
+          if (head_q.user) begin
+            state_next = STATE_START;
+          end else begin
+            pop = 1'b1;
+          end
+        end
+      end
+
+      STATE_START: begin
+        if (fs_req_q && fs_ack) begin
+          state_next      = STATE_FRAME;
+          frame_load      = 1'b1;
+          line_next       = 2'd0;
+          beat_next       = 8'd0;
+          strip_next      = 9'd0;
+          first_beat_next = 1'b1;
+        end else if (fs_req_q && fs_drop) begin
+          state_next = STATE_SEEK;
+          pop        = 1'b1;
+        end
+      end
+
+      default: begin
+        if (lines_active) begin
+          tile0_read[0] = (line_q == 2'd1) && (beat_q == 8'd0);
+          tile0_read[1] = (line_q == 2'd2) && (beat_q == 8'd0);
+          if (line_beat_error) begin
+            line_abort = 1'b1;
+            if (head_q.user && !first_beat_q) begin
+              state_next = STATE_START;
+            end else begin
+              state_next = STATE_SEEK;
+              pop        = 1'b1;
+            end
+          end else begin
+            pop             = 1'b1;
+            first_beat_next = 1'b0;
+            if (last_beat) begin
+              beat_next = 8'd0;
+              line_next = line_q + 2'd1;
+            end else begin
+              beat_next = beat_q + 8'd1;
+            end
+          end
+        end
+      end
+    endcase
+
+    // Strip and frame end with the last tile
+    if (tile_done && last_tile) begin
+      line_next  = 2'd0;
+      beat_next  = 8'd0;
+      strip_next = strip_q + 9'd1;
+      if (last_strip) begin
+        state_next = STATE_SEEK;
+      end
+    end
+    if (tile_abort) begin
+      state_next = (row_source == SOURCE_PORT) ? (s_axis_tuser ? STATE_START : STATE_SEEK)
+                                               : (head_q.user ? STATE_START : STATE_SEEK);
+    end
+  end
+
+  // Tile rows. Rows 0 to 2 of tile 0 go out while line 2 is still arriving,
+  // so its line-3 beat can be taken in the first cycle of line 3.
+  always_comb begin
+    push           = accept;
+    tile_next      = tile_q;
+    phase_next     = phase_q;
+    read_tile_next = read_tile_q;
+    beat_held_next = beat_held_q || (tile_beat_accept && !row_free);
+    tile_abort     = 1'b0;
+    tile_done      = 1'b0;
+    row_load       = 1'b0;
+    row_source     = SOURCE_ROW0;
+    row_index_next = row_index_q;
+    row_ctx_next   = row_ctx_q;
+    next_read      = 1'b0;
+
+    // Stall mark for a row 3 that waits on the lanes
+    if (row_valid_q && !row_ready && (row_index_q == 2'd3)) begin
+      row_ctx_next.stalled = 1'b1;
+    end
+
+    if (row_free && abort_pending_q) begin
+      row_load       = 1'b1;
+      row_index_next = abort_index_q;
+      row_ctx_next   = abort_ctx_q;
+    end else if (row_free && in_frame) begin
+      case (phase_q)
+        2'd0: begin
+          if (strip_ready_q[0]) begin
+            row_load       = 1'b1;
+            row_source     = SOURCE_ROW0;
+            row_index_next = 2'd0;
+            row_ctx_next   = tile_ctx;
+            phase_next     = 2'd1;
+          end
+        end
+
+        2'd1: begin
+          if (strip_ready_q[1]) begin
+            row_load       = 1'b1;
+            row_source     = SOURCE_ROW1;
+            row_index_next = 2'd1;
+            row_ctx_next   = tile_ctx;
+            phase_next     = 2'd2;
+          end
+        end
+
+        2'd2: begin
+          if (strip_ready_q[2] || (tile_q == 8'd0)) begin
+            row_load       = 1'b1;
+            row_source     = (tile_q == 8'd0) ? SOURCE_LINE2_FIRST : SOURCE_ROW2;
+            row_index_next = 2'd2;
+            row_ctx_next   = tile_ctx;
+            phase_next     = 2'd3;
+          end
+        end
+
+        default: begin
+          if (tile_beat_accept) begin
+            row_load           = 1'b1;
+            row_source         = SOURCE_PORT;
+            row_index_next     = 2'd3;
+            row_ctx_next       = tile_ctx;
+            row_ctx_next.stamp = stamp_q;
+            push               = s_axis_tuser;
+            tile_abort         = tile_beat_error;
+            tile_done          = !tile_beat_error;
+          end else if (beat_held_q && head_valid_q) begin
+            row_load             = 1'b1;
+            row_source           = SOURCE_HEAD;
+            row_index_next       = 2'd3;
+            row_ctx_next         = tile_ctx;
+            row_ctx_next.stamp   = beat_stamp_q;
+            row_ctx_next.stalled = 1'b1;
+            beat_held_next       = 1'b0;
+            tile_abort           = head_beat_error;
+            tile_done            = !head_beat_error;
+          end
+        end
+      endcase
+    end
+
+    // Abort marker in place of row 3
+    if (tile_abort) begin
+      row_ctx_next = marker_ctx;
+    end
+
+    // Rows of tiles 1 to T-1 are read once line 2 is complete and the row
+    // registers are free, which is when row 2 of the tile before moves out
+    next_read = in_frame && (line_q == 2'd3) && (read_tile_q <= {1'b0, last_beat_q}) &&
+                !(|read_landing_q) && !strip_ready_q[0] && !strip_ready_q[1] &&
+                (!strip_ready_q[2] || row_taken[2]);
+    if (next_read) begin
+      read_tile_next = read_tile_q + 9'd1;
+    end
+
+    phase_loaded = phase_next;
+
+    if (tile_done) begin
+      phase_next = 2'd0;
+      tile_next  = tile_q + 8'd1;
+    end
+
+    if (frame_load || line_abort || tile_abort || (tile_done && last_tile)) begin
+      tile_next      = 8'd0;
+      phase_next     = 2'd0;
+      read_tile_next = 9'd1;
+      beat_held_next = 1'b0;
+    end
+  end
+
+  assign error = line_abort || tile_abort;
+
+  assign row_taken[0] = row_load && (row_source == SOURCE_ROW0) && !abort_pending_q;
+  assign row_taken[1] = row_load && (row_source == SOURCE_ROW1);
+  assign row_taken[2] = row_load && (row_source == SOURCE_ROW2);
+
+  // A held beat that failed its check leaves the skid buffer unless it starts
+  // the next frame
+  always_comb begin
+    head_next        = head_q;
+    spare_next       = spare_q;
+    head_valid_next  = head_valid_q;
+    spare_valid_next = spare_valid_q;
+
+    if (pop || (row_source == SOURCE_HEAD && row_load && !head_q.user)) begin
+      head_next        = spare_q;
+      head_valid_next  = spare_valid_q;
+      spare_valid_next = 1'b0;
+    end
+
+    if (push) begin
+      if (head_valid_next) begin
+        spare_next       = port_beat;
+        spare_valid_next = 1'b1;
+      end else begin
+        head_next       = port_beat;
+        head_valid_next = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Skid buffer and tready
+  // ==========================================================================
+
+  // Lines are counted at the port, so no line-3 beat enters the skid
+  // buffer ahead of its tile
+  always_comb begin
+    port_line_next = port_line_q;
+    if (accept) begin
+      if (s_axis_tuser) begin
+        port_line_next = {1'b0, s_axis_tlast};
+      end else begin
+        port_line_next = port_line_q + {1'b0, s_axis_tlast};
+      end
+    end
+  end
+
+  assign row_valid_next = row_load || (row_valid_q && !row_ready);
+
+  // A tuser beat that has not started its frame holds the stream
+  assign tuser_hold = (head_valid_next && head_next.user &&
+                       !((state_next == STATE_FRAME) && first_beat_next)) ||
+                      (spare_valid_next && spare_next.user);
+
+  assign room = !spare_valid_next && !tuser_hold;
+
+  // Line 3 takes its beat in the cycle before the lanes take row 3: with
+  // row 2 at eight lanes, one cycle after row 2 at four
+  assign wanted = (phase_next == 2'd3) && !beat_held_next && !spare_valid_next &&
+                  ((ROW_CYCLES == 1) || !row_valid_next);
+
+  assign tready_next = ((state_next == STATE_FRAME) && (port_line_next == 2'd3)) ? wanted : room;
+
+  always_ff @(posedge former_clk) begin
+    if (!rst_n) begin
+      tready_q      <= 1'b0;
+      head_valid_q  <= 1'b0;
+      spare_valid_q <= 1'b0;
+      port_line_q   <= 2'd0;
+    end else begin
+      tready_q      <= tready_next;
+      head_valid_q  <= head_valid_next;
+      spare_valid_q <= spare_valid_next;
+      port_line_q   <= port_line_next;
+    end
+  end
+
+  always_ff @(posedge former_clk) begin
+    head_q  <= head_next;
+    spare_q <= spare_next;
+  end
+
+  // ==========================================================================
+  // Frame state
+  // ==========================================================================
+
+  assign fs_req_next = (state_next == STATE_START) && (fs_req_q || !stop) &&
+                       !(fs_req_q && (fs_ack || fs_drop));
+
+  always_ff @(posedge former_clk) begin
+    if (!rst_n) begin
+      state_q         <= STATE_SEEK;
+      fs_req_q        <= 1'b0;
+      line_q          <= 2'd0;
+      beat_q          <= 8'd0;
+      strip_q         <= 9'd0;
+      first_beat_q    <= 1'b0;
+      tile_q          <= 8'd0;
+      phase_q         <= 2'd0;
+      read_tile_q     <= 9'd1;
+      beat_held_q     <= 1'b0;
+      line_error_q    <= 1'b0;
+      abort_pending_q <= 1'b0;
+    end else begin
+      state_q         <= state_next;
+      fs_req_q        <= fs_req_next;
+      line_q          <= line_next;
+      beat_q          <= beat_next;
+      strip_q         <= strip_next;
+      first_beat_q    <= first_beat_next;
+      tile_q          <= tile_next;
+      phase_q         <= phase_next;
+      read_tile_q     <= read_tile_next;
+      beat_held_q     <= beat_held_next;
+      line_error_q    <= error;
+      abort_pending_q <= line_abort || (abort_pending_q && !row_free);
+    end
+  end
+
+  always_ff @(posedge former_clk) begin
+    if (frame_load) begin
+      slot_q       <= fs_slot;
+      key_q        <= fs_key;
+      ref_id_q     <= fs_ref_id;
+      last_beat_q  <= 8'(fs_width_tiles - 9'd1);
+      last_strip_q <= 9'(fs_strips - 10'd1);
+    end
+  end
+
+  // The marker of a line 0 to 2 error follows the rows of tile 0 already sent
+  always_ff @(posedge former_clk) begin
+    if (error) begin
+      line_error_slot_q <= slot_q;
+    end
+    if (line_abort) begin
+      abort_ctx_q   <= marker_ctx;
+      abort_index_q <= phase_loaded;
+    end
+  end
+
+  always_ff @(posedge former_clk) begin
+    if (tile_beat_accept) begin
+      beat_stamp_q <= stamp_q;
+    end
+  end
+
+  assign fs_req          = fs_req_q;
+  assign fs_camera       = head_q.dest;
+  assign line_error      = line_error_q;
+  assign line_error_slot = line_error_slot_q;
+  assign former_idle     = !in_frame && !row_valid_q && !abort_pending_q;
+
+  // ==========================================================================
+  // Strip buffer
+  // ==========================================================================
+
+  // Line i of a strip sits in bank pair i at the beat's address, so the
+  // line-3 read needs no select between macro and row register
+  logic [2:0][127:0] bank_data;
+
+  assign read_address = next_read ? read_tile_q[7:0] : 8'd0;
+
+  logic [2:0]       bank_enable;
+  logic [2:0][7:0]  bank_address;
+
+  always_comb begin
+    for (int pair = 0; pair < 3; pair++) begin
+      bank_write[pair]   = lines_active && (line_q == 2'(pair));
+      bank_read[pair]    = next_read || ((pair < 2) && tile0_read[pair]);
+      bank_enable[pair]  = bank_write[pair] || bank_read[pair];
+      bank_address[pair] = bank_write[pair] ? beat_q : read_address;
+    end
+  end
+
+  // Bank pair i is rams 2i (bits 63:0) and 2i+1 (bits 127:64)
+  fbc_sram_256x64 u_strip_ram0 (
+    .clk        (strip_clk),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (head_q.data[63:0]),
+    .read_data  (bank_data[0][63:0])
+  );
+
+  fbc_sram_256x64 u_strip_ram1 (
+    .clk        (strip_clk),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (head_q.data[127:64]),
+    .read_data  (bank_data[0][127:64])
+  );
+
+  fbc_sram_256x64 u_strip_ram2 (
+    .clk        (strip_clk),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (head_q.data[63:0]),
+    .read_data  (bank_data[1][63:0])
+  );
+
+  fbc_sram_256x64 u_strip_ram3 (
+    .clk        (strip_clk),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (head_q.data[127:64]),
+    .read_data  (bank_data[1][127:64])
+  );
+
+  fbc_sram_256x64 u_strip_ram4 (
+    .clk        (strip_clk),
+    .enable     (bank_enable[2]),
+    .write      (bank_write[2]),
+    .address    (bank_address[2]),
+    .write_data (head_q.data[63:0]),
+    .read_data  (bank_data[2][63:0])
+  );
+
+  fbc_sram_256x64 u_strip_ram5 (
+    .clk        (strip_clk),
+    .enable     (bank_enable[2]),
+    .write      (bank_write[2]),
+    .address    (bank_address[2]),
+    .write_data (head_q.data[127:64]),
+    .read_data  (bank_data[2][127:64])
+  );
+
+  // A row register is full from its landing until the row moves to the
+  // output register
+  always_ff @(posedge former_clk) begin
+    if (!rst_n) begin
+      read_landing_q <= '0;
+      strip_ready_q  <= '0;
+    end else begin
+      read_landing_q <= bank_read;
+      for (int pair = 0; pair < 3; pair++) begin
+        if (read_landing_q[pair]) begin
+          strip_ready_q[pair] <= 1'b1;
+        end else if (frame_load || bank_read[pair] || row_taken[pair]) begin
+          strip_ready_q[pair] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge strip_clk) begin
+    for (int pair = 0; pair < 3; pair++) begin
+      if (read_landing_q[pair]) begin
+        strip_row_q[pair] <= bank_data[pair];
+      end
+    end
+  end
+
+  always_ff @(posedge strip_clk) begin
+    if (tile0_read[1]) begin
+      line2_first_q <= head_q.data;
+    end
+  end
+
+  // ==========================================================================
+  // Row output
+  // ==========================================================================
+
+  always_ff @(posedge former_clk) begin
+    if (!rst_n) begin
+      row_valid_q <= 1'b0;
+    end else begin
+      row_valid_q <= row_valid_next;
+    end
+  end
+
+  always_ff @(posedge former_clk) begin
+    row_ctx_q   <= row_ctx_next;
+    row_index_q <= row_index_next;
+    if (row_load) begin
+      case (row_source)
+        SOURCE_ROW0:        row_data_q <= strip_row_q[0];
+        SOURCE_ROW1:        row_data_q <= strip_row_q[1];
+        SOURCE_ROW2:        row_data_q <= strip_row_q[2];
+        SOURCE_LINE2_FIRST: row_data_q <= line2_first_q;
+        SOURCE_PORT:        row_data_q <= s_axis_tdata;
+        default:            row_data_q <= head_q.data;
+      endcase
+    end
+  end
+
+  assign row_valid = row_valid_q;
+  assign row_index = row_index_q;
+  assign row_ctx   = row_ctx_q;
+  assign row_data  = row_data_q;
+
+  // ==========================================================================
+  // Clock enables
+  // ==========================================================================
+
+  assign former_enable = !rst_n || s_axis_tvalid || head_valid_q || (state_q != STATE_SEEK) ||
+                         row_valid_q || abort_pending_q || line_error_q || (|read_landing_q);
+
+  assign strip_enable  = !rst_n || (|bank_write) || (|bank_read) || (|read_landing_q);
+
+endmodule

@@ -1,0 +1,41 @@
+# ============================================================================
+# Makefile  Unit tests of the tile former and the writer
+# ============================================================================
+
+ROOT   := $(abspath ../../..)
+BUILD  := $(ROOT)/build/ports
+MODELS := $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv $(ROOT)/tb/models/fakeram_256x64.sv
+COMMON := $(addprefix $(ROOT)/rtl/,fbc_pkg.sv fbc_clock_gate.sv fbc_sram_256x64.sv)
+FORMER := $(COMMON) $(ROOT)/rtl/fbc_tile_former.sv
+WRITER := $(COMMON) $(ROOT)/rtl/fbc_writer.sv
+SIM    := verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal
+
+.PHONY: test lint former writer
+
+test: lint former writer
+
+lint:
+	for lanes in 4 8; do \
+	  verilator --lint-only -Wall lint.vlt $(FORMER) $(MODELS) --top-module fbc_tile_former -GLANES=$$lanes || exit 1; \
+	done
+	verilator --lint-only -Wall lint.vlt $(WRITER) $(MODELS) --top-module fbc_writer
+
+former: $(BUILD)/former4/Vformer_tb $(BUILD)/former8/Vformer_tb
+	for lanes in 4 8; do \
+	  for mode in full errors stalls reset; do \
+	    $(BUILD)/former$$lanes/Vformer_tb +mode=$$mode +verilator+seed+$$lanes | tee $(BUILD)/former$$lanes.$$mode.log; \
+	    grep -q '^PASS' $(BUILD)/former$$lanes.$$mode.log || exit 1; \
+	  done; \
+	done
+
+writer: $(BUILD)/writer/Vwriter_tb
+	for mode in steady random narrow abort; do \
+	  $(BUILD)/writer/Vwriter_tb +mode=$$mode +verilator+seed+3 | tee $(BUILD)/writer.$$mode.log; \
+	  grep -q '^PASS' $(BUILD)/writer.$$mode.log || exit 1; \
+	done
+
+$(BUILD)/former%/Vformer_tb: former_tb.sv lint.vlt $(FORMER)
+	$(SIM) -GLANES=$* --top-module former_tb --Mdir $(BUILD)/former$* lint.vlt $(FORMER) $(MODELS) former_tb.sv
+
+$(BUILD)/writer/Vwriter_tb: writer_tb.sv lint.vlt $(WRITER)
+	$(SIM) --top-module writer_tb --Mdir $(BUILD)/writer lint.vlt $(WRITER) $(MODELS) writer_tb.sv
