@@ -49,6 +49,25 @@ module fbc_packer (
     return (byte_index >= step) ? byte_index - step : -1;
   endfunction
 
+  // Shifts of 0 to 18 units of 16 bits as one-hot base-3 digits, so each
+  // shifter stage is a three-way AND-OR (AO222)
+  typedef struct packed {
+    logic [2:0] ones;
+    logic [2:0] threes;
+    logic [2:0] nines;
+  } shift_t;
+
+  function automatic shift_t shift_digits(input logic [4:0] units);
+    shift_t digits;
+    digits = '0;
+    for (int d = 0; d < 3; d++) begin
+      digits.ones[d]   = (units % 5'd3) == 5'(d);
+      digits.threes[d] = ((units / 5'd3) % 5'd3) == 5'(d);
+      digits.nines[d]  = (units / 5'd9) == 5'(d);
+    end
+    return digits;
+  endfunction
+
   // ==========================================================================
   // Clock gates
   // ==========================================================================
@@ -74,9 +93,9 @@ module fbc_packer (
   logic [3:0][15:0][8:0] residual_q;
   logic [3:0][9:1]       residual_width_hot;
   logic [3:0][3:0]       residual_width;
-  logic [3:0]            residual_shift_low;
-  logic [3:0]            residual_shift_high;
-  logic [4:0]            residual_shift_pair;
+  shift_t                residual_shift_low;
+  shift_t                residual_shift_high;
+  shift_t                residual_shift_pair;
   logic                  residual_raw;
   logic [1:0]            residual_words;
   logic [1:0]            residual_mode;
@@ -128,7 +147,7 @@ module fbc_packer (
 
   fbc_clock_gate u_residual_clock_gate (
     .clk       (clk),
-    .enable    (take || !rst_n),
+    .enable    ((take && ms_mode != MODE_SKIP) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (residual_clk)
   );
@@ -140,9 +159,9 @@ module fbc_packer (
   always_ff @(posedge gated_clk) begin
     if (take) begin
       residual_width      <= ms_width;
-      residual_shift_low  <= ms_width[0];
-      residual_shift_high <= ms_width[2];
-      residual_shift_pair <= 5'(ms_width[0]) + 5'(ms_width[1]);
+      residual_shift_low  <= shift_digits(5'(ms_width[0]));
+      residual_shift_high <= shift_digits(5'(ms_width[2]));
+      residual_shift_pair <= shift_digits(5'(ms_width[0]) + 5'(ms_width[1]));
       residual_raw        <= ms_mode == MODE_RAW;
       residual_mode       <= ms_mode;
       residual_size       <= ms_size;
@@ -188,34 +207,18 @@ module fbc_packer (
 
   // Code pairs 0 and 1, 2 and 3, then the pairs. A code of width w is
   // 4 + 16 w bits, so every shift is 4 or 8 bits plus 16-bit units.
-  function automatic logic [295:0] join_codes(
-    input logic [147:0] low,
-    input logic [147:0] high,
-    input logic [3:0]   units
-  );
-    logic [295:0] placed;
-    placed = 296'(high) << 4;
-    for (int k = 0; k < 4; k++) begin
-      if (units[k]) begin
-        placed = placed << (16 << k);
-      end
-    end
-    return placed | 296'(low);
-  endfunction
-
-  function automatic logic [511:0] join_pairs(
-    input logic [295:0] low,
-    input logic [295:0] high,
-    input logic [4:0]   units
-  );
-    logic [511:0] placed;
-    placed = 512'(high) << 8;
-    for (int k = 0; k < 5; k++) begin
-      if (units[k]) begin
-        placed = placed << (16 << k);
-      end
-    end
-    return placed | 512'(low);
+  function automatic logic [511:0] shift_units(input logic [511:0] value, input shift_t digits);
+    logic [511:0] shifted;
+    shifted = ({512{digits.ones[0]}} & value) |
+              ({512{digits.ones[1]}} & (value << 16)) |
+              ({512{digits.ones[2]}} & (value << 32));
+    shifted = ({512{digits.threes[0]}} & shifted) |
+              ({512{digits.threes[1]}} & (shifted << 48)) |
+              ({512{digits.threes[2]}} & (shifted << 96));
+    shifted = ({512{digits.nines[0]}} & shifted) |
+              ({512{digits.nines[1]}} & (shifted << 144)) |
+              ({512{digits.nines[2]}} & (shifted << 288));
+    return shifted;
   endfunction
 
   logic [3:0][147:0] code;
@@ -238,9 +241,9 @@ module fbc_packer (
     end
   end
 
-  assign pair_low     = join_codes(code[0], code[1], residual_shift_low);
-  assign pair_high    = join_codes(code[2], code[3], residual_shift_high);
-  assign packed_image = join_pairs(pair_low, pair_high, residual_shift_pair);
+  assign pair_low     = 296'(shift_units(512'(code[1]) << 4, residual_shift_low)) | 296'(code[0]);
+  assign pair_high    = 296'(shift_units(512'(code[3]) << 4, residual_shift_high)) | 296'(code[2]);
+  assign packed_image = shift_units(512'(pair_high) << 8, residual_shift_pair) | 512'(pair_low);
 
   // ==========================================================================
   // Stage 3: words to the writer
