@@ -192,7 +192,45 @@ module fbc #(
   logic [31:0] reg_rdata;
   logic        irq_core;
 
-  // CODEPATH_SIGNALS
+  // Coding path
+  logic            rs_valid;
+  logic            rs_ready;
+  tile_ctx_t       rs_ctx;
+  logic [3:0][3:0] rs_delta_width;
+  logic [3:0][3:0] rs_intra_width;
+  logic [5:0]      rs_delta_sum;
+  logic [5:0]      rs_intra_sum;
+  logic [511:0]    rs_pixels;
+  logic [511:0]    rs_reference;
+  logic            ms_valid;
+  logic            ms_ready;
+  tile_ctx_t       ms_ctx;
+  logic [1:0]      ms_mode;
+  logic [9:0]      ms_size;
+  logic [3:0][3:0] ms_width;
+
+  // Fetch to decoder
+  logic head_valid;
+  logic [1:0] head_id;
+  logic [8:0] head_width_tiles;
+  logic [9:0] head_strips;
+  logic head_closed;
+  logic head_aborted;
+  logic [5:0] head_header_end;
+  logic [8:0] head_payload_end;
+  logic head_pop;
+  logic kill_valid;
+  logic [1:0] kill_id;
+  logic [5:0] header_written;
+  logic [8:0] payload_issued;
+  logic [8:0] payload_written;
+  logic payload_beat;
+  logic [255:0] beat_data;
+  logic [5:0] header_consumed;
+  logic [8:0] payload_consumed;
+  logic window_read;
+  logic [7:0] window_address;
+  logic [255:0] window_data;
 
   // ==========================================================================
   // Units
@@ -270,8 +308,28 @@ module fbc #(
     .cam_tag         (cam_tag),
     .cam_count       (cam_count),
     .fetch_idle      (fetch_idle),
-    .read_error      (read_error)
-    // FETCH_TO_DECODER
+    .read_error      (read_error),
+    .head_valid      (head_valid),
+    .head_id         (head_id),
+    .head_width_tiles (head_width_tiles),
+    .head_strips     (head_strips),
+    .head_closed     (head_closed),
+    .head_aborted    (head_aborted),
+    .head_header_end (head_header_end),
+    .head_payload_end (head_payload_end),
+    .head_pop        (head_pop),
+    .kill_valid      (kill_valid),
+    .kill_id         (kill_id),
+    .header_written  (header_written),
+    .payload_issued  (payload_issued),
+    .payload_written (payload_written),
+    .payload_beat    (payload_beat),
+    .beat_data       (beat_data),
+    .header_consumed (header_consumed),
+    .payload_consumed (payload_consumed),
+    .window_read     (window_read),
+    .window_address  (window_address),
+    .window_data     (window_data)
   );
 
   fbc_ref_decoder u_ref_decoder (
@@ -281,11 +339,98 @@ module fbc #(
     .ref_valid       (ref_valid),
     .ref_ready       (ref_ready),
     .ref_tile        (ref_tile),
-    .ref_id          (ref_id)
-    // DECODER_FROM_FETCH
+    .ref_id          (ref_id),
+    .head_valid      (head_valid),
+    .head_id         (head_id),
+    .head_width_tiles (head_width_tiles),
+    .head_strips     (head_strips),
+    .head_closed     (head_closed),
+    .head_aborted    (head_aborted),
+    .head_header_end (head_header_end),
+    .head_payload_end (head_payload_end),
+    .head_pop        (head_pop),
+    .kill_valid      (kill_valid),
+    .kill_id         (kill_id),
+    .header_written  (header_written),
+    .payload_issued  (payload_issued),
+    .payload_written (payload_written),
+    .payload_beat    (payload_beat),
+    .beat_data       (beat_data),
+    .header_consumed (header_consumed),
+    .payload_consumed (payload_consumed),
+    .window_read     (window_read),
+    .window_address  (window_address),
+    .window_data     (window_data)
   );
 
-  // CODEPATH_UNITS
+  fbc_residual #(
+    .LANES (LANES)
+  ) u_residual (
+    .clk            (core_clk),
+    .rst_n          (core_logic_rst_n),
+    .scan_en        (scan_en),
+    .row_valid      (row_valid),
+    .row_ready      (row_ready),
+    .row_data       (row_data),
+    .row_index      (row_index),
+    .row_ctx        (row_ctx),
+    .ref_valid      (ref_valid),
+    .ref_ready      (ref_ready),
+    .ref_tile       (ref_tile),
+    .ref_id         (ref_id),
+    .rs_valid       (rs_valid),
+    .rs_ready       (rs_ready),
+    .rs_ctx         (rs_ctx),
+    .rs_delta_width (rs_delta_width),
+    .rs_intra_width (rs_intra_width),
+    .rs_delta_sum   (rs_delta_sum),
+    .rs_intra_sum   (rs_intra_sum),
+    .rs_pixels      (rs_pixels),
+    .rs_reference   (rs_reference),
+    .ms_valid       (ms_valid),
+    .ms_ready       (ms_ready)
+  );
+
+  fbc_mode_select u_mode_select (
+    .clk            (core_clk),
+    .rst_n          (core_logic_rst_n),
+    .scan_en        (scan_en),
+    .rs_valid       (rs_valid),
+    .rs_ready       (rs_ready),
+    .rs_ctx         (rs_ctx),
+    .rs_delta_width (rs_delta_width),
+    .rs_intra_width (rs_intra_width),
+    .rs_delta_sum   (rs_delta_sum),
+    .rs_intra_sum   (rs_intra_sum),
+    .ms_valid       (ms_valid),
+    .ms_ready       (ms_ready),
+    .ms_ctx         (ms_ctx),
+    .ms_mode        (ms_mode),
+    .ms_size        (ms_size),
+    .ms_width       (ms_width)
+  );
+
+  fbc_packer u_packer (
+    .clk            (core_clk),
+    .rst_n          (core_logic_rst_n),
+    .scan_en        (scan_en),
+    .ms_valid       (ms_valid),
+    .ms_ready       (ms_ready),
+    .ms_ctx         (ms_ctx),
+    .ms_mode        (ms_mode),
+    .ms_size        (ms_size),
+    .ms_width       (ms_width),
+    .rs_pixels      (rs_pixels),
+    .rs_reference   (rs_reference),
+    .pk_valid       (pk_valid),
+    .pk_ready       (pk_ready),
+    .pk_has_word    (pk_has_word),
+    .pk_word        (pk_word),
+    .pk_tile_end    (pk_tile_end),
+    .pk_mode        (pk_mode),
+    .pk_size        (pk_size),
+    .pk_ctx         (pk_ctx)
+  );
 
   fbc_writer u_writer (
     .clk              (core_clk),
