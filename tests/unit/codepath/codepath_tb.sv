@@ -270,6 +270,12 @@ module codepath_tb;
     end
   end
 
+  int idle_edges = 0;
+
+  always @(posedge u_residual.gated_clk) idle_edges++;
+  always @(posedge u_mode_select.gated_clk) idle_edges++;
+  always @(posedge u_packer.gated_clk) idle_edges++;
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -312,6 +318,14 @@ module codepath_tb;
       @(posedge clk);
     end
     repeat (5) @(posedge clk);
+
+    // Unit clocks must stop once the last tile has left
+    idle_edges = 0;
+    repeat (20) @(posedge clk);
+    if (idle_edges != 0) begin
+      $error("%0d gated clock edges with no tile in flight", idle_edges);
+      errors++;
+    end
 
     if (expects.size() != 0) begin
       $error("timed out with %0d transfers outstanding", expects.size());
