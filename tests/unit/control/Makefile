@@ -15,9 +15,9 @@ RTL_FILES := $(ROOT)/rtl/fbc_sync.sv $(COMMON)
 # Random initial values in every flop, so power-up is tested from any state
 SIM_FLAGS := --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-ZERODLY lint.vlt --x-assign unique --x-initial unique
 
-.PHONY: test lint bridge bridge_jitter regs
+.PHONY: test lint bridge bridge_jitter regs four_state synth
 
-test: lint bridge bridge_jitter regs
+test: lint bridge bridge_jitter regs four_state
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module fbc_apb_bridge lint.vlt $(RTL_FILES)
@@ -51,3 +51,31 @@ bridge_jitter: $(BUILD)/jitter/Vbridge_tb
 regs: $(BUILD)/regs/Vregs_tb
 	@$< +verilator+rand+reset+2 | tee $(BUILD)/regs.log | grep -E "^(PASS|FAIL|ERROR)"
 	@grep -q "^PASS" $(BUILD)/regs.log
+
+# Both benches in Icarus, where every flop starts unknown
+four_state: bridge_tb.sv regs_tb.sv $(RTL_FILES)
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -o $(BUILD)/icarus/bridge.vvp $(RTL_FILES) bridge_tb.sv 2> $(BUILD)/icarus/bridge.log
+	iverilog -g2012 -o $(BUILD)/icarus/regs.vvp $(RTL_FILES) regs_tb.sv 2> $(BUILD)/icarus/regs.log
+	vvp -n $(BUILD)/icarus/bridge.vvp +seed=3 +accesses=200 | tee $(BUILD)/icarus/bridge_run.log | grep -E "^(PASS|FAIL|ERROR)"
+	grep -q "^PASS" $(BUILD)/icarus/bridge_run.log
+	vvp -n $(BUILD)/icarus/regs.vvp | tee $(BUILD)/icarus/regs_run.log | grep -E "^(PASS|FAIL|ERROR)"
+	grep -q "^PASS" $(BUILD)/icarus/regs_run.log
+
+# Quick synthesis and worst register path of each unit
+UNITS := fbc_regs fbc_apb_bridge
+
+synth:
+	mkdir -p $(BUILD)/lib
+	for group in AO INVBUF OA SIMPLE; do \
+	  for f in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_LVT_SS_nldm_*.lib.gz; do \
+	    zcat $$f > $(BUILD)/lib/$$(basename $$f .gz); done; done
+	cp $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(BUILD)/lib/
+	for unit in $(UNITS); do \
+	  cd $(ROOT) && UNIT=$$unit BUILD=$(BUILD) \
+	    yosys -q -c tests/unit/control/synth.tcl -l $(BUILD)/$$unit.synth.log || exit 1; \
+	  UNIT=$$unit BUILD=$(BUILD) sta -no_splash -exit tests/unit/control/sta.tcl \
+	    > $(BUILD)/$$unit.sta.rpt || exit 1; \
+	  grep -E "Chip area|cells$$" $(BUILD)/$$unit.stat; \
+	  grep -E "^(wns|slack)" $(BUILD)/$$unit.sta.rpt | head -1; \
+	done

@@ -25,6 +25,7 @@ module bridge_tb;
   logic p_port_en;
   logic p_rst_n;
   int   seed;
+  int   random_state;
   int   pclk_phase;
   int   errors;
 
@@ -32,7 +33,8 @@ module bridge_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    void'($urandom(seed));
+    random_state = seed;
+    void'($urandom(random_state));
     pclk_phase = $urandom_range(2 * PCLK_HALF - 1);
     errors     = 0;
   end
