@@ -262,8 +262,8 @@ module fbc_apb_bridge (
     end
   end
 
-  // The request toggle keeps its value through an APB reset to avoid a
-  // false request edge; the resync handshake sets it
+  // The request toggle keeps its value through an APB reset, so that no
+  // false request edge reaches the core. The resync handshake sets it.
   always_ff @(posedge pclk) begin
     if (p_rst_n) begin
       request_q <= request_d;

@@ -243,8 +243,8 @@ module fbc_regs #(
     end
   end
 
-  // The size compare is registered. An entry's size changes only when this
-  // descriptor itself starts a key frame, several cycles before any use.
+  // The size compare is registered. An entry's size changes only at a key
+  // frame start, which disarms, and a new arming is compared a cycle later.
   logic desc_size_match;
 
   always_comb begin
