@@ -59,6 +59,15 @@ module fbc_ref_decoder (
     next_payload_address = (address == PAYLOAD_LAST) ? PAYLOAD_FIRST : address + 8'd1;
   endfunction
 
+  function automatic int byte_of(input int block, input int column);
+    case (block)
+      0:       byte_of = 2 * column;
+      1:       byte_of = 8 + 2 * column;
+      2:       byte_of = 4 * column + 1;
+      default: byte_of = 4 * column + 3;
+    endcase
+  endfunction
+
   // Widths above 9 never occur in a valid code, and are read as 9
   function automatic logic [3:0] clamp_width(input logic [3:0] code);
     clamp_width = (code > 4'd9) ? 4'd9 : code;
@@ -114,7 +123,8 @@ module fbc_ref_decoder (
   logic [1:0]   next_snoop_q;
   logic [8:0]   next_position_q;
   logic [1:0]   next_id_q;
-  logic [511:0] next_code_q;
+  logic [255:0] next_low_q;
+  logic [255:0] next_high_q;
 
   logic         cur_valid_q;
   logic         cur_raw_q;
@@ -134,7 +144,7 @@ module fbc_ref_decoder (
 
   logic         build_full_q;
   logic [1:0]   build_id_q;
-  logic [511:0] build_tile_q;
+  logic [511:0] build_tile;
   logic         out_valid_q;
   logic [1:0]   out_id_q;
   logic [511:0] out_tile_q;
@@ -445,16 +455,32 @@ module fbc_ref_decoder (
       next_position_q <= payload_consumed_q;
       next_id_q       <= head_id;
     end
-    if (word0_arrival) begin
-      next_code_q[255:0] <= window_data;
-    end else if (snoop0_hit) begin
-      next_code_q[255:0] <= beat_data;
-    end
-    if (word1_arrival) begin
-      next_code_q[511:256] <= window_data;
-    end else if (snoop1_hit) begin
-      next_code_q[511:256] <= beat_data;
-    end
+  end
+
+  // Wide registers load through their own clock gates, not hold muxes
+  logic next_low_clk;
+  logic next_high_clk;
+
+  fbc_clock_gate u_next_low_clock_gate (
+    .clk       (gated_clk),
+    .enable    (word0_arrival || snoop0_hit),
+    .scan_en   (scan_en),
+    .gated_clk (next_low_clk)
+  );
+
+  fbc_clock_gate u_next_high_clock_gate (
+    .clk       (gated_clk),
+    .enable    (word1_arrival || snoop1_hit),
+    .scan_en   (scan_en),
+    .gated_clk (next_high_clk)
+  );
+
+  always_ff @(posedge next_low_clk) begin
+    next_low_q <= word0_arrival ? window_data : beat_data;
+  end
+
+  always_ff @(posedge next_high_clk) begin
+    next_high_q <= word1_arrival ? window_data : beat_data;
   end
 
   // ==========================================================================
@@ -468,7 +494,7 @@ module fbc_ref_decoder (
   logic [3:0] first_width;
   logic [3:0] scan_width;
 
-  assign first_width = clamp_width(next_code_q[3:0]);
+  assign first_width = clamp_width(next_low_q[3:0]);
   assign scan_width  = clamp_width(cur_code_q[{scan_q, 2'b00} +: 4]);
 
   always_ff @(posedge gated_clk) begin
@@ -493,7 +519,6 @@ module fbc_ref_decoder (
       if (transfer) begin
         cur_raw_q  <= next_raw_q;
         cur_id_q   <= next_id_q;
-        cur_code_q <= next_code_q;
         width_q    <= first_width;
         start_q    <= 7'd0;
         scan_q     <= 7'd1 + {1'b0, first_width, 2'b00};
@@ -505,15 +530,46 @@ module fbc_ref_decoder (
     end
   end
 
+  logic cur_clk;
+
+  fbc_clock_gate u_cur_clock_gate (
+    .clk       (gated_clk),
+    .enable    (transfer),
+    .scan_en   (scan_en),
+    .gated_clk (cur_clk)
+  );
+
+  always_ff @(posedge cur_clk) begin
+    cur_code_q <= {next_high_q, next_low_q};
+  end
+
   // ==========================================================================
   // Sample extraction
   // ==========================================================================
 
+  logic [6:0]   sample_shift;
+  logic [651:0] padded_code;
+  logic [395:0] shift_256;
+  logic [267:0] shift_128;
+  logic [203:0] shift_64;
+  logic [171:0] shift_32;
+  logic [155:0] shift_16;
+  logic [147:0] shift_8;
   logic [143:0] sample_bits;
   logic [7:0]   residual [16];
   logic         emit;
 
-  assign sample_bits = 144'(cur_code_q >> {start_q + 7'd1, 2'b00});
+  // The samples start one nibble after the width code. The funnel takes the
+  // largest step first, so each stage keeps only the bits still reachable.
+  assign sample_shift = start_q + 7'd1;
+  assign padded_code  = {140'd0, cur_code_q};
+  assign shift_256    = sample_shift[6] ? padded_code[256 +: 396] : padded_code[395:0];
+  assign shift_128    = sample_shift[5] ? shift_256[128 +: 268] : shift_256[267:0];
+  assign shift_64     = sample_shift[4] ? shift_128[64 +: 204] : shift_128[203:0];
+  assign shift_32     = sample_shift[3] ? shift_64[32 +: 172] : shift_64[171:0];
+  assign shift_16     = sample_shift[2] ? shift_32[16 +: 156] : shift_32[155:0];
+  assign shift_8      = sample_shift[1] ? shift_16[8 +: 148] : shift_16[147:0];
+  assign sample_bits  = sample_shift[0] ? shift_8[4 +: 144] : shift_8[143:0];
 
   // Sample j sits at bit j*w; its residual is sign-extended from w bits to 8,
   // which is exact modulo 256 for every width up to 9
@@ -613,20 +669,30 @@ module fbc_ref_decoder (
     end
   end
 
-  // Subblock bytes in a row: Y0-Y3 at 0,2,4,6, Y4-Y7 at 8..14, U at 1,5,9,13, V at 3,7,11,15
-  always_ff @(posedge gated_clk) begin
-    if (build_write && stage_raw_q) begin
-      build_tile_q <= cur_code_q;
-    end else if (build_write) begin
-      for (int row = 0; row < 4; row++) begin
-        for (int column = 0; column < 4; column++) begin
-          case (stage_block_q)
-            2'd0:    build_tile_q[128 * row + 8 * (2 * column) +: 8]     <= sample_value[row][column];
-            2'd1:    build_tile_q[128 * row + 8 * (8 + 2 * column) +: 8] <= sample_value[row][column];
-            2'd2:    build_tile_q[128 * row + 8 * (4 * column + 1) +: 8] <= sample_value[row][column];
-            default: build_tile_q[128 * row + 8 * (4 * column + 3) +: 8] <= sample_value[row][column];
-          endcase
+  // Each subblock's bytes load through their own gate, from the rebuilt
+  // samples or, for a raw tile, from the code. In a row, Y0-Y3 sit at bytes
+  // 0, 2, 4, 6, Y4-Y7 at 8 to 14, U at 1, 5, 9, 13 and V at 3, 7, 11, 15.
+  logic [3:0] block_clk;
+
+  for (genvar block = 0; block < 4; block++) begin : g_block
+    fbc_clock_gate u_build_clock_gate (
+      .clk       (gated_clk),
+      .enable    (build_write && (stage_raw_q || (stage_block_q == 2'(block)))),
+      .scan_en   (scan_en),
+      .gated_clk (block_clk[block])
+    );
+
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      for (genvar column = 0; column < 4; column++) begin : g_column
+        localparam int Position = 128 * row + 8 * byte_of(block, column);
+
+        logic [7:0] byte_q;
+
+        always_ff @(posedge block_clk[block]) begin
+          byte_q <= stage_raw_q ? cur_code_q[Position +: 8] : sample_value[row][column];
         end
+
+        assign build_tile[Position +: 8] = byte_q;
       end
     end
   end
@@ -639,10 +705,17 @@ module fbc_ref_decoder (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (out_load) begin
-      out_tile_q <= build_tile_q;
-    end
+  logic out_clk;
+
+  fbc_clock_gate u_out_clock_gate (
+    .clk       (gated_clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_tile_q <= build_tile;
   end
 
   assign ref_valid = out_valid_q;

@@ -133,7 +133,11 @@ module fbc_ref_fetch (
   logic [9:0]  payload_pending_q;
   logic [1:0]  cam_wait_q;
 
-  // Ring counters
+  // Ring counters, and free space as last seen from the decoder's counts
+  logic [5:0]  header_space_q;
+  logic [5:0]  header_seen_q;
+  logic [8:0]  payload_space_q;
+  logic [8:0]  payload_seen_q;
   logic [5:0]  header_issued_q;
   logic [5:0]  header_written_q;
   logic [8:0]  payload_issued_q;
@@ -165,33 +169,44 @@ module fbc_ref_fetch (
   logic        read_error_q;
   logic        fetch_idle_q;
 
+  logic        accept;
+  logic        drop;
+  logic        push;
+
   // ==========================================================================
   // Burst selection
   // ==========================================================================
 
   logic       ar_fire;
   logic       ar_load;
-  logic [5:0] header_space;
   logic [5:0] header_to_row_end;
   logic [7:0] header_to_boundary;
   logic [4:0] header_reach;
   logic [4:0] header_length;
   logic       cam_ready;
   logic       header_allowed;
-  logic [8:0] payload_in_use;
-  logic [8:0] payload_space;
+  logic       header_candidate_q;
+  logic [4:0] header_length_q;
   logic [7:0] payload_to_boundary;
   logic [4:0] payload_reach;
   logic [4:0] payload_length;
   logic       payload_allowed;
+  logic       payload_candidate_q;
+  logic [4:0] payload_length_q;
+  logic       fresh_q;
+  logic       header_go;
   logic       issue_header;
   logic       issue_payload;
+
+  // Bursts are chosen in one cycle and issued from flops in the next, at most
+  // one every two cycles, which still outruns the R channel. A candidate goes
+  // stale only through an issue or a new job, since space and known payload
+  // only grow meanwhile. The camera entry is checked again when it issues.
 
   assign ar_fire = ar_valid_q & port_en & m_ref_arready;
   assign ar_load = !ar_valid_q || ar_fire;
 
   // Header bursts stay within one row, so one count check covers the burst
-  assign header_space       = HEADER_WORDS - (header_issued_q - header_consumed);
   assign header_to_row_end  = row_words_q - header_word_q;
   assign header_to_boundary = 8'd128 - {1'b0, header_address_q[6:0]};
 
@@ -204,8 +219,8 @@ module fbc_ref_fetch (
       header_reach = header_to_boundary[4:0];
     end
     header_length = header_reach;
-    if (header_space < {1'b0, header_reach}) begin
-      header_length = header_space[4:0];
+    if (header_space_q < {1'b0, header_reach}) begin
+      header_length = header_space_q[4:0];
     end
   end
 
@@ -220,8 +235,6 @@ module fbc_ref_fetch (
   // first (s+1)T words all belong to strips 0 to s, and each header read adds
   // the second words of its two-word tiles. Payload reads thus start with the
   // header reads instead of one round trip after them.
-  assign payload_in_use      = payload_issued_q - payload_consumed;
-  assign payload_space       = PAYLOAD_WORDS - payload_in_use;
   assign payload_to_boundary = 8'd128 - {1'b0, payload_address_q[6:0]};
 
   always_comb begin
@@ -233,16 +246,34 @@ module fbc_ref_fetch (
       payload_reach = payload_to_boundary[4:0];
     end
     payload_length = payload_reach;
-    if (payload_space < {4'b0000, payload_reach}) begin
-      payload_length = payload_space[4:0];
+    if (payload_space_q < {4'b0000, payload_reach}) begin
+      payload_length = payload_space_q[4:0];
     end
   end
 
   assign payload_allowed = issue_active_q && !issue_aborted_q && (payload_length != 5'd0) &&
                            ((payload_length == payload_reach) || (payload_length >= PAYLOAD_STEP));
 
-  assign issue_header  = ar_load && header_allowed;
-  assign issue_payload = ar_load && !header_allowed && payload_allowed;
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      fresh_q             <= 1'b0;
+      header_candidate_q  <= 1'b0;
+      payload_candidate_q <= 1'b0;
+    end else begin
+      fresh_q             <= !issue_header && !issue_payload && !push;
+      header_candidate_q  <= header_allowed;
+      payload_candidate_q <= payload_allowed;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    header_length_q  <= header_length;
+    payload_length_q <= payload_length;
+  end
+
+  assign header_go     = header_candidate_q && cam_valid && (cam_tag == tag_q);
+  assign issue_header  = ar_load && fresh_q && issue_active_q && !issue_aborted_q && header_go;
+  assign issue_payload = ar_load && fresh_q && issue_active_q && !issue_aborted_q && !header_go && payload_candidate_q;
 
   // ==========================================================================
   // AR channel
@@ -259,10 +290,10 @@ module fbc_ref_fetch (
   always_ff @(posedge gated_clk) begin
     if (issue_header) begin
       ar_address_q <= header_address_q;
-      ar_length_q  <= 4'(header_length - 5'd1);
+      ar_length_q  <= 4'(header_length_q - 5'd1);
     end else if (issue_payload) begin
       ar_address_q <= payload_address_q;
-      ar_length_q  <= 4'(payload_length - 5'd1);
+      ar_length_q  <= 4'(payload_length_q - 5'd1);
     end
   end
 
@@ -326,6 +357,8 @@ module fbc_ref_fetch (
   logic       payload_write;
   logic [7:0] write_address;
   logic [3:0] header_second_words;
+  logic       second_add_q;
+  logic [3:0] second_words_q;
 
   // A beat is a header beat once every payload beat issued ahead of its burst has arrived
   assign header_beat   = (burst_count_q != 3'd0) && (burst_position_q[0] == payload_written_q);
@@ -340,6 +373,21 @@ module fbc_ref_fetch (
       if (skid_data_q[0][32 * slot + 2 +: 10] > 10'd256) begin
         header_second_words = header_second_words + 4'd1;
       end
+    end
+  end
+
+  // The count joins the known payload one cycle after the beat is written
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      second_add_q <= 1'b0;
+    end else begin
+      second_add_q <= header_write && !issue_aborted_q;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (header_write) begin
+      second_words_q <= header_second_words;
     end
   end
 
@@ -418,7 +466,7 @@ module fbc_ref_fetch (
 
     if (issue_header) begin
       burst_position_next[burst_count_next[1:0]] = payload_issued_q;
-      burst_length_next[burst_count_next[1:0]]   = header_length;
+      burst_length_next[burst_count_next[1:0]]   = header_length_q;
       burst_count_next = burst_count_next + 3'd1;
     end
   end
@@ -438,6 +486,35 @@ module fbc_ref_fetch (
     end
   end
 
+  // Space freed by the decoder counts one cycle late, which is safe
+  logic [5:0] header_space_free;
+  logic [8:0] payload_space_free;
+
+  assign header_space_free  = header_space_q + (header_consumed - header_seen_q);
+  assign payload_space_free = payload_space_q + (payload_consumed - payload_seen_q);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      header_space_q  <= HEADER_WORDS;
+      header_seen_q   <= 6'd0;
+      payload_space_q <= PAYLOAD_WORDS;
+      payload_seen_q  <= 9'd0;
+    end else begin
+      header_seen_q  <= header_consumed;
+      payload_seen_q <= payload_consumed;
+      if (issue_header) begin
+        header_space_q <= header_space_free - {1'b0, header_length_q};
+      end else begin
+        header_space_q <= header_space_free;
+      end
+      if (issue_payload) begin
+        payload_space_q <= payload_space_free - {4'd0, payload_length_q};
+      end else begin
+        payload_space_q <= payload_space_free;
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       header_issued_q         <= 6'd0;
@@ -447,10 +524,10 @@ module fbc_ref_fetch (
       payload_write_address_q <= PAYLOAD_FIRST;
     end else begin
       if (issue_header) begin
-        header_issued_q <= header_issued_q + {1'b0, header_length};
+        header_issued_q <= header_issued_q + {1'b0, header_length_q};
       end
       if (issue_payload) begin
-        payload_issued_q <= payload_issued_q + {4'd0, payload_length};
+        payload_issued_q <= payload_issued_q + {4'd0, payload_length_q};
       end
       if (header_write) begin
         header_written_q <= header_written_q + 6'd1;
@@ -475,9 +552,6 @@ module fbc_ref_fetch (
   // Job queue
   // ==========================================================================
 
-  logic       accept;
-  logic       drop;
-  logic       push;
   logic       close_now;
   logic       abort_match;
   logic [1:0] queue_count_next;
@@ -495,7 +569,7 @@ module fbc_ref_fetch (
                                    ((queue_count_q == 2'd2) && (queue_q[1].id == abort_id_q)));
 
   // Header beats still in flight belong to this job, so it closes only after them
-  assign close_now = issue_active_q && (header_issued_q == header_written_q) &&
+  assign close_now = issue_active_q && (header_issued_q == header_written_q) && !second_add_q &&
                      (issue_aborted_q || ((header_strip_q == strips_q) && (payload_pending_q == 10'd0)));
 
   always_comb begin
@@ -585,9 +659,30 @@ module fbc_ref_fetch (
   // Issuing job
   // ==========================================================================
 
-  logic [5:0] header_word_next;
+  logic [5:0]  header_word_next;
+  logic [9:0]  pending_common;
+  logic [9:0]  pending_after_header;
+  logic [9:0]  pending_after_payload;
+  logic [7:0]  header_low_sum;
+  logic [7:0]  payload_low_sum;
+  logic [26:0] header_address_next;
+  logic [26:0] payload_address_next;
 
-  assign header_word_next = header_word_q + {1'b0, header_length};
+  assign header_word_next = header_word_q + {1'b0, header_length_q};
+
+  // arready has 410 ps of its cycle gone, so every update is computed ahead
+  // and the issue only selects it
+  assign pending_common        = payload_pending_q + (second_add_q ? {6'd0, second_words_q} : 10'd0);
+  assign pending_after_header  = pending_common + ((header_word_q == 6'd0) ? {1'b0, width_q} : 10'd0);
+  assign pending_after_payload = pending_common - {5'd0, payload_length_q};
+
+  // A burst never crosses 4 KB, so the address above it only steps by one
+  assign header_low_sum       = {1'b0, header_address_q[6:0]} + {3'd0, header_length_q};
+  assign payload_low_sum      = {1'b0, payload_address_q[6:0]} + {3'd0, payload_length_q};
+  assign header_address_next  = {header_low_sum[7] ? header_address_q[26:7] + 20'd1 : header_address_q[26:7],
+                                 header_low_sum[6:0]};
+  assign payload_address_next = {payload_low_sum[7] ? payload_address_q[26:7] + 20'd1 : payload_address_q[26:7],
+                                 payload_low_sum[6:0]};
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -632,10 +727,13 @@ module fbc_ref_fetch (
           header_word_q <= header_word_next;
         end
       end
-      payload_pending_q <= payload_pending_q +
-                           ((issue_header && (header_word_q == 6'd0)) ? {1'b0, width_q} : 10'd0) +
-                           ((header_write && !issue_aborted_q) ? {6'd0, header_second_words} : 10'd0) -
-                           (issue_payload ? {5'd0, payload_length} : 10'd0);
+      if (issue_header) begin
+        payload_pending_q <= pending_after_header;
+      end else if (issue_payload) begin
+        payload_pending_q <= pending_after_payload;
+      end else begin
+        payload_pending_q <= pending_common;
+      end
     end
   end
 
@@ -645,10 +743,10 @@ module fbc_ref_fetch (
       payload_address_q <= job_pay_base[31:5];
     end else begin
       if (issue_header) begin
-        header_address_q <= header_address_q + {22'd0, header_length};
+        header_address_q <= header_address_next;
       end
       if (issue_payload) begin
-        payload_address_q <= payload_address_q + {22'd0, payload_length};
+        payload_address_q <= payload_address_next;
       end
     end
   end
