@@ -10,7 +10,7 @@ FORMER := $(COMMON) $(ROOT)/rtl/fbc_tile_former.sv
 WRITER := $(COMMON) $(ROOT)/rtl/fbc_writer.sv
 SIM    := verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal
 
-.PHONY: test lint former writer
+.PHONY: test lint former writer synth
 
 test: lint former writer
 
@@ -39,3 +39,17 @@ $(BUILD)/former%/Vformer_tb: former_tb.sv lint.vlt $(FORMER)
 
 $(BUILD)/writer/Vwriter_tb: writer_tb.sv lint.vlt $(WRITER)
 	$(SIM) --top-module writer_tb --Mdir $(BUILD)/writer lint.vlt $(WRITER) $(MODELS) writer_tb.sv
+
+# Quick synthesis at SS against the kit that flow/kit_setup.sh builds
+synth:
+	test -f $(ROOT)/build/kit/lib/fakeram_256x64.lib || { echo "synth: build/kit is missing, run flow/kit_setup.sh"; exit 1; }
+	for job in fbc_tile_former:4 fbc_tile_former:8 fbc_writer:8; do \
+	  unit=$${job%:*}; lanes=$${job#*:}; \
+	  (cd $(ROOT) && UNIT=$$unit LANES=$$lanes OUT=$(BUILD) yosys -q -c tests/unit/ports/synth.tcl) > $(BUILD)/$$unit.l$$lanes.synth.log 2>&1 || exit 1; \
+	  (cd $(ROOT) && UNIT=$$unit LANES=$$lanes OUT=$(BUILD) sta -no_splash -exit tests/unit/ports/sta.tcl) > $(BUILD)/$$unit.l$$lanes.sta.rpt 2>&1 || exit 1; \
+	  cells=$$(awk '/ cells$$/ {print $$1}' $(BUILD)/$$unit.l$$lanes.stat); \
+	  flops=$$(awk '/DFFHQN/ {sum += $$1} END {print sum}' $(BUILD)/$$unit.l$$lanes.stat); \
+	  slack=$$(awk '/^worst slack/ {print $$4}' $(BUILD)/$$unit.l$$lanes.sta.rpt); \
+	  test -n "$$cells" -a -n "$$slack" || { echo "synth: no figures for $$unit"; exit 1; }; \
+	  echo "$$unit LANES=$$lanes: $$cells cells with macros, $$flops flops, worst slack $$slack ps"; \
+	done
