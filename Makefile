@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------------------
+# Makefile    Build flow of the fbc block
+# ------------------------------------------------------------------------------
+# Every stage is keyed on the content of its scripts, settings and inputs, and
+# on the key of the stage before it. An unchanged stage is not rerun.
+
+LANES     ?= 8
+NUM_CORES ?= 8
+DESIGN    ?= design.json
+BUILD     ?= build/fbc
+
+KIT   := build/kit
+KEYS  := $(BUILD)/keys
+LOGS  := $(BUILD)/logs
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+YOSYS    := yosys
+KEY      := flow/stage_key.sh
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
+
+export FLOW_HOME
+export BUILD_DIR := $(BUILD)
+export NUM_CORES
+export LANES
+export DESIGN_FILES
+
+.DELETE_ON_ERROR:
+.PHONY: all kit synth floorplan pdn gplace place check-floorplan test-flow ci-flow early clean-flow FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+OPENROAD_COMMON := flow/settings.tcl flow/load.tcl
+
+# The kit serves every build, so its key lives beside it
+$(KIT)/setup.key: FORCE
+	@$(KEY) $@ FLOW_HOME=$(FLOW_HOME) -- flow/kit_setup.sh
+
+$(KEYS)/synth.key: $(KIT)/setup.key FORCE
+	@$(KEY) $@ LANES=$(LANES) -- flow/synth.tcl flow/settings.tcl $(DESIGN) $(DESIGN_FILES) $<
+
+$(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
+	@$(KEY) $@ -- flow/floorplan.tcl flow/scan.tcl $(OPENROAD_COMMON) $<
+
+$(KEYS)/pdn.key: $(KEYS)/floorplan.key FORCE
+	@$(KEY) $@ -- flow/pdn.tcl $(OPENROAD_COMMON) $<
+
+$(KEYS)/gplace.key: $(KEYS)/pdn.key FORCE
+	@$(KEY) $@ -- flow/gplace.tcl flow/scan.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
+
+$(KEYS)/place.key: $(KEYS)/gplace.key FORCE
+	@$(KEY) $@ -- flow/place.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+$(KIT)/manifest.sha256: $(KIT)/setup.key
+	@mkdir -p $(LOGS)
+	flow/kit_setup.sh $(KIT) > $(LOGS)/0_kit.log 2>&1 || (tail -5 $(LOGS)/0_kit.log; exit 1)
+
+$(BUILD)/1_synth.v: $(KEYS)/synth.key | $(KIT)/manifest.sha256
+	@test -n "$(DESIGN_FILES)" || (echo "$(DESIGN) lists no files" >&2; exit 1)
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	@cat $(BUILD)/reports/synth_units.txt
+
+$(BUILD)/2_floorplan.odb: $(KEYS)/floorplan.key | $(BUILD)/1_synth.v
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
+
+$(BUILD)/3_pdn.odb: $(KEYS)/pdn.key | $(BUILD)/2_floorplan.odb
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || (tail -20 $(LOGS)/3_pdn.log; exit 1)
+
+$(BUILD)/4_gplace.odb: $(KEYS)/gplace.key | $(BUILD)/3_pdn.odb
+	$(OPENROAD) flow/gplace.tcl > $(LOGS)/4_gplace.log 2>&1 || (tail -20 $(LOGS)/4_gplace.log; exit 1)
+
+$(BUILD)/4_place.odb: $(KEYS)/place.key | $(BUILD)/4_gplace.odb
+	$(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || (tail -20 $(LOGS)/4_place.log; exit 1)
+	@cat $(BUILD)/reports/4_place_summary.txt
+
+kit:       $(KIT)/manifest.sha256
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+gplace:    $(BUILD)/4_gplace.odb
+place:     $(BUILD)/4_place.odb
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+PLACED_DB ?= $(BUILD)/4_place.odb
+
+check-floorplan:
+	FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(PLACED_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(LOGS)/check_floorplan.log; exit $$status
+
+test-flow:
+	tests/flow/run.sh $(PLACED_DB)
+
+ci-flow: gplace
+	$(MAKE) check-floorplan PLACED_DB=$(BUILD)/4_gplace.odb
+	$(MAKE) test-flow PLACED_DB=$(BUILD)/4_gplace.odb
+
+early: gplace
+	signoff run signoff/fbc.toml --early $(BUILD)/4_gplace.odb --out build/flow_a/early
+
+clean-flow:
+	rm -rf $(BUILD)
+
+-include flow/backend.mk
