@@ -49,6 +49,7 @@ module fbc_tile_former
 
   typedef enum logic [1:0] {
     STATE_SEEK,
+    STATE_OFFER,
     STATE_START,
     STATE_FRAME
   } state_t;
@@ -109,17 +110,22 @@ module fbc_tile_former
   // Registers
   // ==========================================================================
 
-  // Input skid buffer
-  logic       tready_q;
-  logic       head_valid_q;
-  logic       spare_valid_q;
-  beat_t      head_q;
-  beat_t      spare_q;
-  logic [1:0] port_line_q;
+  // Input skid buffer, entry 0 at its head
+  logic            tready_q;
+  logic [2:0]      skid_valid_q;
+  beat_t [2:0]     skid_q;
+  logic            head_valid_q;
+  logic [127:0]    head_data;
+  logic            head_last;
+  logic            head_user;
+  logic [1:0]      port_line_q;
+  logic            peek_q;
+  logic            drop_pending_q;
 
   // Frame and line position of the beats leaving the skid buffer
   state_t     state_q;
   logic       fs_req_q;
+  logic [3:0] fs_camera_q;
   logic       slot_q;
   logic       key_q;
   logic [1:0] ref_id_q;
@@ -171,19 +177,22 @@ module fbc_tile_former
   logic        line_beat_error;
   logic        tile_beat_accept;
   logic        tile_beat_error;
-  logic        head_beat_error;
   tile_ctx_t   tile_ctx;
   tile_ctx_t   marker_ctx;
 
   logic        pop;
   logic        push;
-  logic        head_valid_next;
-  logic        spare_valid_next;
-  beat_t       head_next;
-  beat_t       spare_next;
+  logic        skid_pop;
+  logic [2:0]  skid_valid_next;
+  beat_t [2:0] skid_next;
+  logic [1:0]  skid_count_next;
   logic [1:0]  port_line_next;
+  logic        peek_next;
+  logic        drop_pending_next;
+  logic        seek_start;
 
   state_t      state_next;
+  state_t      state_final;
   logic        fs_req_next;
   logic [1:0]  line_next;
   logic [7:0]  beat_next;
@@ -214,7 +223,7 @@ module fbc_tile_former
   logic [2:0]  bank_write;
   logic [2:0]  bank_read;
 
-  logic        tuser_hold;
+  logic        pop_certain;
   logic        room;
   logic        wanted;
   logic        tready_next;
@@ -223,6 +232,11 @@ module fbc_tile_former
   assign port_beat.last = s_axis_tlast;
   assign port_beat.user = s_axis_tuser;
   assign port_beat.dest = s_axis_tdest;
+
+  assign head_valid_q = skid_valid_q[0];
+  assign head_data    = skid_q[0].data;
+  assign head_last    = skid_q[0].last;
+  assign head_user    = skid_q[0].user;
 
   assign s_axis_tready = tready_q && port_en;
   assign accept        = s_axis_tvalid && s_axis_tready;
@@ -234,15 +248,14 @@ module fbc_tile_former
 
   // Lines 0 to 2 are checked as they leave the skid buffer
   assign lines_active    = in_frame && (line_q != 2'd3) && head_valid_q;
-  assign line_beat_error = (head_q.user && !first_beat_q) || (head_q.last != last_beat);
+  assign line_beat_error = (head_user && !first_beat_q) || (head_last != last_beat);
 
-  // A line-3 beat is checked at the port, or in the skid buffer when row 2
-  // was still held by the lanes. The port counts lines by tlast alone, so a
-  // line-2 error found in the same cycle turns the beat into a discarded one.
+  // A line-3 beat is checked at the port. The port counts lines by tlast
+  // alone, so a line-2 error found in the same cycle turns the beat into a
+  // discarded one.
   assign tile_beat_accept = accept && in_frame && (port_line_q == 2'd3) && (phase_q == 2'd3) &&
                             !line_abort;
   assign tile_beat_error  = s_axis_tuser || (s_axis_tlast != last_tile);
-  assign head_beat_error  = head_q.user || (head_q.last != last_tile);
 
   always_comb begin
     tile_ctx                = '0;
@@ -268,18 +281,44 @@ module fbc_tile_former
     beat_next       = beat_q;
     strip_next      = strip_q;
     first_beat_next = first_beat_q;
-    frame_load      = 1'b0;
-    line_abort      = 1'b0;
-    tile0_read      = 2'b00;
+    frame_load        = 1'b0;
+    line_abort        = 1'b0;
+    tile0_read        = 2'b00;
+    peek_next         = peek_q;
+    drop_pending_next = drop_pending_q;
 
     case (state_q)
+      // Beats are discarded up to a tuser beat. In peek mode the stream is
+      // held and the beat waiting at the port decides: a tuser beat is offered
+      // to the register file before it is taken, anything else is discarded.
       STATE_SEEK: begin
         if (head_valid_q) begin
-          if (head_q.user) begin
-            state_next = STATE_START;
-          end else begin
-            pop = 1'b1;
+          if (!head_user || drop_pending_q) begin
+            pop               = 1'b1;
+            drop_pending_next = 1'b0;
           end
+        end else if (peek_q && s_axis_tvalid) begin
+          if (s_axis_tuser) begin
+            state_next = STATE_OFFER;
+          end else begin
+            peek_next = 1'b0;
+          end
+        end
+      end
+
+      STATE_OFFER: begin
+        if (fs_req_q && fs_ack) begin
+          state_next      = STATE_FRAME;
+          frame_load      = 1'b1;
+          line_next       = 2'd0;
+          beat_next       = 8'd0;
+          strip_next      = 9'd0;
+          first_beat_next = 1'b1;
+          peek_next       = 1'b0;
+        end else if (fs_req_q && fs_drop) begin
+          state_next        = STATE_SEEK;
+          peek_next         = 1'b0;
+          drop_pending_next = 1'b1;
         end
       end
 
@@ -303,7 +342,7 @@ module fbc_tile_former
           tile0_read[1] = (line_q == 2'd2) && (beat_q == 8'd0);
           if (line_beat_error) begin
             line_abort = 1'b1;
-            if (head_q.user && !first_beat_q) begin
+            if (head_user && !first_beat_q) begin
               state_next = STATE_START;
             end else begin
               state_next = STATE_SEEK;
@@ -330,11 +369,11 @@ module fbc_tile_former
       strip_next = strip_q + 9'd1;
       if (last_strip) begin
         state_next = STATE_SEEK;
+        peek_next  = 1'b1;
       end
     end
     if (tile_abort) begin
-      state_next = (row_source == SOURCE_PORT) ? (s_axis_tuser ? STATE_START : STATE_SEEK)
-                                               : (head_q.user ? STATE_START : STATE_SEEK);
+      state_next = s_axis_tuser ? STATE_START : STATE_SEEK;
     end
   end
 
@@ -345,7 +384,7 @@ module fbc_tile_former
     tile_next      = tile_q;
     phase_next     = phase_q;
     read_tile_next = read_tile_q;
-    beat_held_next = beat_held_q || (tile_beat_accept && !row_free);
+    beat_held_next = beat_held_q || (tile_beat_accept && !tile_beat_error && !row_free);
     tile_abort     = 1'b0;
     tile_done      = 1'b0;
     row_load       = 1'b0;
@@ -396,16 +435,15 @@ module fbc_tile_former
         end
 
         default: begin
-          if (tile_beat_accept) begin
+          if (tile_beat_accept && !tile_beat_error) begin
             row_load           = 1'b1;
             row_source         = SOURCE_PORT;
             row_index_next     = 2'd3;
             row_ctx_next       = tile_ctx;
             row_ctx_next.stamp = stamp_q;
-            push               = s_axis_tuser;
-            tile_abort         = tile_beat_error;
-            tile_done          = !tile_beat_error;
-          end else if (beat_held_q && head_valid_q) begin
+            push               = 1'b0;
+            tile_done          = 1'b1;
+          end else if (beat_held_q && head_valid_q && (line_q == 2'd3)) begin
             row_load             = 1'b1;
             row_source           = SOURCE_HEAD;
             row_index_next       = 2'd3;
@@ -413,16 +451,23 @@ module fbc_tile_former
             row_ctx_next.stamp   = beat_stamp_q;
             row_ctx_next.stalled = 1'b1;
             beat_held_next       = 1'b0;
-            tile_abort           = head_beat_error;
-            tile_done            = !head_beat_error;
+            tile_done            = 1'b1;
           end
         end
       endcase
     end
 
-    // Abort marker in place of row 3
-    if (tile_abort) begin
-      row_ctx_next = marker_ctx;
+    // A failed line-3 beat ends the frame at once, with the abort marker in
+    // place of row 3, or queued behind row 2 while the lanes hold it. Only a
+    // tuser beat is kept, to start the next frame.
+    if (tile_beat_accept && tile_beat_error) begin
+      tile_abort = 1'b1;
+      push       = s_axis_tuser;
+      if (row_free) begin
+        row_load       = 1'b1;
+        row_index_next = 2'd3;
+        row_ctx_next   = marker_ctx;
+      end
     end
 
     // Rows of tiles 1 to T-1 are read once line 2 is complete and the row
@@ -451,34 +496,48 @@ module fbc_tile_former
 
   assign error = line_abort || tile_abort;
 
-  assign row_taken[0] = row_load && (row_source == SOURCE_ROW0) && !abort_pending_q;
-  assign row_taken[1] = row_load && (row_source == SOURCE_ROW1);
-  assign row_taken[2] = row_load && (row_source == SOURCE_ROW2);
+  // Row register loads, written out from flops alone so that no port input
+  // reaches the strip macros through the read that follows
+  assign row_taken[0] = row_free && in_frame && !abort_pending_q && (phase_q == 2'd0) &&
+                        strip_ready_q[0];
+  assign row_taken[1] = row_free && in_frame && !abort_pending_q && (phase_q == 2'd1) &&
+                        strip_ready_q[1];
+  assign row_taken[2] = row_free && in_frame && !abort_pending_q && (phase_q == 2'd2) &&
+                        strip_ready_q[2] && (tile_q != 8'd0);
 
-  // A held beat that failed its check leaves the skid buffer unless it starts
-  // the next frame
+  assign skid_pop = pop || (row_load && (row_source == SOURCE_HEAD));
+
   always_comb begin
-    head_next        = head_q;
-    spare_next       = spare_q;
-    head_valid_next  = head_valid_q;
-    spare_valid_next = spare_valid_q;
+    skid_next       = skid_q;
+    skid_valid_next = skid_valid_q;
 
-    if (pop || (row_source == SOURCE_HEAD && row_load && !head_q.user)) begin
-      head_next        = spare_q;
-      head_valid_next  = spare_valid_q;
-      spare_valid_next = 1'b0;
+    if (skid_pop) begin
+      skid_next[0]    = skid_q[1];
+      skid_next[1]    = skid_q[2];
+      skid_valid_next = {1'b0, skid_valid_q[2:1]};
     end
 
     if (push) begin
-      if (head_valid_next) begin
-        spare_next       = port_beat;
-        spare_valid_next = 1'b1;
+      if (!skid_valid_next[0]) begin
+        skid_next[0]       = port_beat;
+        skid_valid_next[0] = 1'b1;
+      end else if (!skid_valid_next[1]) begin
+        skid_next[1]       = port_beat;
+        skid_valid_next[1] = 1'b1;
       end else begin
-        head_next       = port_beat;
-        head_valid_next = 1'b1;
+        skid_next[2]       = port_beat;
+        skid_valid_next[2] = 1'b1;
       end
     end
   end
+
+  assign skid_count_next = 2'(skid_valid_next[0]) + 2'(skid_valid_next[1]) + 2'(skid_valid_next[2]);
+
+  // A tuser beat that reaches the head while beats are discarded asks for its
+  // frame start at once
+  assign seek_start  = (state_next == STATE_SEEK) && skid_valid_next[0] && skid_next[0].user &&
+                       !drop_pending_next;
+  assign state_final = seek_start ? STATE_START : state_next;
 
   // ==========================================================================
   // Skid buffer and tready
@@ -499,45 +558,57 @@ module fbc_tile_former
 
   assign row_valid_next = row_load || (row_valid_q && !row_ready);
 
-  // A tuser beat that has not started its frame holds the stream
-  assign tuser_hold = (head_valid_next && head_next.user &&
-                       !((state_next == STATE_FRAME) && first_beat_next)) ||
-                      (spare_valid_next && spare_next.user);
-
-  assign room = !spare_valid_next && !tuser_hold;
+  // The frame start takes two cycles after a tuser beat is taken, so the
+  // third entry and a pop that is certain keep lines 0 to 2 at a beat a cycle
+  assign pop_certain = (state_final == STATE_FRAME) && (line_next != 2'd3) && skid_valid_next[0] &&
+                       (first_beat_next || !skid_next[0].user);
+  assign room        = (skid_count_next < 2'd3) || pop_certain;
 
   // Line 3 takes its beat in the cycle before the lanes take row 3: with
-  // row 2 at eight lanes, one cycle after row 2 at four
-  assign wanted = (phase_next == 2'd3) && !beat_held_next && !spare_valid_next &&
+  // row 2 at eight lanes, one cycle after row 2 at four. At most the last
+  // beat of line 2 may still be waiting for its check.
+  assign wanted = (phase_next == 2'd3) && !beat_held_next && (skid_count_next <= 2'd1) &&
                   ((ROW_CYCLES == 1) || !row_valid_next);
 
-  assign tready_next = ((state_next == STATE_FRAME) && (port_line_next == 2'd3)) ? wanted : room;
-
-  always_ff @(posedge former_clk) begin
-    if (!rst_n) begin
-      tready_q      <= 1'b0;
-      head_valid_q  <= 1'b0;
-      spare_valid_q <= 1'b0;
-      port_line_q   <= 2'd0;
+  // The frame's last beat, held for its row 3, leaves the next tuser beat to
+  // peek mode
+  always_comb begin
+    if ((state_final == STATE_FRAME) && (port_line_next == 2'd3)) begin
+      tready_next = wanted;
+    end else if ((state_final == STATE_OFFER) || ((state_final == STATE_SEEK) && peek_next) ||
+                 (beat_held_next && last_tile && last_strip)) begin
+      tready_next = 1'b0;
     end else begin
-      tready_q      <= tready_next;
-      head_valid_q  <= head_valid_next;
-      spare_valid_q <= spare_valid_next;
-      port_line_q   <= port_line_next;
+      tready_next = room;
     end
   end
 
   always_ff @(posedge former_clk) begin
-    head_q  <= head_next;
-    spare_q <= spare_next;
+    if (!rst_n) begin
+      tready_q       <= 1'b0;
+      skid_valid_q   <= '0;
+      port_line_q    <= 2'd0;
+      peek_q         <= 1'b1;
+      drop_pending_q <= 1'b0;
+    end else begin
+      tready_q       <= tready_next;
+      skid_valid_q   <= skid_valid_next;
+      port_line_q    <= port_line_next;
+      peek_q         <= peek_next;
+      drop_pending_q <= drop_pending_next;
+    end
+  end
+
+  always_ff @(posedge former_clk) begin
+    skid_q <= skid_next;
   end
 
   // ==========================================================================
   // Frame state
   // ==========================================================================
 
-  assign fs_req_next = (state_next == STATE_START) && (fs_req_q || !stop) &&
-                       !(fs_req_q && (fs_ack || fs_drop));
+  assign fs_req_next = ((state_final == STATE_START) || (state_final == STATE_OFFER)) &&
+                       (fs_req_q || !stop) && !(fs_req_q && (fs_ack || fs_drop));
 
   always_ff @(posedge former_clk) begin
     if (!rst_n) begin
@@ -554,7 +625,7 @@ module fbc_tile_former
       line_error_q    <= 1'b0;
       abort_pending_q <= 1'b0;
     end else begin
-      state_q         <= state_next;
+      state_q         <= state_final;
       fs_req_q        <= fs_req_next;
       line_q          <= line_next;
       beat_q          <= beat_next;
@@ -565,7 +636,15 @@ module fbc_tile_former
       read_tile_q     <= read_tile_next;
       beat_held_q     <= beat_held_next;
       line_error_q    <= error;
-      abort_pending_q <= line_abort || (abort_pending_q && !row_free);
+      abort_pending_q <= line_abort || (tile_abort && !row_free) || (abort_pending_q && !row_free);
+    end
+  end
+
+  always_ff @(posedge former_clk) begin
+    if (state_q == STATE_SEEK && state_final == STATE_OFFER) begin
+      fs_camera_q <= s_axis_tdest;
+    end else if (state_q != STATE_START && state_final == STATE_START) begin
+      fs_camera_q <= skid_next[0].dest;
     end
   end
 
@@ -584,9 +663,9 @@ module fbc_tile_former
     if (error) begin
       line_error_slot_q <= slot_q;
     end
-    if (line_abort) begin
+    if (line_abort || tile_abort) begin
       abort_ctx_q   <= marker_ctx;
-      abort_index_q <= phase_loaded;
+      abort_index_q <= tile_abort ? 2'd3 : phase_loaded;
     end
   end
 
@@ -597,7 +676,7 @@ module fbc_tile_former
   end
 
   assign fs_req          = fs_req_q;
-  assign fs_camera       = head_q.dest;
+  assign fs_camera       = fs_camera_q;
   assign line_error      = line_error_q;
   assign line_error_slot = line_error_slot_q;
   assign former_idle     = !in_frame && !row_valid_q && !abort_pending_q;
@@ -630,7 +709,7 @@ module fbc_tile_former
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (head_q.data[63:0]),
+    .write_data (head_data[63:0]),
     .read_data  (bank_data[0][63:0])
   );
 
@@ -639,7 +718,7 @@ module fbc_tile_former
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (head_q.data[127:64]),
+    .write_data (head_data[127:64]),
     .read_data  (bank_data[0][127:64])
   );
 
@@ -648,7 +727,7 @@ module fbc_tile_former
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (head_q.data[63:0]),
+    .write_data (head_data[63:0]),
     .read_data  (bank_data[1][63:0])
   );
 
@@ -657,7 +736,7 @@ module fbc_tile_former
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (head_q.data[127:64]),
+    .write_data (head_data[127:64]),
     .read_data  (bank_data[1][127:64])
   );
 
@@ -666,7 +745,7 @@ module fbc_tile_former
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
-    .write_data (head_q.data[63:0]),
+    .write_data (head_data[63:0]),
     .read_data  (bank_data[2][63:0])
   );
 
@@ -675,7 +754,7 @@ module fbc_tile_former
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
-    .write_data (head_q.data[127:64]),
+    .write_data (head_data[127:64]),
     .read_data  (bank_data[2][127:64])
   );
 
@@ -707,7 +786,7 @@ module fbc_tile_former
 
   always_ff @(posedge strip_clk) begin
     if (tile0_read[1]) begin
-      line2_first_q <= head_q.data;
+      line2_first_q <= head_data;
     end
   end
 
@@ -733,7 +812,7 @@ module fbc_tile_former
         SOURCE_ROW2:        row_data_q <= strip_row_q[2];
         SOURCE_LINE2_FIRST: row_data_q <= line2_first_q;
         SOURCE_PORT:        row_data_q <= s_axis_tdata;
-        default:            row_data_q <= head_q.data;
+        default:            row_data_q <= head_data;
       endcase
     end
   end

@@ -86,12 +86,21 @@ module former_tb;
   // Test plan
   // ==========================================================================
 
+  // Flow class of a beat: whether the block must take it at once
+  localparam int BEAT_STRAY   = 0;
+  localparam int BEAT_PEEKED  = 1;
+  localparam int BEAT_BLIND   = 2;
+  localparam int BEAT_LINE    = 3;
+  localparam int BEAT_LINE3   = 4;
+  localparam int BEAT_DISCARD = 5;
+
   typedef struct {
     logic [127:0] data;
     bit           last;
     bit           user;
     logic [3:0]   dest;
     int           frame;
+    int           kind;
   } beat_t;
 
   typedef struct {
@@ -129,6 +138,8 @@ module former_tb;
   localparam int ERROR_TUSER   = 3;
 
   string        mode;
+  bit           peek_next_tuser = 1'b1;
+  bit           blind_start;
   bit           verbose;
   beat_t        beats[$];
   frame_t       frames[int];
@@ -145,7 +156,7 @@ module former_tb;
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
-  function automatic void add_junk(int count);
+  function automatic void add_junk(int count, int kind);
     for (int index = 0; index < count; index++) begin
       beat_t beat;
       beat.data  = random_data();
@@ -153,6 +164,7 @@ module former_tb;
       beat.user  = 1'b0;
       beat.dest  = 4'($urandom);
       beat.frame = frame_count - 1;
+      beat.kind  = kind;
       beats.push_back(beat);
     end
   endfunction
@@ -192,6 +204,13 @@ module former_tb;
             beat.user  = strip == 0 && line == 0 && position == 0;
             beat.dest  = frame.camera;
             beat.frame = number;
+            if (beat.user) begin
+              beat.kind = peek_next_tuser ? BEAT_PEEKED : BEAT_BLIND;
+            end else if (drop) begin
+              beat.kind = BEAT_DISCARD;
+            end else begin
+              beat.kind = (line == 3) ? BEAT_LINE3 : BEAT_LINE;
+            end
             if (at_error && error_kind == ERROR_TLAST) begin
               beat.last = 1'b1;
               stopped   = 1'b1;
@@ -209,6 +228,8 @@ module former_tb;
         end
       end
     end
+
+    peek_next_tuser = !drop && error_kind == ERROR_NONE;
 
     if (verbose) begin
       $display("frame %0d: %0d x %0d strips, drop %0d, error %0d at strip %0d line %0d beat %0d",
@@ -313,12 +334,23 @@ module former_tb;
       end
     end
 
+    blind_start = !peek_next_tuser;
     add_frame(width, strips, allow_errors && ($urandom % 8) == 0, kind,
               error_strip, error_line, error_beat);
 
-    // A tuser error is followed at once by the next frame's first beat
+    // A tuser error is followed at once by the next frame's first beat. After
+    // a start behind discarded beats the block runs up to three beats behind
+    // the port through the first strip, so an error there may hold the junk
+    // for that long.
     if (allow_errors && kind != ERROR_TUSER) begin
-      add_junk($urandom % 3);
+      int count;
+      bit lagging;
+      count   = $urandom % 3;
+      lagging = blind_start && error_strip == 0;
+      add_junk(count, (kind == ERROR_NONE || lagging) ? BEAT_STRAY : BEAT_DISCARD);
+      if (count != 0) begin
+        peek_next_tuser = 1'b0;
+      end
     end
   endfunction
 
@@ -341,6 +373,10 @@ module former_tb;
   int    row_count;
   int    stalled_rows;
   int    optional_sent;
+  bit    flow_checks;
+  bit    response_prompt;
+  bit    answered[int];
+  bit    prompt_frames[int];
   int    resets;
   int    next_reset;
 
@@ -369,11 +405,39 @@ module former_tb;
     end else begin
       s_axis_tvalid = 1'b0;
     end
+    if (s_axis_tvalid && flow_checks) begin
+      check_flow(beats[source_index]);
+    end
     if (s_axis_tvalid && s_axis_tready) begin
       accept_cycle[source_index] = cycle;
       accept_stamp[source_index] = int'(stamp_now);
       source_accepted = 1'b1;
     end
+  endtask
+
+  // Lines 0 to 2 of a frame started at once, and discarded beats, must be
+  // taken in the cycle they are offered. A tuser beat after a frame that
+  // ended normally waits at the port until the register file has answered.
+  task automatic check_flow(beat_t beat);
+    case (beat.kind)
+      BEAT_LINE: begin
+        if (!s_axis_tready && prompt_frames.exists(beat.frame)) begin
+          fail($sformatf("frame %0d: line beat %0d held", beat.frame, source_index));
+        end
+      end
+      BEAT_DISCARD: begin
+        if (!s_axis_tready && (!frames[beat.frame].drop || prompt_frames.exists(beat.frame))) begin
+          fail($sformatf("discarded beat %0d held", source_index));
+        end
+      end
+      BEAT_PEEKED: begin
+        if (s_axis_tready && !answered.exists(beat.frame)) begin
+          fail($sformatf("frame %0d: tuser beat taken before its answer", beat.frame));
+        end
+      end
+      default: begin
+      end
+    endcase
   endtask
 
   task automatic drive_regs();
@@ -382,8 +446,9 @@ module former_tb;
     if (!fs_req) begin
       responding = 1'b0;
     end else if (!responding) begin
-      responding    = 1'b1;
-      response_wait = source_gaps ? int'($urandom % 4) : 0;
+      responding      = 1'b1;
+      response_wait   = source_gaps ? int'($urandom % 4) : 0;
+      response_prompt = response_wait == 0;
     end else if (response_wait > 0) begin
       response_wait -= 1;
     end else if (response_wait == 0) begin
@@ -392,11 +457,18 @@ module former_tb;
       response_wait = -1;
       number = frame_order.pop_front();
       frame  = frames[number];
+      answered[number] = 1'b1;
+      if (response_prompt && !frame.drop) begin
+        prompt_frames[number] = 1'b1;
+      end
       if (fs_camera != frame.camera) begin
         fail($sformatf("fs_camera %0d, frame %0d has camera %0d", fs_camera, number, frame.camera));
       end
       if (frame.drop) begin
         fs_drop = 1'b1;
+        if (response_prompt) begin
+          prompt_frames[number] = 1'b1;
+        end
       end else begin
         fs_ack             = 1'b1;
         fs_slot            = 1'(ack_count);
@@ -541,13 +613,15 @@ module former_tb;
       mode = "full";
     end
     verbose       = $test$plusargs("verbose");
+    flow_checks   = mode != "reset";
     source_gaps   = mode != "full";
     sink_stalls   = mode == "stalls";
     frames_wanted = (mode == "full") ? 12 : 60;
 
     // Beats before the first tuser are dropped
     if (mode != "full") begin
-      add_junk(5);
+      add_junk(5, BEAT_STRAY);
+      peek_next_tuser = 1'b0;
     end
     if (mode == "full") begin
       add_frame(256, 2, 1'b0, ERROR_NONE, 0, 0, 0);
