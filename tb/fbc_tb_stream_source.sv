@@ -1,0 +1,160 @@
+// ============================================================================
+// fbc_tb_stream_source.sv  Pixel stream source with flow checks
+// ============================================================================
+
+module fbc_tb_stream_source (
+  input  logic         clk_early,
+  input  logic         core_rst_n,
+  output logic [127:0] tdata,
+  output logic         tvalid,
+  input  logic         tready,
+  output logic         tlast,
+  output logic         tuser,
+  output logic [3:0]   tdest
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fbc_tb_pkg::*;
+
+  StreamJob jobs[$];
+  StreamJob job;
+  bit active = 0;
+  int line = 0;
+  int beat = 0;
+  bit presenting = 0;
+  int settle = 0;
+  longint unsigned last_line3 = 0;
+
+  initial begin
+    tdata  = '0;
+    tvalid = 1'b0;
+    tlast  = 1'b0;
+    tuser  = 1'b0;
+    tdest  = '0;
+  end
+
+  task automatic send(StreamJob item);
+    jobs.push_back(item);
+  endtask
+
+  function automatic bit idle();
+    return !active && jobs.size() == 0;
+  endfunction
+
+  // Beats of a frame that the block must take at once
+  function automatic bit discarding();
+    if (job.expect_drop && job.taken) return 1;
+    if (job.error_seen) return 1;
+    if (job.reset_hit && core_rst_n && settle > 5) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit quiet(int position_line, int position_beat);
+    int strip_line = position_line % 4;
+    if (!job.quiet_line3) return 0;
+    if (strip_line == 3) return 1;
+    return strip_line == 2 && position_beat >= job.frame.tiles - 4;
+  endfunction
+
+  always @(posedge clk_early) begin
+    automatic bit accepted = tvalid && tready;
+    automatic bit present_next = 0;
+    automatic int gap = 0;
+
+    // Core reset seen by the source
+    if (core_rst_n) begin
+      settle++;
+    end else begin
+      settle = 0;
+      if (active) begin
+        if (job.taken) job.reset_hit = 1;
+      end
+    end
+
+    // Flow rules and the beat taken at this edge
+    if (active && presenting) begin
+      automatic int strip_line = line % 4;
+      automatic bit first = (line == 0 && beat == 0);
+      if (core_checks_on && core_rst_n && !tready) begin
+        if (discarding()) begin
+          fail($sformatf("%s: discarded beat (line %0d, beat %0d) not taken at once", job.label, line, beat));
+        end else if (job.taken && !job.reset_hit && !first && strip_line != 3) begin
+          fail($sformatf("%s: tready low in line %0d beat %0d", job.label, line, beat));
+        end
+      end
+      if (accepted) begin
+        if (first) begin
+          job.taken = 1;
+          job.start_cycle = core_cycle;
+        end
+        if (strip_line == 3 && !discarding() && !job.reset_hit) begin
+          if (beat > 0 && core_cycle - last_line3 < 32 / lanes) begin
+            fail($sformatf("%s: line %0d beats %0d and %0d taken %0d cycles apart", job.label, line,
+                           beat - 1, beat, core_cycle - last_line3));
+          end
+          last_line3 = core_cycle;
+        end
+        if (job.error_kind != 0 && line == job.error_line && beat == job.error_beat) begin
+          job.error_seen = 1;
+        end
+        if (strip_line == 3 && beat == job.frame.tiles - 1) begin
+          job.strip_end_cycle[line / 4] = core_cycle;
+        end
+        beat++;
+        if (beat == job.frame.tiles) begin
+          beat = 0;
+          line++;
+        end
+        presenting = 0;
+      end else if (first) begin
+        job.wait_cycles++;
+      end
+    end
+
+    // Frame end, or a cut by the next frame's tuser
+    if (active && !presenting) begin
+      automatic bit cut = job.error_kind == 3 && line == job.error_line && beat == job.error_beat;
+      if (line == job.frame.height || cut) begin
+        job.finished = 1;
+        job.end_cycle = core_cycle;
+        active = 0;
+      end
+    end
+    if (!active && jobs.size() != 0) begin
+      if (!jobs[0].hold) begin
+        job = jobs.pop_front();
+        active = 1;
+        job.strip_end_cycle = new[job.frame.strips];
+        line = 0;
+        beat = 0;
+      end
+    end
+
+    // Next beat, with gaps
+    if (active) begin
+      gap = quiet(line, beat) ? 0 : job.gap_percent;
+      present_next = presenting || ($urandom_range(99) >= gap);
+    end
+
+    #(CORE_DRIVE_NS);
+    if (present_next) begin
+      presenting = 1;
+      tvalid = 1'b1;
+      tdata  = job.frame.beat(line, beat);
+      tuser  = (line == 0 && beat == 0);
+      tlast  = (beat == job.frame.tiles - 1);
+      if (job.error_kind == 1 && line == job.error_line && beat == job.error_beat) tlast = 1'b1;
+      if (job.error_kind == 2 && line == job.error_line && beat == job.error_beat) tlast = 1'b0;
+      tdest = (tuser || !random_tdest) ? job.tdest[3:0] : 4'($urandom);
+    end else begin
+      tvalid = 1'b0;
+      tdata  = {$urandom, $urandom, $urandom, $urandom};
+      tuser  = 1'($urandom);
+      tlast  = 1'($urandom);
+      tdest  = 4'($urandom);
+    end
+  end
+
+endmodule
