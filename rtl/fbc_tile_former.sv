@@ -372,8 +372,10 @@ module fbc_tile_former
         peek_next  = 1'b1;
       end
     end
-    if (tile_abort) begin
-      state_next = s_axis_tuser ? STATE_START : STATE_SEEK;
+    if (tile_abort && s_axis_tuser) begin
+      state_next = STATE_START;
+    end else if (tile_abort) begin
+      state_next = STATE_SEEK;
     end
   end
 
@@ -427,7 +429,10 @@ module fbc_tile_former
         2'd2: begin
           if (strip_ready_q[2] || (tile_q == 8'd0)) begin
             row_load       = 1'b1;
-            row_source     = (tile_q == 8'd0) ? SOURCE_LINE2_FIRST : SOURCE_ROW2;
+            row_source     = SOURCE_ROW2;
+            if (tile_q == 8'd0) begin
+              row_source = SOURCE_LINE2_FIRST;
+            end
             row_index_next = 2'd2;
             row_ctx_next   = tile_ctx;
             phase_next     = 2'd3;
@@ -537,7 +542,12 @@ module fbc_tile_former
   // frame start at once
   assign seek_start  = (state_next == STATE_SEEK) && skid_valid_next[0] && skid_next[0].user &&
                        !drop_pending_next;
-  assign state_final = seek_start ? STATE_START : state_next;
+  always_comb begin
+    state_final = state_next;
+    if (seek_start) begin
+      state_final = STATE_START;
+    end
+  end
 
   // ==========================================================================
   // Skid buffer and tready

@@ -220,7 +220,10 @@ module fbc_writer
 
   // Offsets restart at zero with every frame, and word addresses at the
   // payload base of the frame's slot
-  assign current_address = new_frame ? slot_pay_base[slot][31:5] : word_address_q;
+  logic [31:0] frame_pay_base;
+
+  assign frame_pay_base  = slot_pay_base[slot];
+  assign current_address = new_frame ? frame_pay_base[31:5] : word_address_q;
   assign offset_next     = offset_q + 20'(word_write);
 
   // A burst closes at 16 beats, at the last word of a 4 KB page and at the
@@ -373,10 +376,15 @@ module fbc_writer
     end
   end
 
+  logic [1:0][26:0] hdr_base_words;
+
+  assign hdr_base_words[0] = slot_hdr_base[0][31:5];
+  assign hdr_base_words[1] = slot_hdr_base[1][31:5];
+
   always_ff @(posedge writer_clk) begin
     for (int index = 0; index < 2; index++) begin
       if (new_frame && (slot == 1'(index))) begin
-        row_address_q[index] <= slot_hdr_base[index][31:5];
+        row_address_q[index] <= hdr_base_words[index];
       end else if (generator_row_end && (generator_slot_q == 1'(index))) begin
         row_address_q[index] <= generator_address_q + 27'(generator_length);
       end
@@ -693,7 +701,10 @@ module fbc_writer
       append_response.kind = RESPONSE_RELEASE;
     end else if (!ingest_append) begin
       append_response.slot = generator_slot_q;
-      append_response.kind = generator_row_end ? RESPONSE_ROW_END : RESPONSE_HEADER;
+      append_response.kind = RESPONSE_HEADER;
+      if (generator_row_end) begin
+        append_response.kind = RESPONSE_ROW_END;
+      end
     end
   end
 
