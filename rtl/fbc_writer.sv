@@ -220,10 +220,10 @@ module fbc_writer
 
   // Offsets restart at zero with every frame, and word addresses at the
   // payload base of the frame's slot
-  logic [31:0] frame_pay_base;
+  logic [26:0] pay_base_words;
 
-  assign frame_pay_base  = slot_pay_base[slot];
-  assign current_address = new_frame ? frame_pay_base[31:5] : word_address_q;
+  assign pay_base_words  = slot ? slot_pay_base[1][31:5] : slot_pay_base[0][31:5];
+  assign current_address = new_frame ? pay_base_words : word_address_q;
   assign offset_next     = offset_q + 20'(word_write);
 
   // A burst closes at 16 beats, at the last word of a 4 KB page and at the
