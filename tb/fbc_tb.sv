@@ -308,7 +308,7 @@ module fbc_tb;
   logic [31:0] irq_enable_model = '0;
   bit          stop_model       = 0;
   int          irq_quiet        = 0;
-  logic [31:0] desc_shadow [4];
+  logic [31:0] desc_shadow [4] = '{default: '0};
   bit          desc_known       = 0;
   int unsigned next_address     = 32'hA5A4_0000;
 
@@ -367,7 +367,7 @@ module fbc_tb;
   endtask
 
   always @(posedge core_early) begin
-    if (error_count >= ERROR_LIMIT && !ending) end_run();
+    if ((error_count >= ERROR_LIMIT || stop_requested) && !ending) end_run();
   end
 
   // An interrupt with nothing enabled is an error at any time
@@ -500,7 +500,7 @@ module fbc_tb;
         end
         tries++;
       end while (apb_error && tries < 40);
-      if (apb_error) fail("APB bridge never resynchronized after a core reset");
+      if (apb_error) fatal("APB bridge never resynchronized after a reset");
     endtask
 
     task automatic start_run();
@@ -630,14 +630,14 @@ module fbc_tb;
     task automatic wait_taken(StreamJob job);
       longint unsigned limit = core_cycle + 30000;
       while (!job.taken && core_cycle < limit) @(posedge core_early);
-      if (!job.taken) fail($sformatf("%s: tuser beat never taken", job.label));
+      if (!job.taken) fatal($sformatf("%s: tuser beat never taken", job.label));
       if (job.has_area && !job.expect_drop) frame_started(job.area);
     endtask
 
     task automatic wait_sent(StreamJob job);
       longint unsigned limit = core_cycle + 60000;
       while (!job.finished && core_cycle < limit) @(posedge core_early);
-      if (!job.finished) fail($sformatf("%s: stream stalled at the end", job.label));
+      if (!job.finished) fatal($sformatf("%s: stream stalled at the end", job.label));
     endtask
 
     // Arm, queue and wait for the frame to start
@@ -684,7 +684,7 @@ module fbc_tb;
       reg_read(REG_FRAME_COUNT);
       while (read_value < expected && core_cycle < limit && !ending) reg_read(REG_FRAME_COUNT);
       if (read_value != expected) begin
-        fail($sformatf("FRAME_COUNT reads %0d, expected %0d", read_value, expected));
+        fatal($sformatf("FRAME_COUNT reads %0d, expected %0d", read_value, expected));
       end
     endtask
 
@@ -692,7 +692,7 @@ module fbc_tb;
       longint unsigned limit = core_cycle + 30000;
       reg_read(REG_STATUS);
       while (!read_value[STATUS_IDLE] && core_cycle < limit && !ending) reg_read(REG_STATUS);
-      if (!read_value[STATUS_IDLE]) fail($sformatf("STATUS 0x%08h never IDLE", read_value));
+      if (!read_value[STATUS_IDLE]) fatal($sformatf("STATUS 0x%08h never IDLE", read_value));
     endtask
 
     function automatic bit all_responded(FrameArea area);

@@ -90,7 +90,7 @@ module fbc_tb_apb_master (
           result_error = pslverr;
           done = 1;
         end else if (result_cycles > 200) begin
-          fail($sformatf("APB access to 0x%03h gets no pready", address));
+          fatal($sformatf("APB access to 0x%03h gets no pready", address));
           result_aborted = 1;
           done = 1;
         end

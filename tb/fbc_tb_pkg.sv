@@ -66,6 +66,14 @@ package fbc_tb_pkg;
     end
   endfunction
 
+  // A stall that leaves nothing further to check ends the run
+  bit stop_requested = 0;
+
+  function automatic void fatal(string message);
+    fail(message);
+    stop_requested = 1;
+  endfunction
+
   // Slave settings, changed by the test between frames
   int  read_latency_min     = 2;
   int  read_latency_max     = 2;

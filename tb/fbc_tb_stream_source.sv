@@ -39,10 +39,6 @@ module fbc_tb_stream_source (
     jobs.push_back(item);
   endtask
 
-  function automatic bit idle();
-    return !active && jobs.size() == 0;
-  endfunction
-
   // Beats of a frame that the block must take at once
   function automatic bit discarding();
     if (job.expect_drop && job.taken) return 1;
