@@ -1,0 +1,134 @@
+# ------------------------------------------------------------------------------
+# backend.mk    Clock tree, routing, finishing, views and ECO stages
+# ------------------------------------------------------------------------------
+# Included by the Makefile, whose stage keys, KEY, OPENROAD and LOGS it uses.
+
+ECO_BUILD    ?= build/fbc_eco
+ROUTE_ANYWAY ?= 0
+CORNERS      := ss tt ff
+MODES        := func shift
+VIEWS        := $(BUILD)/views
+
+# The layout pictures need the GUI without a display
+GUI_ENV := QT_QPA_PLATFORM=offscreen
+TIMED    = /usr/bin/time -f "%e s %M KB" -o $(LOGS)/$(1).time
+
+.PHONY: cts grt route finish views power eco backend
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+$(KEYS)/cts.key: $(KEYS)/place.key FORCE
+	@$(KEY) $@ -- flow/cts.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
+
+$(KEYS)/grt.key: $(KEYS)/cts.key FORCE
+	@$(KEY) $@ -- flow/route.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
+
+$(KEYS)/route.key: $(KEYS)/grt.key FORCE
+	@$(KEY) $@ -- flow/route.tcl $(OPENROAD_COMMON) $<
+
+$(KEYS)/finish.key: $(KEYS)/route.key FORCE
+	@$(KEY) $@ -- flow/finish.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
+
+$(KEYS)/views.key: $(KEYS)/finish.key FORCE
+	@$(KEY) $@ -- flow/views.tcl constraints/fbc.sdc constraints/fbc_func.sdc \
+	  constraints/fbc_shift.sdc $(OPENROAD_COMMON) $<
+
+$(KEYS)/power.key: $(KEYS)/finish.key FORCE
+	@$(KEY) $@ -- flow/power.tcl $(OPENROAD_COMMON) $<
+
+$(KEYS)/eco.key: $(KEYS)/finish.key FORCE
+	@$(KEY) $@ -- flow/eco.tcl flow/finish.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+$(BUILD)/5_cts.odb: $(KEYS)/cts.key | $(BUILD)/4_place.odb
+	$(call TIMED,5_cts) $(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 \
+	  || (tail -20 $(LOGS)/5_cts.log; exit 1)
+	@cat $(BUILD)/reports/5_cts_summary.txt
+
+$(BUILD)/5_grt.odb: $(KEYS)/grt.key | $(BUILD)/5_cts.odb
+	$(call TIMED,5_grt) env ROUTE_STEP=global $(GUI_ENV) $(OPENROAD) flow/route.tcl \
+	  > $(LOGS)/5_grt.log 2>&1 || (tail -20 $(LOGS)/5_grt.log; exit 1)
+	@cat $(BUILD)/reports/5_grt_summary.txt
+
+# The detailed route refuses a global route with overflow or far from timing;
+# ROUTE_ANYWAY=1 overrides that.
+$(BUILD)/5_route.odb: $(KEYS)/route.key | $(BUILD)/5_grt.odb
+	$(call TIMED,5_route) env ROUTE_STEP=detail ROUTE_ANYWAY=$(ROUTE_ANYWAY) $(OPENROAD) \
+	  flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+	@cat $(BUILD)/reports/5_route_summary.txt
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+FINAL := $(addprefix $(BUILD)/6_final,.odb .def .v .gds $(CORNERS:%=_%.spef))
+
+$(FINAL) &: $(KEYS)/finish.key | $(BUILD)/5_route.odb
+	$(call TIMED,6_finish) env $(GUI_ENV) $(OPENROAD) flow/finish.tcl \
+	  > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
+	@cat $(BUILD)/reports/6_final_summary.txt
+
+$(LOGS)/6_power.log: $(KEYS)/power.key | $(BUILD)/6_final.odb
+	$(call TIMED,6_power) $(OPENROAD) flow/power.tcl > $@.tmp 2>&1 \
+	  || (tail -20 $@.tmp; exit 1)
+	@mv $@.tmp $@
+	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+$(VIEWS)/fbc_%.lib: $(KEYS)/views.key | $(BUILD)/6_final.odb
+	env VIEW="liberty $*" $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
+
+$(VIEWS)/fbc_%.sdc: $(KEYS)/views.key | $(BUILD)/6_final.odb
+	env VIEW="sdc $*" $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
+
+$(VIEWS)/fbc.lef $(VIEWS)/fbc_north_pins.txt &: $(KEYS)/views.key | $(BUILD)/6_final.odb
+	env VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_abstract.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_views_abstract.log; exit 1)
+
+$(VIEWS)/fbc.v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/fbc_%.spef: $(BUILD)/6_final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/fbc.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES := $(CORNERS:%=$(VIEWS)/fbc_%.lib) $(MODES:%=$(VIEWS)/fbc_%.sdc) \
+              $(CORNERS:%=$(VIEWS)/fbc_%.spef) $(VIEWS)/fbc.lef $(VIEWS)/fbc.v \
+              $(VIEWS)/fbc.gds $(VIEWS)/fbc_north_pins.txt
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# The ECO works on a copy of the frozen block's final database and leaves the
+# frozen build as it is.
+$(ECO_BUILD)/5_route.odb: $(KEYS)/eco.key | $(BUILD)/6_final.odb
+	$(call TIMED,7_eco) env ECO_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl \
+	  > $(LOGS)/7_eco.log 2>&1 || (tail -20 $(LOGS)/7_eco.log; exit 1)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_route.odb
+	env BUILD_DIR=$(ECO_BUILD) $(GUI_ENV) $(OPENROAD) flow/finish.tcl \
+	  > $(LOGS)/7_eco_finish.log 2>&1 || (tail -20 $(LOGS)/7_eco_finish.log; exit 1)
+	@cat $(ECO_BUILD)/reports/6_final_summary.txt
+
+# ------------------------------------------------------------------------------
+# Shorthands
+# ------------------------------------------------------------------------------
+cts:     $(BUILD)/5_cts.odb
+grt:     $(BUILD)/5_grt.odb
+route:   $(BUILD)/5_route.odb
+finish:  $(FINAL)
+power:   $(LOGS)/6_power.log
+views:   $(VIEW_FILES)
+eco:     $(ECO_BUILD)/6_final.odb
+backend: finish views power

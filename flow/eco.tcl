@@ -1,0 +1,135 @@
+# ------------------------------------------------------------------------------
+# eco.tcl    Timing ECO on the routed block
+# ------------------------------------------------------------------------------
+source flow/settings.tcl
+source flow/load.tcl
+
+set frozen $::env(BUILD_DIR)
+set out $::env(ECO_DIR)
+set reports $out/reports
+file mkdir $reports
+
+set ::clock_tree_built 1
+load_design $frozen/6_final.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_route_layer-$max_signal_layer -clock M5-$max_signal_layer
+set block [ord::get_db_block]
+
+proc figures {label} {
+  puts [format "%-10s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  slew %d  cap %d" $label \
+    [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
+    [sta::worst_slack -corner ff -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
+# ------------------------------------------------------------------------------
+# Starting point on extracted parasitics
+# ------------------------------------------------------------------------------
+foreach corner {ss ff} {
+  read_spef -corner $corner $frozen/6_final_$corner.spef
+}
+figures extracted
+set spef_setup [sta::worst_slack -corner ss -max]
+set spef_hold  [sta::worst_slack -corner ff -min]
+
+# ------------------------------------------------------------------------------
+# Snapshot of the routed netlist
+# ------------------------------------------------------------------------------
+# A net is rerouted when any of its pins changed cell, place or orientation
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+set signatures {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ------------------------------------------------------------------------------
+# Repair on fresh global routes
+# ------------------------------------------------------------------------------
+# The resizer cannot work on a detailed-routed database with SPEF alone: its
+# buffering reads the stored global routes and stops (RSZ-0074) or crashes.
+# The nets are routed globally afresh and the repair runs on those parasitics.
+# Where they read better than the extraction, the gap is added as margin.
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+figures "global"
+
+set setup_margin [expr {max(0.0, [sta::worst_slack -corner ss -max] - $spef_setup)}]
+set hold_margin  [expr {max(5.0, [sta::worst_slack -corner ff -min] - $spef_hold + 5.0)}]
+puts [format "Margins: setup %.1f ps, hold %.1f ps" $setup_margin $hold_margin]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+figures repaired
+
+# Only new and resized cells move in legalization. The rest is locked so that
+# the routed wiring around them stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ------------------------------------------------------------------------------
+# Incremental route
+# ------------------------------------------------------------------------------
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "Nets to reroute: $changed"
+
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ASAP7 states no antenna rules, so this repair runs only if the check finds any
+if {[check_antennas -report_file $reports/5_route_antenna.rpt]} {
+  repair_antennas -iterations 5
+  detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+set markers 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  set markers [llength [regexp -all -inline {violation type} [exec cat $reports/5_route_drc.rpt]]]
+}
+puts "Detailed route violations: $markers"
+if {![design_is_routed -verbose]} {
+  error "ECO route left unrouted nets"
+}
+
+write_db $out/5_route.odb
