@@ -54,15 +54,6 @@ module fbc_tile_former
     STATE_FRAME
   } state_t;
 
-  typedef enum logic [2:0] {
-    SOURCE_ROW0,
-    SOURCE_ROW1,
-    SOURCE_ROW2,
-    SOURCE_LINE2_FIRST,
-    SOURCE_PORT,
-    SOURCE_HEAD
-  } row_source_t;
-
   typedef struct packed {
     logic [127:0] data;
     logic         last;
@@ -177,6 +168,7 @@ module fbc_tile_former
   logic        line_beat_error;
   logic        tile_beat_accept;
   logic        tile_beat_error;
+  logic        held_load;
   tile_ctx_t   tile_ctx;
   tile_ctx_t   marker_ctx;
 
@@ -211,7 +203,7 @@ module fbc_tile_former
   logic        tile_done;
 
   logic        row_load;
-  row_source_t row_source;
+  logic        line2_load;
   logic [1:0]  row_index_next;
   tile_ctx_t   row_ctx_next;
   logic        row_valid_next;
@@ -256,6 +248,10 @@ module fbc_tile_former
   assign tile_beat_accept = accept && in_frame && (port_line_q == 2'd3) && (phase_q == 2'd3) &&
                             !line_abort;
   assign tile_beat_error  = s_axis_tuser || (s_axis_tlast != last_tile);
+
+  // A beat held for its row 3 leaves the skid buffer once the lanes take row 2
+  assign held_load = row_free && in_frame && !abort_pending_q && (phase_q == 2'd3) &&
+                     beat_held_q && head_valid_q && (line_q == 2'd3);
 
   always_comb begin
     tile_ctx                = '0;
@@ -390,7 +386,6 @@ module fbc_tile_former
     tile_abort     = 1'b0;
     tile_done      = 1'b0;
     row_load       = 1'b0;
-    row_source     = SOURCE_ROW0;
     row_index_next = row_index_q;
     row_ctx_next   = row_ctx_q;
     next_read      = 1'b0;
@@ -409,7 +404,6 @@ module fbc_tile_former
         2'd0: begin
           if (strip_ready_q[0]) begin
             row_load       = 1'b1;
-            row_source     = SOURCE_ROW0;
             row_index_next = 2'd0;
             row_ctx_next   = tile_ctx;
             phase_next     = 2'd1;
@@ -419,7 +413,6 @@ module fbc_tile_former
         2'd1: begin
           if (strip_ready_q[1]) begin
             row_load       = 1'b1;
-            row_source     = SOURCE_ROW1;
             row_index_next = 2'd1;
             row_ctx_next   = tile_ctx;
             phase_next     = 2'd2;
@@ -429,34 +422,29 @@ module fbc_tile_former
         2'd2: begin
           if (strip_ready_q[2] || (tile_q == 8'd0)) begin
             row_load       = 1'b1;
-            row_source     = SOURCE_ROW2;
-            if (tile_q == 8'd0) begin
-              row_source = SOURCE_LINE2_FIRST;
-            end
             row_index_next = 2'd2;
             row_ctx_next   = tile_ctx;
             phase_next     = 2'd3;
           end
         end
 
+        // tready is low while a beat is held, so the two loads never meet
         default: begin
-          if (tile_beat_accept && !tile_beat_error) begin
-            row_load           = 1'b1;
-            row_source         = SOURCE_PORT;
-            row_index_next     = 2'd3;
-            row_ctx_next       = tile_ctx;
-            row_ctx_next.stamp = stamp_q;
-            push               = 1'b0;
-            tile_done          = 1'b1;
-          end else if (beat_held_q && head_valid_q && (line_q == 2'd3)) begin
+          if (held_load) begin
             row_load             = 1'b1;
-            row_source           = SOURCE_HEAD;
             row_index_next       = 2'd3;
             row_ctx_next         = tile_ctx;
             row_ctx_next.stamp   = beat_stamp_q;
             row_ctx_next.stalled = 1'b1;
             beat_held_next       = 1'b0;
             tile_done            = 1'b1;
+          end else if (tile_beat_accept && !tile_beat_error) begin
+            row_load           = 1'b1;
+            row_index_next     = 2'd3;
+            row_ctx_next       = tile_ctx;
+            row_ctx_next.stamp = stamp_q;
+            push               = 1'b0;
+            tile_done          = 1'b1;
           end
         end
       endcase
@@ -510,30 +498,33 @@ module fbc_tile_former
   assign row_taken[2] = row_free && in_frame && !abort_pending_q && (phase_q == 2'd2) &&
                         strip_ready_q[2] && (tile_q != 8'd0);
 
-  assign skid_pop = pop || (row_load && (row_source == SOURCE_HEAD));
+  assign skid_pop = pop || held_load;
+
+  // The first free entry takes the port whether or not a beat arrives, so
+  // tvalid drives only the valid bits and not the wide data selects
+  logic [2:0] skid_left;
+  logic [2:0] skid_free;
 
   always_comb begin
-    skid_next       = skid_q;
-    skid_valid_next = skid_valid_q;
+    skid_next = skid_q;
+    skid_left = skid_valid_q;
 
     if (skid_pop) begin
-      skid_next[0]    = skid_q[1];
-      skid_next[1]    = skid_q[2];
-      skid_valid_next = {1'b0, skid_valid_q[2:1]};
+      skid_next[0] = skid_q[1];
+      skid_next[1] = skid_q[2];
+      skid_left    = {1'b0, skid_valid_q[2:1]};
     end
 
-    if (push) begin
-      if (!skid_valid_next[0]) begin
-        skid_next[0]       = port_beat;
-        skid_valid_next[0] = 1'b1;
-      end else if (!skid_valid_next[1]) begin
-        skid_next[1]       = port_beat;
-        skid_valid_next[1] = 1'b1;
-      end else begin
-        skid_next[2]       = port_beat;
-        skid_valid_next[2] = 1'b1;
+    skid_free[0] = !skid_left[0];
+    skid_free[1] = skid_left[0] && !skid_left[1];
+    skid_free[2] = skid_left[1] && !skid_left[2];
+    for (int entry = 0; entry < 3; entry++) begin
+      if (skid_free[entry]) begin
+        skid_next[entry] = port_beat;
       end
     end
+
+    skid_valid_next = skid_left | (push ? skid_free : 3'b000);
   end
 
   assign skid_count_next = 2'(skid_valid_next[0]) + 2'(skid_valid_next[1]) + 2'(skid_valid_next[2]);
@@ -812,18 +803,31 @@ module fbc_tile_former
     end
   end
 
+  // Like the skid buffer, the row register takes the port whenever a line-3
+  // beat could arrive, and only row_valid depends on tvalid
+  logic port_row_load;
+
+  assign port_row_load = row_free && in_frame && (phase_q == 2'd3) && (port_line_q == 2'd3) &&
+                         tready_q && !beat_held_q && !abort_pending_q;
+
+  assign line2_load = row_free && in_frame && !abort_pending_q && (phase_q == 2'd2) &&
+                      (tile_q == 8'd0);
+
   always_ff @(posedge former_clk) begin
     row_ctx_q   <= row_ctx_next;
     row_index_q <= row_index_next;
-    if (row_load) begin
-      case (row_source)
-        SOURCE_ROW0:        row_data_q <= strip_row_q[0];
-        SOURCE_ROW1:        row_data_q <= strip_row_q[1];
-        SOURCE_ROW2:        row_data_q <= strip_row_q[2];
-        SOURCE_LINE2_FIRST: row_data_q <= line2_first_q;
-        SOURCE_PORT:        row_data_q <= s_axis_tdata;
-        default:            row_data_q <= head_data;
-      endcase
+    if (port_row_load) begin
+      row_data_q <= s_axis_tdata;
+    end else if (held_load) begin
+      row_data_q <= head_data;
+    end else if (row_taken[0]) begin
+      row_data_q <= strip_row_q[0];
+    end else if (row_taken[1]) begin
+      row_data_q <= strip_row_q[1];
+    end else if (row_taken[2]) begin
+      row_data_q <= strip_row_q[2];
+    end else if (line2_load) begin
+      row_data_q <= line2_first_q;
     end
   end
 

@@ -37,6 +37,7 @@ flatten
 # Map
 synth -top $unit -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
+yosys rename -wire t:\$_*DFF*
 dfflibmap -liberty [lsearch -inline [corner_libs SS] *SEQ_LVT_SS*] {*}$dont_use_args
 opt
 setundef -zero
