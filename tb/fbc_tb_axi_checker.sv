@@ -230,12 +230,9 @@ module fbc_tb_axi_checker (
           fail("B response with no burst outstanding");
         end else begin
           automatic burst_t burst = pending_responses.pop_front();
-          automatic FrameArea area;
-          automatic int index;
           for (int i = 0; i <= burst.length; i++) begin
             responded[burst.word + i] = 1;
           end
-          if (locate(burst.word, area, index) != 0) area.last_response = core_cycle;
         end
       end
     end

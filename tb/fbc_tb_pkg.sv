@@ -364,7 +364,6 @@ package fbc_tb_pkg;
     bit fell_back = 0;
     int reference = 0;
     int next_payload = 0;
-    longint unsigned last_response = 0;
 
     function automatic int strip_of_offset(int offset);
       for (int s = 0; s < frame.strips; s++) begin
@@ -379,6 +378,27 @@ package fbc_tb_pkg;
   endclass
 
   FrameArea areas[$];
+
+  // Area holding a word: 1 for a header row word, 2 for a payload word
+  function automatic int locate(int unsigned word, output FrameArea found, output int index);
+    found = null;
+    index = 0;
+    foreach (areas[i]) begin
+      FrameArea area = areas[i];
+      int unsigned header_words = area.frame.strips * area.frame.row_words;
+      if (word - area.hdr_word < header_words) begin
+        found = area;
+        index = word - area.hdr_word;
+        return 1;
+      end
+      if (word - area.pay_word < area.frame.payload_count) begin
+        found = area;
+        index = word - area.pay_word;
+        return 2;
+      end
+    end
+    return 0;
+  endfunction
 
   // ==========================================================================
   // Stream jobs
@@ -406,8 +426,6 @@ package fbc_tb_pkg;
     bit reset_hit = 0;
     bit finished = 0;
     int wait_cycles = 0;
-    longint unsigned start_cycle = 0;
-    longint unsigned end_cycle = 0;
     longint unsigned strip_end_cycle[];
 
     function new(FrameCase frame, string label, int tdest);
@@ -416,27 +434,6 @@ package fbc_tb_pkg;
       this.tdest = tdest;
     endfunction
   endclass
-
-  // Area holding a word: 1 for a header row word, 2 for a payload word
-  function automatic int locate(int unsigned word, output FrameArea found, output int index);
-    found = null;
-    index = 0;
-    foreach (areas[i]) begin
-      FrameArea area = areas[i];
-      int unsigned header_words = area.frame.strips * area.frame.row_words;
-      if (word - area.hdr_word < header_words) begin
-        found = area;
-        index = word - area.hdr_word;
-        return 1;
-      end
-      if (word - area.pay_word < area.frame.payload_count) begin
-        found = area;
-        index = word - area.pay_word;
-        return 2;
-      end
-    end
-    return 0;
-  endfunction
 
   // ==========================================================================
   // Image checks

@@ -81,10 +81,7 @@ module fbc_tb_stream_source (
         end
       end
       if (accepted) begin
-        if (first) begin
-          job.taken = 1;
-          job.start_cycle = core_cycle;
-        end
+        if (first) job.taken = 1;
         if (strip_line == 3 && !discarding() && !job.reset_hit) begin
           if (beat > 0 && core_cycle - last_line3 < 32 / lanes) begin
             fail($sformatf("%s: line %0d beats %0d and %0d taken %0d cycles apart", job.label, line,
@@ -114,7 +111,6 @@ module fbc_tb_stream_source (
       automatic bit cut = job.error_kind == 3 && line == job.error_line && beat == job.error_beat;
       if (line == job.frame.height || cut) begin
         job.finished = 1;
-        job.end_cycle = core_cycle;
         active = 0;
       end
     end

@@ -2,9 +2,6 @@
 # =============================================================================
 # run_bench.sh  Build the testbench with Verilator and run every run
 # =============================================================================
-#
-# Usage: tests/run_bench.sh [plusargs of one run ...]
-# With no arguments every run of design.json's bench entry is run.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -16,6 +13,7 @@ mkdir -p "$build"
 mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
 mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
 bench=(tb/fbc_tb_pkg.sv $(ls tb/fbc_tb_*.sv | grep -v fbc_tb_pkg.sv) tb/fbc_tb.sv)
+# Runs named on the command line, one plusargs string each, replace the list
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
