@@ -4,7 +4,7 @@
 # Every stage is keyed on the content of its scripts, settings and inputs, and
 # on the key of the stage before it. An unchanged stage is not rerun.
 
-LANES     ?= 8
+LANES     ?= 4
 NUM_CORES ?= 8
 DESIGN    ?= design.json
 BUILD     ?= build/fbc

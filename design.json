@@ -19,24 +19,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fbc_tb",
-    "files": ["tb/fbc_tb.sv"],
+    "files": [
+      "tb/fbc_tb_pkg.sv",
+      "tb/fbc_tb_apb_master.sv",
+      "tb/fbc_tb_axi_checker.sv",
+      "tb/fbc_tb_axi_read_slave.sv",
+      "tb/fbc_tb_axi_write_slave.sv",
+      "tb/fbc_tb_reset_checker.sv",
+      "tb/fbc_tb_stream_source.sv",
+      "tb/fbc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=widths",
+      "+test=cameras",
+      "+test=errors",
+      "+test=resets",
+      "+test=axi_random",
+      "+test=axi_random +seed=2",
+      "+test=latency",
+      "+test=narrow",
+      "+test=key_chain"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fbc_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/fbc.sdc"]},
-  "goal": {"figure": "tile_rate_ratio", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fbc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "tile_rate_ratio",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

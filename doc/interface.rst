@@ -155,6 +155,14 @@ in the cycle in which the block can take that beat. A delta tile also waits
 for its reference tile, and every tile waits while the staging buffer is
 full. Discarded beats are accepted in every cycle.
 
+A ``tuser`` beat that cuts a frame, or that follows discarded beats, is taken
+at once, because ``tready`` comes from a flip-flop. The start of its frame
+then takes two cycles, which a three-entry skid buffer covers. If that start
+is not granted at once (no descriptor armed, no writer context free, or STOP
+set), ``tready`` falls after the third beat and stays low until the start is
+granted. ``tready`` can also be low for a few beats of line 0 of a frame that
+cut the previous one.
+
 With ``tvalid`` held high and reference reads returning within 400 cycles,
 a strip of T tiles takes ``(3 + 32/LANES) T`` cycles, which is 7 cycles per
 tile at eight lanes and 11 at four.
@@ -326,10 +334,12 @@ cleared.
 
 STATUS bits 3:0 are read-only states.
 
-* IDLE is 1 when no frame is in progress or open in the writer, no ``tuser``
-  beat waits to start a frame, and the reference master has no burst
-  outstanding. An armed descriptor whose ``tuser`` has not arrived does not
-  clear IDLE.
+* IDLE is 1 when no frame is in progress or open in the writer and the
+  reference master has no job and no burst outstanding. A ``tuser`` beat that
+  waits to start a frame does not clear IDLE, and neither does an armed
+  descriptor. While CTRL.STOP is set no frame starts, and the reference job of
+  an armed delta descriptor is abandoned and offered again once STOP is
+  cleared, so IDLE rises and stays high while the camera keeps sending.
 * SLOT0_BUSY and SLOT1_BUSY show the two writer frame contexts, from frame
   start until the frame finishes.
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fbc #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   // Clocks, resets, test
   input  logic         core_clk,

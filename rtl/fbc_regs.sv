@@ -548,14 +548,20 @@ module fbc_regs #(
   logic       cancel;
   logic [1:0] cancel_id;
   logic       withdraw;
+  logic       stop_cancel;
 
   // One offer for each arming, while the camera has a matching reference
   assign offer = armed_q & ~desc_key_q & desc_entry_valid & desc_size_match_q
-               & ~desc_job_offered_q & ~job_valid_q;
+               & ~desc_job_offered_q & ~job_valid_q & ~stop_q;
+
+  // STOP drops the prefetch of a frame that has not started, so IDLE can
+  // rise and stay, and the job is offered again once STOP is cleared
+  assign stop_cancel = stop_q & armed_q & desc_job_offered_q & ~line_error;
 
   // A job not yet taken is withdrawn, and a job taken is aborted
   assign cancel    = (start & fallback & desc_job_offered_q)
-                   | (line_error & ~error_key);
+                   | (line_error & ~error_key)
+                   | stop_cancel;
   assign cancel_id = line_error ? error_ref_id : desc_ref_id_q;
   assign withdraw  = cancel & job_valid_q & (job_id_q == cancel_id) & ~job_ready;
 
@@ -573,7 +579,7 @@ module fbc_regs #(
         job_valid_q <= 1'b0;
       end
 
-      if (rearm) begin
+      if (rearm || stop_cancel) begin
         desc_job_offered_q <= 1'b0;
       end else if (offer) begin
         desc_job_offered_q <= 1'b1;
@@ -665,7 +671,7 @@ module fbc_regs #(
       irq_core_q <= 1'b0;
     end else begin
       event_q    <= (event_q & ~event_clear) | event_set;
-      idle_q     <= ~slot_busy_q[0] & ~slot_busy_q[1] & ~fs_req
+      idle_q     <= ~slot_busy_q[0] & ~slot_busy_q[1]
                   & former_idle & writer_idle & fetch_idle;
       irq_core_q <= |(event_q & irq_enable_q);
     end

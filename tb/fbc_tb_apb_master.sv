@@ -21,6 +21,26 @@ module fbc_tb_apb_master (
 
   import fbc_tb_pkg::*;
 
+  // Bus values set by the access task. They reach the ports from a module
+  // process, because Verilator does not wake combinational logic for values
+  // written by a task that a class calls, and the bridge would then sample a
+  // stale decode of the bus.
+  logic        drive_psel;
+  logic        drive_penable;
+  logic        drive_pwrite;
+  logic [11:0] drive_paddr;
+  logic [31:0] drive_pwdata;
+  logic [3:0]  drive_pstrb;
+
+  always @(negedge clk_early) begin
+    psel    <= drive_psel;
+    penable <= drive_penable;
+    pwrite  <= drive_pwrite;
+    paddr   <= drive_paddr;
+    pwdata  <= drive_pwdata;
+    pstrb   <= drive_pstrb;
+  end
+
   bit busy = 0;
 
   // Outcome of the last access
@@ -36,15 +56,21 @@ module fbc_tb_apb_master (
     paddr   = '0;
     pwdata  = '0;
     pstrb   = '0;
+    drive_psel    = 1'b0;
+    drive_penable = 1'b0;
+    drive_pwrite  = 1'b0;
+    drive_paddr   = '0;
+    drive_pwdata  = '0;
+    drive_pstrb   = '0;
   end
 
   task automatic release_bus();
-    psel    = 1'b0;
-    penable = 1'b0;
-    pwrite  = 1'($urandom);
-    paddr   = 12'($urandom);
-    pwdata  = $urandom;
-    pstrb   = 4'($urandom);
+    drive_psel    = 1'b0;
+    drive_penable = 1'b0;
+    drive_pwrite  = 1'($urandom);
+    drive_paddr   = 12'($urandom);
+    drive_pwdata  = $urandom;
+    drive_pstrb   = 4'($urandom);
   endtask
 
   // One access from the next pclk edge. The cycles count the setup phase and
@@ -64,12 +90,12 @@ module fbc_tb_apb_master (
     // Setup phase
     @(posedge clk_early);
     #(APB_DRIVE_NS);
-    psel    = 1'b1;
-    penable = 1'b0;
-    pwrite  = write;
-    paddr   = address;
-    pwdata  = write ? data : $urandom;
-    pstrb   = write ? strobes : 4'b0000;
+    drive_psel    = 1'b1;
+    drive_penable = 1'b0;
+    drive_pwrite  = write;
+    drive_paddr   = address;
+    drive_pwdata  = write ? data : $urandom;
+    drive_pstrb   = write ? strobes : 4'b0000;
 
     // Access phase until pready
     @(posedge clk_early);
@@ -77,7 +103,7 @@ module fbc_tb_apb_master (
       result_aborted = 1;
     end else begin
       #(APB_DRIVE_NS);
-      penable = 1'b1;
+      drive_penable = 1'b1;
       done = 0;
       while (!done) begin
         @(posedge clk_early);

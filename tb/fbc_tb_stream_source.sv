@@ -35,6 +35,11 @@ module fbc_tb_stream_source (
     tdest  = '0;
   end
 
+  // A frame whose tuser cut the previous frame starts behind discarded beats,
+  // and its start may hold tready low for a few beats of line 0
+  bit started_by_cut = 0;
+  bit next_started_by_cut = 0;
+
   task automatic send(StreamJob item);
     jobs.push_back(item);
   endtask
@@ -76,7 +81,8 @@ module fbc_tb_stream_source (
       if (core_checks_on && core_rst_n && !tready) begin
         if (discarding()) begin
           fail($sformatf("%s: discarded beat (line %0d, beat %0d) not taken at once", job.label, line, beat));
-        end else if (job.taken && !job.reset_hit && !first && strip_line != 3) begin
+        end else if (job.taken && !job.reset_hit && !first && strip_line != 3 &&
+                     !(started_by_cut && line == 0)) begin
           fail($sformatf("%s: tready low in line %0d beat %0d", job.label, line, beat));
         end
       end
@@ -112,12 +118,15 @@ module fbc_tb_stream_source (
       if (line == job.frame.height || cut) begin
         job.finished = 1;
         active = 0;
+        next_started_by_cut = cut;
       end
     end
     if (!active && jobs.size() != 0) begin
       if (!jobs[0].hold) begin
         job = jobs.pop_front();
         active = 1;
+        started_by_cut = next_started_by_cut;
+        next_started_by_cut = 0;
         job.strip_end_cycle = new[job.frame.strips];
         line = 0;
         beat = 0;
