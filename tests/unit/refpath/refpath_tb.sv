@@ -210,6 +210,16 @@ module refpath_tb;
     cycle <= cycle + 1;
   end
 
+  // A hung unit is a failure, never a stall of the bench
+  localparam longint CYCLE_LIMIT = 400000;
+
+  always @(negedge clk) begin
+    if (cycle == CYCLE_LIMIT) begin
+      $display("FAIL refpath: no end after %0d cycles, %0d errors before", CYCLE_LIMIT, errors);
+      $finish;
+    end
+  end
+
   function automatic void fail(input string message);
     errors++;
     if (errors <= 10) begin
