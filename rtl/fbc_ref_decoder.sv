@@ -48,13 +48,6 @@ module fbc_ref_decoder (
     READ_WORD1  = 2'd2
   } read_kind_t;
 
-  // Tiles of one header word: raw flag and second payload word of each
-  typedef struct packed {
-    logic [7:0] raw;
-    logic [7:0] two_words;
-    logic [3:0] tiles;
-  } header_info_t;
-
   function automatic logic [7:0] next_payload_address(input logic [7:0] address);
     next_payload_address = (address == PAYLOAD_LAST) ? PAYLOAD_FIRST : address + 8'd1;
   endfunction
@@ -101,7 +94,9 @@ module fbc_ref_decoder (
 
   logic [1:0]   info_count_q;
   logic [2:0]   info_index_q;
-  header_info_t info_q [2];
+  logic [7:0]   info_raw_q [2];
+  logic [7:0]   info_two_words_q [2];
+  logic [3:0]   info_tiles_q [2];
 
   logic         request_valid_q;
   logic [7:0]   request_address_q;
@@ -225,8 +220,8 @@ module fbc_ref_decoder (
   assign transfer  = next_full_q && (!cur_valid_q || cur_done) && !stall;
   assign next_free = (!next_loading_q && !next_full_q) || transfer;
 
-  assign tile_raw   = info_q[0].raw[info_index_q];
-  assign tile_two_words = info_q[0].two_words[info_index_q];
+  assign tile_raw       = info_raw_q[0][info_index_q];
+  assign tile_two_words = info_two_words_q[0][info_index_q];
 
   // A word written in this cycle is read from the window in the next
   assign snoop_now     = payload_beat && !request_valid_q;
@@ -342,38 +337,47 @@ module fbc_ref_decoder (
   logic         header_arrival;
   logic         word0_arrival;
   logic         word1_arrival;
-  header_info_t arriving_info;
+  logic [7:0]   arriving_raw;
+  logic [7:0]   arriving_two_words;
   logic         info_pop;
   logic [1:0]   info_count_next;
-  header_info_t info_next [2];
+  logic [7:0]   info_raw_next [2];
+  logic [7:0]   info_two_words_next [2];
+  logic [3:0]   info_tiles_next [2];
 
   assign data_live      = data_valid_q && !(kill_valid && (data_id_q == kill_id));
   assign header_arrival = data_live && (data_kind_q == READ_HEADER);
   assign word0_arrival  = data_live && (data_kind_q == READ_WORD0);
   assign word1_arrival  = data_live && (data_kind_q == READ_WORD1);
 
+  // Each header word keeps only what the walk needs: raw flag and second word of each tile
   always_comb begin
-    arriving_info       = '0;
-    arriving_info.tiles = data_tiles_q;
     for (int slot = 0; slot < 8; slot++) begin
-      arriving_info.raw[slot]    = window_data[32 * slot +: 2] == fbc_pkg::MODE_RAW;
-      arriving_info.two_words[slot] = window_data[32 * slot + 2 +: 10] > 10'd256;
+      arriving_raw[slot]       = window_data[32 * slot +: 2] == fbc_pkg::MODE_RAW;
+      arriving_two_words[slot] = window_data[32 * slot + 2 +: 10] > 10'd256;
     end
   end
 
-  assign info_pop = dispatch && ({1'b0, info_index_q} + 4'd1 == info_q[0].tiles);
+  assign info_pop = dispatch && ({1'b0, info_index_q} + 4'd1 == info_tiles_q[0]);
 
   always_comb begin
     info_count_next = info_count_q;
-    info_next[0]    = info_q[0];
-    info_next[1]    = info_q[1];
+    for (int entry = 0; entry < 2; entry++) begin
+      info_raw_next[entry]       = info_raw_q[entry];
+      info_two_words_next[entry] = info_two_words_q[entry];
+      info_tiles_next[entry]     = info_tiles_q[entry];
+    end
     if (info_pop) begin
-      info_next[0]    = info_q[1];
-      info_count_next = info_count_next - 2'd1;
+      info_raw_next[0]       = info_raw_q[1];
+      info_two_words_next[0] = info_two_words_q[1];
+      info_tiles_next[0]     = info_tiles_q[1];
+      info_count_next        = info_count_next - 2'd1;
     end
     if (header_arrival) begin
-      info_next[info_count_next[0]] = arriving_info;
-      info_count_next = info_count_next + 2'd1;
+      info_raw_next[info_count_next[0]]       = arriving_raw;
+      info_two_words_next[info_count_next[0]] = arriving_two_words;
+      info_tiles_next[info_count_next[0]]     = data_tiles_q;
+      info_count_next                         = info_count_next + 2'd1;
     end
   end
 
@@ -395,8 +399,11 @@ module fbc_ref_decoder (
   end
 
   always_ff @(posedge gated_clk) begin
-    info_q[0] <= info_next[0];
-    info_q[1] <= info_next[1];
+    for (int entry = 0; entry < 2; entry++) begin
+      info_raw_q[entry]       <= info_raw_next[entry];
+      info_two_words_q[entry] <= info_two_words_next[entry];
+      info_tiles_q[entry]     <= info_tiles_next[entry];
+    end
   end
 
   // ==========================================================================

@@ -149,9 +149,10 @@ module fbc_ref_fetch (
   logic [8:0]  burst_position_q [BURST_SLOTS];
   logic [4:0]  burst_length_q [BURST_SLOTS];
 
-  // Job queue, entry 0 is the decoder's
+  // Job queue, the first entry is the decoder's and the last the issuing job
   logic [1:0]  queue_count_q;
-  job_entry_t  queue_q [2];
+  job_entry_t  first_q;
+  job_entry_t  second_q;
 
   logic        abort_q;
   logic [1:0]  abort_id_q;
@@ -555,8 +556,10 @@ module fbc_ref_fetch (
   logic       close_now;
   logic       abort_match;
   logic [1:0] queue_count_next;
-  job_entry_t queue_next [2];
+  job_entry_t first_next;
+  job_entry_t second_next;
   job_entry_t new_entry;
+  logic [1:0] tail_id;
 
   assign job_ready = !issue_active_q && (queue_count_q != 2'd2);
   assign accept    = job_valid && job_ready;
@@ -565,8 +568,9 @@ module fbc_ref_fetch (
   assign drop = (dead_valid_q && (dead_id_q == job_id)) || (abort_q && (abort_id_q == job_id));
   assign push = accept && !drop;
 
-  assign abort_match = abort_q && (((queue_count_q != 2'd0) && (queue_q[0].id == abort_id_q)) ||
-                                   ((queue_count_q == 2'd2) && (queue_q[1].id == abort_id_q)));
+  assign abort_match = abort_q && (((queue_count_q != 2'd0) && (first_q.id == abort_id_q)) ||
+                                   ((queue_count_q == 2'd2) && (second_q.id == abort_id_q)));
+  assign tail_id     = (queue_count_q == 2'd2) ? second_q.id : first_q.id;
 
   // Header beats still in flight belong to this job, so it closes only after them
   assign close_now = issue_active_q && (header_issued_q == header_written_q) && !second_add_q &&
@@ -581,30 +585,39 @@ module fbc_ref_fetch (
 
   always_comb begin
     queue_count_next = queue_count_q;
-    queue_next[0]    = queue_q[0];
-    queue_next[1]    = queue_q[1];
+    first_next       = first_q;
+    second_next      = second_q;
 
-    if (abort_q) begin
-      for (int index = 0; index < 2; index++) begin
-        if (queue_q[index].id == abort_id_q) begin
-          queue_next[index].aborted = 1'b1;
-        end
-      end
+    if (abort_q && (first_q.id == abort_id_q)) begin
+      first_next.aborted = 1'b1;
+    end
+    if (abort_q && (second_q.id == abort_id_q)) begin
+      second_next.aborted = 1'b1;
     end
 
-    if (close_now) begin
-      queue_next[queue_count_q[1]].closed      = 1'b1;
-      queue_next[queue_count_q[1]].header_end  = header_issued_q;
-      queue_next[queue_count_q[1]].payload_end = payload_issued_q;
+    if (close_now && (queue_count_q == 2'd1)) begin
+      first_next.closed      = 1'b1;
+      first_next.header_end  = header_issued_q;
+      first_next.payload_end = payload_issued_q;
+    end
+    if (close_now && (queue_count_q == 2'd2)) begin
+      second_next.closed      = 1'b1;
+      second_next.header_end  = header_issued_q;
+      second_next.payload_end = payload_issued_q;
     end
 
     if (head_pop) begin
-      queue_next[0]    = queue_next[1];
+      first_next       = second_next;
       queue_count_next = queue_count_next - 2'd1;
     end
 
+    if (push && (queue_count_next == 2'd0)) begin
+      first_next = new_entry;
+    end
+    if (push && (queue_count_next == 2'd1)) begin
+      second_next = new_entry;
+    end
     if (push) begin
-      queue_next[queue_count_next[0]] = new_entry;
       queue_count_next = queue_count_next + 2'd1;
     end
   end
@@ -612,23 +625,23 @@ module fbc_ref_fetch (
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       queue_count_q <= 2'd0;
-      queue_q[0]    <= '0;
-      queue_q[1]    <= '0;
+      first_q       <= '0;
+      second_q      <= '0;
     end else begin
       queue_count_q <= queue_count_next;
-      queue_q[0]    <= queue_next[0];
-      queue_q[1]    <= queue_next[1];
+      first_q       <= first_next;
+      second_q      <= second_next;
     end
   end
 
   assign head_valid       = queue_count_q != 2'd0;
-  assign head_id          = queue_q[0].id;
-  assign head_width_tiles = queue_q[0].width_tiles;
-  assign head_strips      = queue_q[0].strips;
-  assign head_closed      = queue_q[0].closed;
-  assign head_aborted     = queue_q[0].aborted;
-  assign head_header_end  = queue_q[0].header_end;
-  assign head_payload_end = queue_q[0].payload_end;
+  assign head_id          = first_q.id;
+  assign head_width_tiles = first_q.width_tiles;
+  assign head_strips      = first_q.strips;
+  assign head_closed      = first_q.closed;
+  assign head_aborted     = first_q.aborted;
+  assign head_header_end  = first_q.header_end;
+  assign head_payload_end = first_q.payload_end;
 
   // ==========================================================================
   // Abort
@@ -713,7 +726,7 @@ module fbc_ref_fetch (
       if (close_now) begin
         issue_active_q <= 1'b0;
       end
-      if (abort_q && issue_active_q && (queue_q[queue_count_q[1]].id == abort_id_q)) begin
+      if (abort_q && issue_active_q && (tail_id == abort_id_q)) begin
         issue_aborted_q <= 1'b1;
       end
       if (cam_wait_q != 2'd0) begin
