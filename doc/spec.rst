@@ -143,8 +143,8 @@ lowers its request, and the core side its answer. The core side performs no
 access between its reset and that handshake.
 
 A core reset sets a core-in-reset flag that stays set until the pclk side
-has seen it and started the handshake, so a core reset of any length is
-seen. While the pclk side sees the flag, it completes every access at once
+has seen it and echoed it back, and the core then waits for a fresh
+handshake, so a core reset of any length is seen. While the pclk side sees the flag, it completes every access at once
 with ``pslverr``. The acknowledge toggle is not reset by the core reset, so a
 pending access cannot be taken as completed by a reset alone.
 
@@ -391,10 +391,16 @@ Offset   Name             Access  Fields
                                   [23:20] key tag
 =======  ===============  ======  ============================================
 
-STATUS.IDLE is 1 when no frame is in flight, no descriptor waits to start
-and the fetcher has no read outstanding. Writing DESC registers while ARM is
+STATUS.IDLE is 1 when no frame is in flight and the fetcher has no job and
+no read outstanding. An armed descriptor, or a ``tuser`` beat that waits to
+start a frame, does not clear it. While CTRL.STOP is set no frame starts, and
+the reference job of an armed delta descriptor is abandoned and offered again
+when STOP is cleared, so software can set STOP, wait for IDLE and then reset
+the core while the camera keeps sending. Writing DESC registers while ARM is
 set changes the armed descriptor and is not allowed. Width and height must
-be valid (section 4.1). Other values give undefined output.
+be valid (section 4.1). Other values give undefined output. The Rudderfish-FBC
+Port and Register Behaviour document gives the outcome of requests that meet
+in one cycle.
 
 7. Throughput and latency
 =========================
