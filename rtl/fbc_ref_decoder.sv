@@ -225,7 +225,7 @@ module fbc_ref_decoder (
 
   // A word written in this cycle is read from the window in the next
   assign snoop_now     = payload_beat && !request_valid_q;
-  assign written_ahead = 10'(payload_available) + {9'd0, snoop_now};
+  assign written_ahead = {payload_available[8], payload_available} + {9'd0, snoop_now};
   assign word0_written = written_ahead > 10'sd0;
   assign word1_written = written_ahead > 10'sd1;
 
