@@ -25,8 +25,8 @@ lint:
 
 sim:
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 2 -CFLAGS -O0 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module refpath_tb \
-	  -Mdir $(BUILD)/obj_dir -o refpath_tb $(RTL) $(MODELS) refpath_tb.sv
+	verilator --binary --timing -j 2 -CFLAGS -O0 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --top-module refpath_tb \
+	  -Mdir $(BUILD)/obj_dir -o refpath_tb lint.vlt $(RTL) $(MODELS) refpath_tb.sv
 	$(BUILD)/obj_dir/refpath_tb +seed=$(SEED) | tee $(BUILD)/sim.log
 	grep -q "^PASS refpath" $(BUILD)/sim.log
 
