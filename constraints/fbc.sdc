@@ -76,20 +76,19 @@ if {$sdc_mode eq "shift"} {
   port_budget $core_clk_edge 410  {m_ref_* m_out_*}
   port_budget $pclk_edge     4500 {apb_* irq}
 
-  # Scan ports are unused in functional operation. They get the whole cycle,
-  # so that the flow still times and buffers them.
-  port_budget $core_clk_edge 0 $core_clk_scan
-  port_budget $pclk_edge     0 $pclk_scan
+  # Scan ports are unused in functional operation. They get half the cycle
+  # outside, so that the flow still times and buffers them.
+  port_budget $core_clk_edge 455 $core_clk_scan
+  port_budget $pclk_edge     455 $pclk_scan
 }
 
 # scan_en and test_mode are held by case analysis in both modes and start no
-# path there. The flow leaves them free. They fan out to both clocks, so in the
-# flow they are bounded to half a shift cycle, which is how long they have to
-# settle at the 10 ns test clock, and hold is not checked.
-if {$sdc_mode ne "shift"} {
+# path there. The flow leaves them free and treats them as asynchronous: they
+# fan out to both clocks and are bounded to half a shift cycle, which is how
+# long they have to settle at the 10 ns test clock. Hold is not checked.
+if {$sdc_mode eq "func"} {
   port_budget $core_clk_edge 0 {scan_en test_mode}
-}
-if {$sdc_mode eq "flow"} {
+} elseif {$sdc_mode eq "flow"} {
   set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
   set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
@@ -113,9 +112,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Each reset port is asynchronous and enters its own synchronizer, which
 # synchronizes both assertion and release. In test mode it bypasses the
 # synchronizer and drives the synchronous resets and port enables of its
-# domain directly. Both paths are bounded to one core_clk period. Hold is not
-# checked, since the port is asynchronous to both clocks.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+# domain directly. Every path from a reset port is bounded to one period of
+# its own clock, and hold is not checked.
+set_max_delay 909   -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # ------------------------------------------------------------------------------
