@@ -4,7 +4,8 @@
 # Every stage is keyed on the content of its scripts, settings and inputs, and
 # on the key of the stage before it. An unchanged stage is not rerun.
 
-LANES     ?= 4
+# Empty LANES keeps the top's own default (4); LANES=8 overrides it
+LANES     ?=
 NUM_CORES ?= 8
 DESIGN    ?= design.json
 BUILD     ?= build/fbc

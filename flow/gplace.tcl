@@ -42,13 +42,24 @@ puts [exec cat $reports/scan_chains.txt]
 # Checks
 # ------------------------------------------------------------------------------
 # Every endpoint is timed once the chains are stitched, and no loop or clock is
-# left open. The asynchronous resets have no input delay by design, so missing
-# input delays are not asked.
+# left open. check_setup also lists the endpoints that only the asynchronous
+# ports reach, whose set_max_delay does bound them, so an endpoint counts as
+# open only where it has no slack.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay
 set setup_log [utl::teeStringEnd]
-if {[regexp {Warning} $setup_log]} {
-  error "check_setup: [lindex [split [string trim $setup_log] \n] 0]"
+set open {}
+set other {}
+foreach line [split $setup_log \n] {
+  if {[regexp {^  (\S+)$} $line - name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin] || [get_property $pin slack_max] eq "INF"} { lappend open $name }
+  } elseif {[regexp {^Warning} $line] && ![regexp {unconstrained endpoints} $line]} {
+    lappend other $line
+  }
+}
+if {[llength $open] || [llength $other]} {
+  error "check_setup: [llength $open] open endpoints [lrange $open 0 4] [join $other {; }]"
 }
 
 # Macros are fixed, inside the core, on the manufacturing grid and apart
@@ -73,7 +84,8 @@ foreach inst [$block getInsts] {
   lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Cells are not on rows yet, so only their supply nets are checked here
 global_connect
-check_supplies
+check_supplies 0
 write_db $out/4_gplace.odb
 

@@ -51,9 +51,10 @@ proc load_design {odb} {
   }
 }
 
-# Every supply pin sits on a net of its kind, and every grid shape of each
-# supply net is connected
-proc check_supplies {} {
+# Every supply pin sits on a net of its kind. With shapes, every grid shape
+# and every placed cell of each supply net is connected too, which holds only
+# once cells stand on rows.
+proc check_supplies {{shapes 1}} {
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
@@ -64,6 +65,7 @@ proc check_supplies {} {
       }
     }
   }
+  if {!$shapes} return
   foreach net {VDD VSS} {
     if {![check_power_grid -net $net]} {
       error "the $net grid has unconnected shapes"

@@ -4,7 +4,7 @@
 yosys -import
 source flow/settings.tcl
 
-set lanes   $::env(LANES)
+set lanes   [expr {[info exists ::env(LANES)] ? $::env(LANES) : ""}]
 set files   $::env(DESIGN_FILES)
 set out     $::env(BUILD_DIR)
 set reports $out/reports
@@ -33,7 +33,8 @@ foreach pattern $synth_dont_use {
 # ------------------------------------------------------------------------------
 # Kit cells and the macro are black boxes, so the instances in the RTL stay
 read_liberty -lib {*}$libs $kit_dir/lib/$macro_master.lib
-read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top fbc -G LANES=$lanes {*}$files
+set parameters [expr {$lanes eq "" ? {} : [list -G LANES=$lanes]}]
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top fbc {*}$parameters {*}$files
 setattr -unset init
 hierarchy -check -top fbc
 
