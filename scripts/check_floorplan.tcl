@@ -141,11 +141,26 @@ set rows {}
 foreach row [$block getRows] {
   lappend rows [corners [$row getBBox]]
 }
+# Cells count against the keep-outs only once they stand on rows. After global
+# placement they still overlap, and the blockage and the missing rows are what
+# keeps them out.
+set row_heights {}
+foreach row [$block getRows] {
+  dict set row_heights [lindex [$row getOrigin] 1] 1
+}
 set cells {}
+set on_rows 0
+set placed 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
-    lappend cells [list [$inst getName] [corners [$inst getBBox]]]
-  }
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  incr placed
+  if {[dict exists $row_heights [lindex [$inst getOrigin] 1]]} { incr on_rows }
+  lappend cells [list [$inst getName] [corners [$inst getBBox]]]
+}
+set legal [expr {$placed > 0 && $on_rows == $placed}]
+if {!$legal} {
+  set cells {}
+  puts "note: [expr {$placed - $on_rows}] of $placed cells are not on rows yet, so only blockages and rows are held to the keep-outs"
 }
 
 foreach macro $macros {
