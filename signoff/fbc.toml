@@ -1,0 +1,116 @@
+# ------------------------------------------------------------------------------
+# fbc.toml    Sign-off configuration of the fbc block
+# ------------------------------------------------------------------------------
+include = "signoff/fbc.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/fbc/1_synth.v"
+odb   = "build/fbc/6_final.odb"
+gds   = "build/fbc/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+# Everything links against the kit that flow/kit_setup.sh builds, which holds
+# no fakeram_256x128.
+[platform]
+lef = ["build/kit/lef/asap7_tech_1x_201209.lef",
+       "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["build/kit/gds/asap7sc7p5t_28_L_220121a.gds",
+       "build/kit/gds/asap7sc7p5t_28_R_220121a.gds",
+       "build/kit/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
+[[corner]]
+name = "SS"
+lib  = ["build/kit/lib/asap7sc7p5t_*_*VT_SS_nldm_*.lib"]
+
+[[corner]]
+name = "TT"
+lib  = ["build/kit/lib/asap7sc7p5t_*_*VT_TT_nldm_*.lib"]
+
+[[corner]]
+name = "FF"
+lib  = ["build/kit/lib/asap7sc7p5t_*_*VT_FF_nldm_*.lib"]
+
+# The SRAM has only a typical view, used at every corner
+[[macro]]
+name = "fakeram_256x64"
+lef  = "build/kit/lef/fakeram_256x64.lef"
+lib  = "build/kit/lib/fakeram_256x64.lib"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fbc_func.sdc", "constraints/fbc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fbc_shift.sdc", "constraints/fbc.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# The scan ports are unused in functional operation. The SDC gives them half
+# the core_clk cycle outside there, so that they stay timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after floorplan and are stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset port enters its own three-stage synchronizer, which synchronizes assertion and release"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so in shift the reset ports drive their domains directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request_q*", "u_apb_bridge.resync_request_q*", "u_apb_bridge.flag_seen_q*"]
+reason = "request toggle, resync request and seen flag of the APB handshake, each into its own two-stage synchronizer in core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.acknowledge_q*", "u_apb_bridge.resync_answer_q*", "u_apb_bridge.core_in_reset_q*", "u_regs.irq_core*"]
+reason = "acknowledge toggle, resync answer, core-in-reset flag and interrupt level, each into its own two-stage synchronizer in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_write_q*", "u_apb_bridge.held_addr_q*", "u_apb_bridge.held_wdata_q*", "u_apb_bridge.held_strb_q*"]
+reason = "access fields held in pclk from a cycle before the request toggles, sampled in core_clk only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_rdata_q*"]
+reason = "read data held in core_clk from before the acknowledge toggles, sampled in pclk one cycle after the synchronized toggle"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The block is fed over its M9 supply pins, which cover the whole block
+[power]
+mode = "func"
