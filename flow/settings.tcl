@@ -116,5 +116,7 @@ set min_signal_layer M1
 set max_signal_layer M7
 set min_route_layer  M2
 set min_clock_layer  M4
+# Logic regions are sized for 60 to 65% local density once repair and the
+# tree have added their cells, so global placement aims at the middle of that
 set place_density    0.62
 set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
