@@ -680,6 +680,8 @@ module fbc_ref_fetch (
   logic [7:0]  payload_low_sum;
   logic [26:0] header_address_next;
   logic [26:0] payload_address_next;
+  logic [19:0] header_page_next_q;
+  logic [19:0] payload_page_next_q;
 
   assign header_word_next = header_word_q + {1'b0, header_length_q};
 
@@ -689,13 +691,21 @@ module fbc_ref_fetch (
   assign pending_after_header  = pending_common + ((header_word_q == 6'd0) ? {1'b0, width_q} : 10'd0);
   assign pending_after_payload = pending_common - {5'd0, payload_length_q};
 
-  // A burst never crosses 4 KB, so the address above it only steps by one
+  // A burst never crosses 4 KB, so the address above it only steps by one.
+  // That step is registered a cycle ahead: a burst issues only when fresh_q
+  // shows the address did not move in between. Synthesis would otherwise fold
+  // arready into the 20-bit carry chain, 410 ps into the cycle.
   assign header_low_sum       = {1'b0, header_address_q[6:0]} + {3'd0, header_length_q};
   assign payload_low_sum      = {1'b0, payload_address_q[6:0]} + {3'd0, payload_length_q};
-  assign header_address_next  = {header_low_sum[7] ? header_address_q[26:7] + 20'd1 : header_address_q[26:7],
+  assign header_address_next  = {header_low_sum[7] ? header_page_next_q : header_address_q[26:7],
                                  header_low_sum[6:0]};
-  assign payload_address_next = {payload_low_sum[7] ? payload_address_q[26:7] + 20'd1 : payload_address_q[26:7],
+  assign payload_address_next = {payload_low_sum[7] ? payload_page_next_q : payload_address_q[26:7],
                                  payload_low_sum[6:0]};
+
+  always_ff @(posedge gated_clk) begin
+    header_page_next_q  <= header_address_q[26:7] + 20'd1;
+    payload_page_next_q <= payload_address_q[26:7] + 20'd1;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
