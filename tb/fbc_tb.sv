@@ -285,6 +285,15 @@ module fbc_tb;
     .irq        (irq)
   );
 
+  // Reference read bursts by start address, counted at their handshake
+  int unsigned ar_count [int unsigned];
+
+  always @(posedge core_early) begin
+    if (m_ref_arvalid === 1'b1 && m_ref_arready === 1'b1) begin
+      ar_count[m_ref_araddr] = ar_count.exists(m_ref_araddr) ? ar_count[m_ref_araddr] + 1 : 1;
+    end
+  end
+
   // ==========================================================================
   // Expected state of the block
   // ==========================================================================
@@ -695,6 +704,17 @@ module fbc_tb;
       if (!read_value[STATUS_IDLE]) fatal($sformatf("STATUS 0x%08h never IDLE", read_value));
     endtask
 
+    function automatic int unsigned reads_at(int unsigned address);
+      return ar_count.exists(address) ? ar_count[address] : 0;
+    endfunction
+
+    // A reference job has started once its first header read is issued
+    task automatic wait_reads(int unsigned address, int unsigned count, string what);
+      longint unsigned limit = core_cycle + 20000;
+      while (reads_at(address) < count && core_cycle < limit) @(posedge core_early);
+      if (reads_at(address) < count) fatal($sformatf("%s: no read burst at 0x%08h", what, address));
+    endtask
+
     function automatic bit all_responded(FrameArea area);
       for (int i = 0; i < area.strips_expected * area.frame.row_words; i++) begin
         if (!responded.exists(area.hdr_word + i)) return 0;
@@ -1097,6 +1117,7 @@ module fbc_tb;
       StreamJob waiting_job;
       longint unsigned started;
       bit first_refused;
+      int unsigned reference_header;
       read_latency_min  = 20;
       read_latency_max  = 120;
       write_latency_min = 10;
@@ -1239,6 +1260,38 @@ module fbc_tb;
       wait_sent(job);
       frame_finished(job.area, 0);
       settle("resets: restart");
+
+      // STOP while a delta frame is coded and the next delta frame's
+      // reference job has started: that job is dropped without harm to the
+      // frame in progress, IDLE rises, and clearing STOP offers the job again,
+      // which clears IDLE until the frame has been coded. The second round
+      // gives the dropped job a job number of the other parity.
+      job = prepare(5, 2, 0);
+      run(job);
+      wait_sent(job);
+      frame_finished(job.area, 0);
+      settle("resets: key frame for STOP");
+      reference_header = job.area.hdr_word << 5;
+      for (int round = 0; round < 2; round++) begin
+        string where = $sformatf("resets: STOP round %0d", round);
+        int unsigned reads = reads_at(reference_header);
+        job = prepare(6 + 2 * round, 2, 0);
+        waiting_job = prepare(7 + 2 * round, 2, 0);
+        run(job);
+        arm(waiting_job.area);
+        wait_reads(reference_header, reads + 2, where);
+        set_stop(1);
+        wait_sent(job);
+        frame_finished(job.area, 0);
+        settle({where, ", frame coded"}, 1);
+        set_stop(0);
+        reg_expect(REG_STATUS, events_model | 32'h2, {where, ", STATUS with the job offered again"});
+        send(waiting_job);
+        wait_taken(waiting_job);
+        wait_sent(waiting_job);
+        frame_finished(waiting_job.area, 0);
+        settle({where, ", next frame coded"});
+      end
     endtask
 
     // ========================================================================
@@ -1265,6 +1318,24 @@ module fbc_tb;
       end
       wait_sent(job);
       settle("axi_random");
+
+      // AW and W held off for 2,000 cycles at a time, so that staging and
+      // the coding pipeline fill and then drain one tile after another
+      for (int i = 6; i < 8; i++) begin
+        int pauses = 0;
+        job = prepare(i, 6, 0);
+        run(job);
+        do begin
+          write_paused = 1;
+          core_edges(2000);
+          write_paused = 0;
+          core_edges(300);
+          pauses++;
+        end while (!job.finished && pauses < 40);
+        wait_sent(job);
+        frame_finished(job.area, 0);
+      end
+      settle("axi_random: write channel paused");
     endtask
 
     // ========================================================================

@@ -102,8 +102,8 @@ module fbc_tb_axi_write_slave (
         next_id = random_ids ? 4'($urandom) : 4'd0;
         write_bursts++;
       end
-      next_awready = $urandom_range(99) < awready_percent;
-      next_wready = $urandom_range(99) < wready_percent;
+      next_awready = $urandom_range(99) < awready_percent && !write_paused;
+      next_wready = $urandom_range(99) < wready_percent && !write_paused;
     end
 
     #(CORE_DRIVE_NS);

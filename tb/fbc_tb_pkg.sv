@@ -89,6 +89,7 @@ package fbc_tb_pkg;
   int  read_error_beat      = -1;
   int  write_error_burst    = -1;
   bit  slaves_follow_reset  = 1;
+  bit  write_paused         = 0;
   bit  hold_b_active        = 0;
   int unsigned hold_b_first = 0;
   int unsigned hold_b_last  = 0;

@@ -166,6 +166,11 @@ RUNS = {
         (256, 8, D, STYLE_DELTA, 1, 1),
         (128, 8, K, STYLE_KEY, None, None),
         (128, 8, K, STYLE_KEY, None, None),
+        (512, 16, K, STYLE_KEY, None, None),
+        (512, 16, D, STYLE_DELTA, 5, 5),
+        (512, 16, D, STYLE_DELTA, 5, 5),
+        (512, 16, D, STYLE_DELTA, 5, 5),
+        (512, 16, D, STYLE_DELTA, 5, 5),
     ],
     "axi_random": [
         (256, 8, K, STYLE_KEY, None, None),
@@ -174,6 +179,8 @@ RUNS = {
         (128, 12, K, STYLE_KEY, None, None),
         (128, 12, D, STYLE_DELTA, 3, 3),
         (128, 12, D, STYLE_DELTA, 3, 3),
+        (512, 16, K, STYLE_KEY, None, None),
+        (512, 16, D, STYLE_DELTA, 6, 6),
     ],
     "latency": [
         (256, 8, K, STYLE_KEY, None, None),
