@@ -104,9 +104,37 @@ ci-flow: gplace
 	$(MAKE) test-flow PLACED_DB=$(BUILD)/4_gplace.odb
 
 early: gplace
-	signoff run signoff/fbc.toml --early $(BUILD)/4_gplace.odb --out build/flow_a/early
+	signoff run signoff/fbc.toml --early $(BUILD)/4_gplace.odb --out $(BUILD)/signoff_early
 
 clean-flow:
 	rm -rf $(BUILD)
 
+# ------------------------------------------------------------------------------
+# Tests and continuous integration
+# ------------------------------------------------------------------------------
+UNIT_TESTS := codepath refpath ports control
+
+unit-tests:
+	@for unit in $(UNIT_TESTS); do $(MAKE) -C tests/unit/$$unit test || exit 1; done
+
+bench:
+	tests/run_bench.sh
+
+# The test command of the README. The flow stops at global placement, and
+# sign-off runs its function groups and its early check on that database.
+ci:
+	python3 model/fbc_model.py selftest
+	python3 tests/gen_cases.py --check
+	$(MAKE) unit-tests
+	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) ci-flow
+	signoff run signoff/fbc.toml --early $(BUILD)/4_gplace.odb --out build/ci/early
+	scripts/check_reset_x.sh rtl
+	$(MAKE) check-strip-depth CHECK_DESIGN=$(BUILD)/4_gplace.odb
+	$(MAKE) check-scan-shift CHECK_DESIGN=$(BUILD)/4_gplace.odb
+	$(MAKE) test-checks CHECK_PLACED=$(BUILD)/4_gplace.odb
+
+.PHONY: unit-tests bench ci
+
 -include flow/backend.mk
+include scripts/checks.mk
