@@ -11,9 +11,9 @@ file mkdir $reports
 
 load_design $out/4_place.odb
 
-# The platform estimates clock wires at 51 ohm/um, while the trunks are
-# routed on M5 and above at about 19. Estimate them as M5 so that the tree
-# is not overbuilt against a wire that is never drawn.
+# The platform estimates clock wires at 51 ohm/um, while clock nets route on
+# M4 to M7 at 12 to 20. They are estimated as M5, so that the tree is not
+# overbuilt against a wire that is never drawn.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -262,6 +262,31 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 puts "Port delay buffers: $delay_index"
+
+# ------------------------------------------------------------------------------
+# Stray sinks
+# ------------------------------------------------------------------------------
+# The tree builder can leave a lone sink far from its cluster on an upper
+# tree net, such as a reset synchronizer near the west pins, where its clock
+# pin sees over 100 ps of slew. Such a sink gets a buffer of its own beside it.
+set scene [sta::find_scene ss]
+set stray_index 0
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  if {[$vertex slew_scenes_string rise [list $scene] max 0 2] < 50.0} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name clock_stray_buffer_$stray_index -net_name clock_stray_$stray_index
+  incr stray_index
+}
+puts "Stray sink buffers: $stray_index"
+if {$stray_index} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Timing repair after the tree

@@ -12,7 +12,6 @@ file mkdir $reports
 set ::clock_tree_built 1
 load_design $frozen/6_final.odb
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_route_layer-$max_signal_layer -clock M5-$max_signal_layer
 set block [ord::get_db_block]
 
 proc figures {label} {

@@ -67,9 +67,9 @@ write_verilog -remove_cells $physical $out/6_final.v
 # GDS
 # ------------------------------------------------------------------------------
 
-# The technology file is a run-time copy with absolute LEF paths. The
-# platform's copy names them relative to the DEF, and a DEF streamed from
-# another folder then loses its vias with only a warning.
+# KLayout reads the technology file's LEF paths relative to the DEF's folder,
+# and a LEF that it cannot find costs the GDS its vias with only a warning.
+# The run-time copy therefore names them from the DEF's own folder.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lyt $out/objects/klayout.lyt
 set lefs {}
@@ -78,7 +78,7 @@ foreach lef [kit_lefs] {
 }
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform/KLayout/asap7.lyt --output $lyt \
-  --lef-files {*}$lefs --reference-dir / >@ stdout 2>@ stderr
+  --lef-files {*}$lefs --reference-dir [file normalize $out] >@ stdout 2>@ stderr
 
 set gds {}
 foreach vt $vt_tags {
@@ -87,10 +87,14 @@ foreach vt $vt_tags {
 
 # fakeram_256x64 has no layout in the kit and streams as an empty cell.
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
-exec klayout -zz -rd design_name=fbc -rd in_def=$out/6_final.def \
+set stream [exec klayout -zz -rd design_name=fbc -rd in_def=$out/6_final.def \
   -rd in_files=$gds -rd seal_file= -rd out_file=$out/6_final.gds \
   -rd tech_file=$lyt -rd layer_map= \
-  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+  -r $::env(FLOW_HOME)/util/def2stream.py 2>@1]
+puts $stream
+if {[regexp {Invalid via name|Cannot determine routing layers} $stream]} {
+  error "6_final.gds lacks vias: KLayout did not find the LEF files named in $lyt"
+}
 
 # ------------------------------------------------------------------------------
 # Extraction
@@ -200,12 +204,19 @@ report_cell_usage
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
+# Placement density under the M6 and M7 wiring, small enough for the README
+set picture $reports/6_final_layout.png
 gui::show "
-  gui::set_display_controls {Nets/*} visible false
-  gui::set_display_controls {Layers/*} visible false
-  gui::set_display_controls {Layers/M1} visible true
+  gui::set_display_controls {Nets/Power} visible false
+  gui::set_display_controls {Nets/Ground} visible false
   gui::set_display_controls {Instances/Physical/*} visible false
-  gui::set_display_controls {Misc/Instances/Names} visible false
-  save_image -width 900 $reports/6_final_layout.png
+  gui::set_display_controls {Layers/*} visible false
+  gui::set_display_controls {Layers/M6} visible true
+  gui::set_display_controls {Layers/M7} visible true
+  gui::set_display_controls {Heat Maps/Placement Density} visible true
+  save_image -width 900 $picture
+  if {\[file size $picture\] > 200000} {
+    save_image -width 640 $picture
+  }
 " false
-puts "Layout picture: [file size $reports/6_final_layout.png] bytes"
+puts "Layout picture: [file size $picture] bytes"

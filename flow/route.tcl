@@ -41,6 +41,9 @@ if {$step eq "global"} {
   # Global route
   # ----------------------------------------------------------------------------
 
+  # The router writes the congestion report only when it finds overflow, so a
+  # report left from an earlier pass would read as congestion now.
+  file delete -force $reports/5_grt_congestion.rpt
   pin_access
   global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $reports/5_grt_congestion.rpt -verbose
@@ -81,6 +84,7 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 5 -verbose
 
+  file delete -force $reports/5_grt_congestion.rpt
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \
