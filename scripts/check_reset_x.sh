@@ -18,6 +18,10 @@ fail() {
 for tool in iverilog vvp yosys python3; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
+case "$work" in
+  build/*) ;;
+  *) fail "work folder $work is not under build/" ;;
+esac
 rm -rf "$work"
 mkdir -p "$work"
 models=(tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv)

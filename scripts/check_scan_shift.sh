@@ -19,6 +19,10 @@ fail() {
 for tool in openroad yosys iverilog vvp; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
+case "$work" in
+  build/*) ;;
+  *) fail "work folder $work is not under build/" ;;
+esac
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -84,5 +88,5 @@ iverilog -g2012 -o "$work/shift.vvp" -s check_scan_shift_tb \
   scripts/check_scan_shift_tb.sv "$work/netlist.v" "$work/cells.v" "$work/models.v" \
   > "$work/compile.log" 2>&1 || fail "netlist does not compile, see $work/compile.log"
 vvp -n "$work/shift.vvp" +chains="$work/chains.txt" > "$work/shift.log" 2>&1
-sed -n '/^chain  length/,$p' "$work/shift.log"
+sed -n '/^chain  length/,/scan shift/p' "$work/shift.log"
 grep -q "^PASS scan shift" "$work/shift.log" || fail "see $work/shift.log"
