@@ -115,6 +115,7 @@ clean-flow:
 UNIT_TESTS := codepath refpath ports control
 
 unit-tests:
+	@mkdir -p $(addprefix build/,$(UNIT_TESTS))
 	@for unit in $(UNIT_TESTS); do $(MAKE) -C tests/unit/$$unit test || exit 1; done
 
 bench:

@@ -27,6 +27,7 @@ lint:
 	done
 
 $(BUILD)/lanes%/Vcodepath_tb: codepath_tb.sv top_snippet.sv $(RTL)
+	mkdir -p $(BUILD)/lanes$*
 	verilator --binary --timing -j 2 --timescale 1ns/1ps -GLANES=$* -I. --top-module codepath_tb \
 	  --Mdir $(BUILD)/lanes$* lint.vlt $(RTL) $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv codepath_tb.sv
 
