@@ -52,6 +52,12 @@ core_rst_n    core_clk      4 core_clk cycles (3.64 ns)
 presetn       pclk          4 pclk cycles (40 ns)
 ============  ============  ================================
 
+At power-up both domains start in an unknown state, and ``core_rst_n``
+must then stay asserted until ``presetn`` has been asserted for at least
+four pclk cycles. The core side of the APB bridge would otherwise sample
+pclk flip-flops that are not yet reset, and could perform a register access
+that no master made. A power-on reset that holds both for 1 us meets this.
+
 A core reset abandons the AXI bursts that are outstanding on ``m_ref_`` and
 ``m_out_``, because the block drops its valid and ready outputs without the
 handshake. The AXI slaves behind both masters (interconnect ports and the

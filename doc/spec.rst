@@ -103,8 +103,11 @@ clock edge. The second stage gates every valid and ready output of the domain
 one cycle before the third stage resets the logic, so no port accepts or
 offers a transfer while the logic behind it is in reset. Every other
 flip-flop resets synchronously from the third stage. A reset must be held for
-at least four cycles of its clock. In test mode (``test_mode`` = 1) the
-synchronizers are bypassed.
+at least four cycles of its clock. At power-up, when both domains start in an
+unknown state, ``core_rst_n`` must stay asserted until ``presetn`` has been
+asserted for at least four pclk cycles, so that the core side of the APB
+bridge never samples pclk flip-flops that are not yet reset. In test mode
+(``test_mode`` = 1) the synchronizers are bypassed.
 
 A core reset alone has these effects.
 

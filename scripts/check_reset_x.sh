@@ -25,6 +25,7 @@ esac
 rm -rf "$work"
 mkdir -p "$work"
 models=(tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv)
+plusargs=()
 
 # ------------------------------------------------------------------------------
 # RTL
@@ -58,6 +59,9 @@ if [ -d "$source" ]; then
 # Netlist
 # ------------------------------------------------------------------------------
 elif [ -f "$source" ]; then
+  # Power-up: the core reset outlasts four pclk cycles of presetn, so the
+  # bridge's core side never samples pclk flops that are not yet reset
+  plusargs=(+core_reset_cycles=48)
   yosys -q -p "read_liberty -ignore_miss_func -overwrite $(ls build/kit/lib/asap7sc7p5t_*_TT_*.lib | tr '\n' ' '); \
     write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 \
     || fail "Liberty models not written, see $work/cells.log"
@@ -103,6 +107,6 @@ EOF
 iverilog -g2012 -o "$work/reset_x.vvp" -s check_reset_x_tb -s check_reset_x_toggles \
   scripts/check_reset_x_tb.sv "$work/toggles.sv" "${models[@]}" "${sources[@]}" > "$work/compile.log" 2>&1 \
   || { grep -m 5 -i "error" "$work/compile.log"; fail "$source does not compile, see $work/compile.log"; }
-vvp -n "$work/reset_x.vvp" > "$work/run.log" 2>&1
+vvp -n "$work/reset_x.vvp" "${plusargs[@]}" > "$work/run.log" 2>&1
 grep -E "^(ERROR|PASS|FAIL)" "$work/run.log"
 grep -q "^PASS reset x" "$work/run.log" || fail "$source, see $work/run.log"
