@@ -9,14 +9,13 @@ Rudderfish-FBC Design Review
 1. Scope
 ========
 
-The architecture plan was reviewed before design work by reviewers who had
-no part in it and were given only the requirements and the plan. They worked
-concrete cases through it and recomputed its budgets: area and pin counts
-against the floorplan, timing across boundaries and corners, the clock and
-power plans, and the design's own hazards. Every finding was shown with a
-failing case. Findings 1 to 22 are from that review. Findings 23 to 28 came
-from a second reading of the plan, and for each of them the Fix column says
-whether the specification handles it and how.
+The architecture plan was checked against the requirements before design
+work by working concrete cases through it and recomputing its budgets: area
+and pin counts against the floorplan, timing across boundaries and corners,
+the clock and power plans, and the design's own hazards. Each finding below
+comes with a failing case. Findings 1 to 22 are from that review, and
+findings 23 to 28 from a second reading of the plan. For each, the Fix
+column says how the specification handles it.
 
 2. Findings
 ===========
