@@ -458,7 +458,9 @@ module regs_tb;
       begin
         cycles(5);
         read_register(STATUS, data);
-        if (!data[9] || data[0]) begin
+        // A waiting tuser beat leaves IDLE set, so STOP and IDLE work while
+        // the camera keeps sending
+        if (!data[9] || !data[0]) begin
           fail($sformatf("waiting tuser: STATUS %h", data));
         end
         write_register(STATUS, 32'h0200);
