@@ -127,6 +127,7 @@ ci:
 	python3 model/fbc_model.py selftest
 	python3 tests/gen_cases.py --check
 	$(MAKE) unit-tests
+	$(MAKE) kit
 	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) ci-flow
 	signoff run signoff/fbc.toml --early $(BUILD)/4_gplace.odb --out build/ci/early
