@@ -615,3 +615,78 @@ reg_strb               4      bridge
 reg_rdata              32     regs       valid in the cycle after reg_req
 irq_core               1      regs       interrupt level on core_clk
 =====================  =====  =========  =====================================
+
+9. Floorplan
+============
+
+9.1 Size
+--------
+
+The core is sized from the scan netlist at 52% utilization, counting cells
+and macros over the core. The table gives the derivation for the placed
+netlist of LANES = 4 (flow run of section 9 in the run records).
+
+================================  ==============
+Item                              Value
+================================  ==============
+Cell area after the scan swap     9,317 um2
+Macro area (14 x 16.72 x 42 um)   9,831 um2
+Core at 52%                       36,823 um2
+Core as built (whole rows)        273.78 x 134.73 um, 36,886 um2
+Die (2:1, 2.16 um margin)         278.10 x 139.05 um, 38,670 um2
+Starting utilization              51.9% (52.3% with taps)
+================================  ==============
+
+9.2 Macros
+----------
+
+The macros stand upright in back-to-back pairs, 36.44 um wide with a 3 um
+gap, the west macro in R0 with its pins to the west and the east macro in
+MY with its pins to the east. Every pin edge faces a channel of at least
+12 um, which holds the SRAM interface registers and their hold buffers. The
+upper tier lies below a 14 um port band under the north edge, with the
+window pair A at its west end, the three strip pairs in the centre and the
+staging pair A at its east end. The channels between the upper-tier pairs
+come out at 16.9 um. Window pair B and staging pair B stand under their A
+pairs, 3.5 um lower. Each macro has a 1.5 um placement keep-out. Rows that
+would stand less than 14 um tall between keep-outs or the core edge are
+removed, so every row gets taps.
+
+The south centre, between the two lower pairs, holds the tile assembly, the
+residual lanes, mode select, packer and register file. The decoder and APB
+bridge sit to the south-west and the writer to the south-east, next to
+their macros. Placement is not fenced, because the placer keeps each unit
+near its macros and ports on its own.
+
+9.3 Pins
+--------
+
+The 826 stream and AXI pins stand on the north edge on M5 in the order of
+section 2, each bus in ascending bit order, which gives a pitch of about
+0.33 um. APB, clocks, resets, interrupt and scan pins stand on the west edge
+on M4.
+
+10. Clocking
+============
+
+Each clock is built as one tree of BUFx12 LVT buffers, with clock wires
+estimated on M5 because the clock routes on M4 to M7. The SRAM clock pins are
+taken off their nets before the tree is built and hung on buffers placed at
+each macro, which the tree builder balances with the registers, so an SRAM
+is not clocked far ahead of its interface registers. The registers that
+drive or sample s_axis_, m_ref_ and m_out_ ports form their own branch of
+each clock net, and delay buffers align that branch to within 30 ps of the
+mean arrival, since every port budget counts from the mean arrival. After
+the tree is built, the constraints are read again so the port budgets follow
+it, and setup and hold are repaired at the slow and fast corners together.
+
+11. Power
+=========
+
+The grid has M1 and M2 rails at the 0.54 um row pitch, M5 and M6 straps at a
+5.4 um pitch over the logic and the macros, M7 straps at 10.8 um and M8 and
+M9 straps of 1.6 um at 21.6 um, M8 and M9 carrying power only. The block's
+supply pins are the M9 straps over the whole block. Signals route on M2 to
+M7. Each SRAM counts 1.5 mW in the IR analysis. The static drop limit of 3%
+of 0.7 V (21 mV) per rail is the block's whole share. The chip grid's drop
+to the M9 pins comes on top and is budgeted by chip integration.
