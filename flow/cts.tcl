@@ -183,7 +183,8 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # The tree builder balances gated branches only coarsely, and a port branch can
 # come out 40 ps or more ahead of the mean arrival. Delay buffers go in ahead
-# of the branch root, one per round, until each port group sits within 15 ps.
+# of the branch root, one per round, until each port group's mean sits within
+# 15 ps, and its earliest register within 30 ps where the latest has room.
 proc clock_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || ([$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]])} {
@@ -230,20 +231,22 @@ for {set round 0} {$round < 8} {incr round} {
 
   set moved 0
   dict for {root names} $groups {
-    set total 0.0
-    set count 0
+    set offsets {}
     foreach name $names {
       if {[dict exists $members $name]} {
-        set total [expr {$total + [dict get $members $name]}]
-        incr count
+        lappend offsets [expr {([dict get $members $name] - $mean) * 1e12}]
       }
     }
-    if {!$count} {
+    if {![llength $offsets]} {
       continue
     }
-    set offset [expr {($total / $count - $mean) * 1e12}]
-    puts [format "Port group %-48s %4d registers, %6.1f ps from the mean" $root $count $offset]
-    if {$offset > -15.0} {
+    set offsets [lsort -real $offsets]
+    set early [lindex $offsets 0]
+    set late [lindex $offsets end]
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    puts [format "Port group %-48s %4d registers, %6.1f ps from the mean (%.1f to %.1f)" \
+      $root [llength $offsets] $offset $early $late]
+    if {$offset > -15.0 && ($early > -30.0 || $late > 15.0)} {
       continue
     }
     set inst [$block findInst $root]

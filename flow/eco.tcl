@@ -72,8 +72,11 @@ set setup_margin [expr {max(0.0, [sta::worst_slack -corner ss -max] - $spef_setu
 set hold_margin  [expr {max(5.0, [sta::worst_slack -corner ff -min] - $spef_hold + 5.0)}]
 puts [format "Margins: setup %.1f ps, hold %.1f ps" $setup_margin $hold_margin]
 
+# Slew misses that the extraction shows can be absent from the global-route
+# view, which puts less capacitance on long wires, so the electrical repair
+# keeps the same 30% margin as the global-route stage.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 figures repaired

@@ -56,7 +56,11 @@ if {$step eq "global"} {
   report_worst_slack -max
   report_worst_slack -min
 
-  repair_design
+  # Extraction puts about 40% more capacitance on a long wire than the
+  # platform's layer RC that this estimate uses, and a weak driver into an
+  # output buffer 100 um away then misses its slew limit only at sign-off.
+  # The electrical repair therefore keeps a 30% margin on slew and load.
+  repair_design -slew_margin 30 -cap_margin 30
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
