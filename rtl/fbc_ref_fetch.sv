@@ -162,6 +162,9 @@ module fbc_ref_fetch (
   logic        ar_valid_q;
   logic [26:0] ar_address_q;
   logic [3:0]  ar_length_q;
+  logic        spare_valid_q;
+  logic [26:0] spare_address_q;
+  logic [3:0]  spare_length_q;
 
   logic [1:0]   skid_count_q;
   logic         rready_q;
@@ -273,28 +276,53 @@ module fbc_ref_fetch (
   end
 
   assign header_go     = header_candidate_q && cam_valid && (cam_tag == tag_q);
-  assign issue_header  = ar_load && fresh_q && issue_active_q && !issue_aborted_q && header_go;
-  assign issue_payload = ar_load && fresh_q && issue_active_q && !issue_aborted_q && !header_go && payload_candidate_q;
+  // A burst is issued into the AR queue's spare entry, so the issue, the
+  // address steps and the window reservations never wait on arready
+  assign issue_header  = !spare_valid_q && fresh_q && issue_active_q && !issue_aborted_q && header_go;
+  assign issue_payload = !spare_valid_q && fresh_q && issue_active_q && !issue_aborted_q && !header_go && payload_candidate_q;
 
   // ==========================================================================
   // AR channel
   // ==========================================================================
 
+  // Two-entry AR queue: the output register and a spare behind it. arready
+  // only moves the spare into the output register, a plain select.
+  logic        issue;
+  logic [26:0] issue_address;
+  logic [3:0]  issue_length;
+
+  assign issue         = issue_header || issue_payload;
+  assign issue_address = issue_header ? header_address_q : payload_address_q;
+  assign issue_length  = issue_header ? 4'(header_length_q - 5'd1) : 4'(payload_length_q - 5'd1);
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      ar_valid_q <= 1'b0;
+      ar_valid_q    <= 1'b0;
+      spare_valid_q <= 1'b0;
     end else if (ar_load) begin
-      ar_valid_q <= issue_header || issue_payload;
+      ar_valid_q    <= spare_valid_q || issue;
+      spare_valid_q <= spare_valid_q && issue;
+    end else if (issue) begin
+      spare_valid_q <= 1'b1;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (issue_header) begin
-      ar_address_q <= header_address_q;
-      ar_length_q  <= 4'(header_length_q - 5'd1);
-    end else if (issue_payload) begin
-      ar_address_q <= payload_address_q;
-      ar_length_q  <= 4'(payload_length_q - 5'd1);
+    if (ar_load) begin
+      if (spare_valid_q) begin
+        ar_address_q <= spare_address_q;
+        ar_length_q  <= spare_length_q;
+      end else begin
+        ar_address_q <= issue_address;
+        ar_length_q  <= issue_length;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      spare_address_q <= issue_address;
+      spare_length_q  <= issue_length;
     end
   end
 
@@ -780,7 +808,7 @@ module fbc_ref_fetch (
   // Idle and clock enable
   // ==========================================================================
 
-  assign busy = (queue_count_q != 2'd0) || ar_valid_q || (burst_count_q != 3'd0) ||
+  assign busy = (queue_count_q != 2'd0) || ar_valid_q || spare_valid_q || (burst_count_q != 3'd0) ||
                 (payload_issued_q != payload_written_q) || (skid_count_q != 2'd0);
 
   always_ff @(posedge gated_clk) begin
