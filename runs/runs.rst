@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. runs.rst  Table of flow runs of the block
+.. ===========================================================================
+
+=======================
+Rudderfish-FBC Run Table
+=======================
+
+Every run is of the full design, with fourteen macros, scan and 909 ps on
+core_clk. Slack is at SS with 5% OCV (10% on the SRAM view) and 27 ps of
+setup uncertainty, hold at FF with 8 ps. Before the clock tree the clocks
+are ideal. Each run that decided something has a record beside this table.
+
+=====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================
+Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cells       Record
+                                                      (ps)                                   
+=====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================
+1      b07ca86     synthesis    n/a        n/a        n/a       n/a       n/a    65,515 (8)  lanes.rst
+                                                                                 64,930 (4)
+2      dceab81     placement    -3,802.6   -24,951.5  -8.6      n/a       n/a    65,324      placement_reset_bypass.rst
+3      0657de7     placement    -115.5     -1,754.4   -8.6      n/a       n/a    64,302      placement_arready.rst
+4      4d1efb5     placement    +1.1       0.0        -8.5      n/a       n/a    65,264      placement_arready.rst
+5      4d1efb5     clock tree   -71.7      -7,015.9   -52.1     n/a       n/a    78,148      cts_arready_queue.rst
+=====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================
