@@ -136,7 +136,16 @@ ci:
 	$(MAKE) check-scan-shift CHECK_DESIGN=$(BUILD)/4_gplace.odb
 	$(MAKE) test-checks CHECK_PLACED=$(BUILD)/4_gplace.odb
 
-.PHONY: unit-tests bench ci
+# The whole sign-off: every stage from a clean checkout to GDS and views,
+# the sign-off command, then the project's own checks on the final layout
+signoff: finish views
+	@status=0; \
+	  signoff run signoff/fbc.toml || status=1; \
+	  $(MAKE) check-floorplan PLACED_DB=$(BUILD)/6_final.odb || status=1; \
+	  $(MAKE) check-scan-shift check-reset-x check-strip-depth check-vt-mix || status=1; \
+	  exit $$status
+
+.PHONY: unit-tests bench ci signoff
 
 -include flow/backend.mk
 include scripts/checks.mk

@@ -21,4 +21,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 3      0657de7     placement    -115.5     -1,754.4   -8.6      n/a       n/a    64,302      placement_arready.rst
 4      4d1efb5     placement    +1.1       0.0        -8.5      n/a       n/a    65,264      placement_arready.rst
 5      4d1efb5     clock tree   -71.7      -7,015.9   -52.1     n/a       n/a    78,148      cts_arready_queue.rst
+6      8e79053     placement    0.0        0.0        -7.8      n/a       n/a    64,385      flow_ar_queue.rst
+6      8e79053     clock tree   -0.0       -0.0       +6.0      n/a       n/a    75,899      flow_ar_queue.rst
+6      8e79053     global rt.   +0.1       0.0        -2.0      0 gcells  n/a    76,076      flow_ar_queue.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

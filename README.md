@@ -13,11 +13,52 @@ with fourteen `fakeram_256x64` macros and full scan.
 
 ## Targets and results
 
-STATUS_TABLE
+The table compares the targets of the specification with the latest
+figures. Run numbers refer to the run table in `runs/runs.rst`. Run 6 is the
+flow of commit 8e79053 from synthesis on; bench figures come from
+`signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants`
+on the same commit.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | +0.1 ps at global route, not yet extracted | run 6 |
+| Hold at FF | slack >= 0 | -2.0 ps at global route | run 6 |
+| Tile rate, cycles per tile over 3 + 32/LANES | <= 1.0 | 10.977 / 11 = 0.998 | bench, workload |
+| Ingest latency, last beat to staging | <= 16 cycles | 9 | bench, workload |
+| LANES | 4 to 8 | 4 | bench, FEATURE register |
+| Cells (plan about 50,000, ceiling 100,000) | <= 100,000 | 65,260 synthesized, 76,076 after clock tree and global route | run 6 |
+| Starting utilization | 52% | 51.9% (52.3% with taps) | run 6 |
+| Die | 2:1, north edge long | 278.10 x 139.05 um, 38,670 um2 | run 6 |
+| Macros | 14 x fakeram_256x64, no 256x128 | 14, halos 1.5 um, upright pairs | run 6, floorplan check |
+| SLVT share | <= 35% | 1.9% | run 6 |
+| Scan | 16 chains | 15 of 755 to 756 on core_clk, 1 of 103 on pclk, shift simulated | run 6, scan shift check |
+| Strip read depth | <= 4 gates | 2 | strip depth check |
+| Coverage | 90% lines and branches | passed | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| Static IR drop | <= 3% per rail | not yet measured on the routed design | open |
+| DRC, LVS, antennas | clean | not yet run on the routed design | open |
 
 ## Status
 
-STATUS_TEXT
+The block is not signed off. The full-size design with all fourteen
+macros is placed, clock-tree built and globally routed at 909 ps with scan
+inserted, with no congested gcell and timing met to within 2 ps before
+extraction (run 6). Detailed routing, the final database and GDS, and the
+whole `signoff` run on them are the open work, and `signoff/pending` lists
+the items that are not met yet. Run records in `runs/` give the cause and
+fix of every run that decided something.
+
+Known weaknesses, each also in the run records or the design review:
+
+* The four-state reset check passes on the synthesized netlist only with the
+  power-up rule of the specification (the core reset outlasting four pclk
+  cycles of `presetn`). A shorter power-up core reset lets the APB bridge's
+  core side sample unreset pclk flip-flops.
+* One mutant survives: the acknowledge load condition of the APB bridge in
+  states that the pclk side never overlaps with a resync request, so no port
+  behaviour changes.
+* The cell count is about 30% over the plan's estimate at either lane count
+  (run record `runs/lanes.rst`).
 
 ## Building and testing
 
