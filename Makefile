@@ -145,7 +145,13 @@ signoff: finish views
 	  $(MAKE) check-scan-shift check-reset-x check-strip-depth check-vt-mix || status=1; \
 	  exit $$status
 
-.PHONY: unit-tests bench ci signoff
+# The README's picture, from the newest database there is
+PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_grt.odb $(BUILD)/6_final.odb))
+
+picture:
+	DB=$(PICTURE_DB) PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+.PHONY: unit-tests bench ci signoff picture
 
 -include flow/backend.mk
 include scripts/checks.mk

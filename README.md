@@ -9,7 +9,10 @@ AXI4 master), intra or raw, and writes payload and per-tile headers over a
 the camera table. The block is one flat level, `fbc`, on ASAP7 at 1.1 GHz,
 with fourteen `fakeram_256x64` macros and full scan.
 
-![Layout of the routed block](runs/layout.png)
+![Run 6 at global route: placement density, macros and north pins](runs/layout.png)
+
+The picture is written by `make picture` (flow/picture.tcl) from the newest
+database, here the global route of run 6.
 
 ## Targets and results
 
