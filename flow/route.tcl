@@ -23,11 +23,11 @@ set block [ord::get_db_block]
 # Routing layers
 # ------------------------------------------------------------------------------
 
-# With the stock 0.25 on every layer the block routes without overflow, at
-# 30% use on M2 and M3 against 1 to 13% on M4 to M7, and the hot spots are the
-# M4 pin columns of the SRAMs and the channel mouths. M2 and M3 are reserved
-# more, so that pin access in the funnels keeps its tracks and the long nets
-# move up to the idle layers.
+# The congestion map puts the hot spots at the SRAM pin columns on M4 and
+# over the packer and decoder funnels in the centre, while M5 to M7 stay
+# below a fifth used. M2 loses tracks to pin access under the M1 rails in
+# the funnels, so M2 and M3 are reserved more than the stock 0.25 and the long
+# nets move up to the idle layers. M4 keeps the stock figure for the SRAM pins.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
@@ -83,10 +83,11 @@ if {$step eq "global"} {
     set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   }
 
-  # Global-route parasitics sit close to the extracted ones, so the hold
-  # margin is cut to 5 ps here.
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
+  # Extraction of the routed block read setup 24 ps and hold 6 ps worse than
+  # these parasitics did (+0.1 and -2.0 ps here, -23.7 and -8.0 ps after
+  # extraction), so the repair aims that much beyond zero.
+  repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
 
   file delete -force $reports/5_grt_congestion.rpt
   global_route -start_incremental
