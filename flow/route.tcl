@@ -160,8 +160,8 @@ if {$step eq "global"} {
 # ------------------------------------------------------------------------------
 
 # Detailed routing takes most of the run, so it starts only from a global route
-# without overflow and with timing close to met. Setup has gained 20 to 45 ps
-# in this step before, which sets the allowance.
+# without overflow and with timing close to met: setup within 45 ps (5% of the
+# period) and hold within 10 ps, misses that the ECO stage can still repair.
 estimate_parasitics -global_routing
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
