@@ -59,7 +59,7 @@ expect vt_slvt 'FAIL vt mix: SLVT is [0-9.]+% of [0-9]+ cells, above 35%' \
 # The AR valid register of an RTL copy loses its reset
 mkdir -p "$work/rtl_no_reset"
 cp rtl/*.sv "$work/rtl_no_reset/"
-line="      ar_valid_q <= 1'b0;"
+line="      ar_valid_q    <= 1'b0;"
 if [ "$(grep -cxF "$line" "$work/rtl_no_reset/fbc_ref_fetch.sv")" -ne 1 ]; then
   echo "FAIL reset_x_no_reset: the reset of ar_valid_q is not one line of fbc_ref_fetch.sv"
   failures=$((failures + 1))
