@@ -33,7 +33,24 @@ Global routing reported no congested gcell. The congestion map shows the
 highest use over the macro tiers, where M5 to M7 cross them, and in the
 south centre, where the packer's and decoder's funnels sit.
 
-Detailed routing started with 24,798 violations after its first pass and
-3,416 after the second. Its result, the final database, the extracted
-timing and the whole sign-off were not yet available when this record was
-written.
+Detailed routing converged in 65 minutes (24,798 violations after the
+first pass, 3,416 after the second, 2,483 after the third, then none), in
+29 GB. The finish stage extracted parasitics and timed the routed block at
+each corner:
+
+=======  =========  =========  =========  =========
+Corner   Setup WNS  Setup TNS  Hold WNS   Hold TNS
+         (ps)       (ps)       (ps)       (ps)
+=======  =========  =========  =========  =========
+SS       -23.7      -605.9     +3.5       0.0
+TT       +81.5      0.0        +1.5       0.0
+FF       +131.7     0.0        -8.0       -149.0
+=======  =========  =========  =========  =========
+
+Extraction cost about 24 ps of setup at SS against the global-route
+estimate, and the FF hold misses appeared once the real wire delays were in.
+The routed block has no slew, capacitance or fanout violation, 55.4%
+utilization with the repair buffers, 1.9% SLVT cells and a clock-pin slew
+of 43.8 ps at TT. The remaining misses are for the scripted ECO stage on the
+routed database (``make eco``), which was not run in this session because
+the machine's memory was taken by the whole sign-off run.
