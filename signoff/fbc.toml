@@ -114,3 +114,23 @@ reason = "read data held in core_clk from before the acknowledge toggles, sample
 # The block is fed over its M9 supply pins, which cover the whole block
 [power]
 mode = "func"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_ref_arid", "m_ref_arsize", "m_ref_arburst", "m_ref_arlock", "m_ref_arcache",
+          "m_ref_arprot", "m_ref_arqos", "m_ref_arlen[4]", "m_ref_arlen[5]", "m_ref_arlen[6]",
+          "m_ref_arlen[7]", "m_ref_araddr[0]", "m_ref_araddr[1]", "m_ref_araddr[2]",
+          "m_ref_araddr[3]", "m_ref_araddr[4]",
+          "m_out_awid", "m_out_awsize", "m_out_awburst", "m_out_awlock", "m_out_awcache",
+          "m_out_awprot", "m_out_awqos", "m_out_awlen[4]", "m_out_awlen[5]", "m_out_awlen[6]",
+          "m_out_awlen[7]", "m_out_awaddr[0]", "m_out_awaddr[1]", "m_out_awaddr[2]",
+          "m_out_awaddr[3]", "m_out_awaddr[4]", "m_out_wstrb"]
+reason = "fixed AXI fields of the specification's port section: one ID, 32-byte INCR beats, bursts of at most 16, 32-byte aligned addresses and whole-word writes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "m_ref_rid", "m_ref_rlast", "m_out_bid"]
+reason = "registers are word addressed; one AXI ID is used, so responses return in order and beats are counted from the burst length"
