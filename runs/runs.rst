@@ -25,4 +25,5 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 6      8e79053     clock tree   -0.0       -0.0       +6.0      n/a       n/a    75,899      flow_ar_queue.rst
 6      8e79053     global rt.   +0.1       0.0        -2.0      0 gcells  n/a    76,076      flow_ar_queue.rst
 6      8e79053     route, RC    -23.7      -605.9     -8.0      n/a       0      76,076      flow_ar_queue.rst
+6      8e79053     sign-off     -30.9      n/a        -10.0     n/a       0      76,076      signoff_run6.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

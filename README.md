@@ -18,38 +18,48 @@ database, here the global route of run 6.
 
 The table compares the targets of the specification with the latest
 figures. Run numbers refer to the run table in `runs/runs.rst`. Run 6 is the
-flow of commit 8e79053 from synthesis on; bench figures come from
-`signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants`
-on the same commit.
+flow of commit 8e79053 from synthesis to the routed, extracted database and
+GDS. Sign-off figures come from the whole `signoff run signoff/fbc.toml` on
+that database (SIGNOFF FAIL before the open items were listed; every miss is
+in `signoff/pending`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | +0.1 ps at global route, not yet extracted | run 6 |
-| Hold at FF | slack >= 0 | -2.0 ps at global route | run 6 |
-| Tile rate, cycles per tile over 3 + 32/LANES | <= 1.0 | 10.977 / 11 = 0.998 | bench, workload |
-| Ingest latency, last beat to staging | <= 16 cycles | 9 | bench, workload |
-| LANES | 4 to 8 | 4 | bench, FEATURE register |
-| Cells (plan about 50,000, ceiling 100,000) | <= 100,000 | 65,260 synthesized, 76,076 after clock tree and global route | run 6 |
-| Starting utilization | 52% | 51.9% (52.3% with taps) | run 6 |
-| Die | 2:1, north edge long | 278.10 x 139.05 um, 38,670 um2 | run 6 |
-| Macros | 14 x fakeram_256x64, no 256x128 | 14, halos 1.5 um, upright pairs | run 6, floorplan check |
-| SLVT share | <= 35% | 1.9% | run 6 |
+| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | -30.9 ps, 238 endpoints (m_out_wready into the W register) | sign-off slack, run 6 |
+| Hold at FF | slack >= 0 | -8.0 ps func, -10.0 ps shift (scan-in paths) | sign-off slack, run 6 |
+| Shift-mode outputs | slack >= 0 | -3.99 ns, reset bypass to gated ports | sign-off slack, run 6 |
+| Port register skew | within 5% of the period | 48.3 ps against 45.45 ps (38 of 2,016) | sign-off clocks, run 6 |
+| Tile rate, cycles per tile over 3 + 32/LANES | <= 1.0 | 10.977 / 11 = 0.998 | sign-off goals, bench workload |
+| Ingest latency, last beat to staging | <= 16 cycles | 9 | sign-off goals, bench workload |
+| LANES | 4 to 8 | 4 | sign-off goals, FEATURE register |
+| Cells (plan about 50,000, ceiling 100,000) | <= 100,000 | 65,141 synthesized, 76,076 routed | sign-off size, run 6 |
+| Starting utilization | 52% | 51.9% (52.3% with taps), 55.4% routed | run 6 |
+| Die | 2:1, north edge long | 278.10 x 139.05 um, 38,670 um2 | sign-off placement |
+| Macros | 14 x fakeram_256x64, no 256x128 | 14, halos 1.5 um, upright pairs | sign-off macros, floorplan check |
+| Routing, DRC, LVS, antennas | clean | pass | sign-off routing, drc, lvs, antenna |
+| Static IR drop | <= 3% per rail | pass (each SRAM at 1.5 mW) | sign-off ir |
+| Power, workload at 909 ps | | 69.5 mW | sign-off power |
+| SLVT share | <= 35% | 1.9% | run 6, Vt check |
 | Scan | 16 chains | 15 of 755 to 756 on core_clk, 1 of 103 on pclk, shift simulated | run 6, scan shift check |
 | Strip read depth | <= 4 gates | 2 | strip depth check |
-| Coverage | 90% lines and branches | passed | sign-off coverage |
+| Equivalence, gate simulation, crossings | pass | pass; rtl check open (116 decoder registers) | sign-off |
+| Coverage | 90% lines and branches | pass | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| Static IR drop | <= 3% per rail | not yet measured on the routed design | open |
-| DRC, LVS, antennas | clean | not yet run on the routed design | open |
 
 ## Status
 
 The block is not signed off. The full-size design with all fourteen
-macros is placed, clock-tree built and globally routed at 909 ps with scan
-inserted, with no congested gcell and timing met to within 2 ps before
-extraction (run 6). Detailed routing, the final database and GDS, and the
-whole `signoff` run on them are the open work, and `signoff/pending` lists
-the items that are not met yet. Run records in `runs/` give the cause and
-fix of every run that decided something.
+macros is routed at 909 ps with scan inserted, and the whole sign-off run
+on it passes routing, DRC, LVS, antennas, grid, IR drop, power,
+equivalence, gate-level simulation and crossings. It misses setup at SS by
+30.9 ps, hold at FF by 10.0 ps, port-register skew by 2.9 ps and the
+shift-mode reset bypass paths, and the rtl check reports 116 decoder
+registers whose next state differs from the RTL. `signoff/pending` lists
+each with its figure and cause. The scripted ECO stage on the routed
+database (`make eco`) is the next step for the timing misses and was not
+run yet. Hand-off views (`make views`) were not written from this
+database. Run records in `runs/` give the cause and fix of every run that
+decided something.
 
 Known weaknesses, each also in the run records or the design review:
 
