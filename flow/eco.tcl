@@ -117,7 +117,40 @@ foreach net [$block getNets] {
 puts "Nets to reroute: $changed"
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the repair never touched. The wires of that cell's nets are destroyed
+# too and the route runs again, up to three times.
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![llength $pins]} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Rerouting the nets of [$inst getName] after DRT-1231"
+  }
+}
+if {$failed} {
+  error "detailed route still stops on pins without access points: $message"
+}
 
 # ASAP7 states no antenna rules, so this repair runs only if the check finds any
 if {[check_antennas -report_file $reports/5_route_antenna.rpt]} {
