@@ -36,12 +36,14 @@ proc is_register {inst} {
 }
 
 # Walk from a port through combinational cells to the first registers, with
-# direction "in" following loads and "out" following drivers.
+# direction "in" following loads and "out" following drivers. The walk goes
+# 40 cells deep, since the ready inputs reach the whole W output register
+# through buffer trees and the registers behind them count as port registers.
 proc port_registers {bterm direction} {
   set found {}
   set seen {}
   set nets [list [$bterm getNet]]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
