@@ -162,13 +162,11 @@ module fbc_writer
   logic [3:0]    aw_length_q;
   logic          read_inflight_q;
   logic          read_last_q;
-  logic [1:0][255:0] fifo_data_q;
-  logic [1:0]    fifo_last_q;
-  logic          fifo_head_q;
-  logic [1:0]    fifo_count_q;
-  logic          w_valid_q;
-  logic [255:0]  w_data_q;
-  logic          w_last_q;
+  logic [2:0][255:0] w_ring_data_q;
+  logic [2:0]    w_ring_last_q;
+  logic [2:0]    w_head_q;
+  logic [2:0]    w_tail_q;
+  logic [1:0]    w_count_q;
 
   // B input
   logic          bready_q;
@@ -514,7 +512,7 @@ module fbc_writer
   logic [7:0]   payload_read_next;
 
   assign read_issue = (w_pending != 5'd0) && !word_write && !header_write_q &&
-                      (3'(fifo_count_q) + 3'(read_inflight_q) < 3'd2);
+                      (3'(w_count_q) + 3'(read_inflight_q) < 3'd3);
 
   assign read_address = w_header ? {2'b11, header_read_q} : payload_read_q;
 
@@ -616,29 +614,41 @@ module fbc_writer
   // W channel
   // ==========================================================================
 
-  logic w_free;
-  logic fifo_pop;
-  logic fifo_push;
+  // Three words in a ring, in the order they were read from the staging
+  // buffer. The W channel presents the word at the head through a three-way
+  // select, and a read lands at the tail. A read is issued only while the
+  // ring has room for it and for the read already in flight, so a landing
+  // word always finds a free slot.
+  //
+  // Only the head pointer and the count depend on m_out_wready. No data
+  // register is enabled by it: a ready input that arrives late in the cycle
+  // then reaches three small registers instead of 256 bits (the setup path
+  // that sign-off of run 6 found at -30.9 ps).
+  logic       w_fire;
+  logic       w_push;
+  logic [2:0] w_head_next;
+  logic [2:0] w_tail_next;
 
-  assign w_free    = !w_valid_q || (m_out_wvalid && m_out_wready);
-  assign fifo_pop  = w_free && (fifo_count_q != 2'd0);
-  assign fifo_push = read_inflight_q && !(w_free && (fifo_count_q == 2'd0));
+  assign w_fire      = m_out_wvalid && m_out_wready;
+  assign w_push      = read_inflight_q;
+  assign w_head_next = {w_head_q[1:0], w_head_q[2]};
+  assign w_tail_next = {w_tail_q[1:0], w_tail_q[2]};
 
   always_ff @(posedge writer_clk) begin
     if (!rst_n) begin
       read_inflight_q <= 1'b0;
-      fifo_head_q     <= 1'b0;
-      fifo_count_q    <= '0;
-      w_valid_q       <= 1'b0;
+      w_head_q        <= 3'b001;
+      w_tail_q        <= 3'b001;
+      w_count_q       <= '0;
     end else begin
       read_inflight_q <= read_issue;
-      if (fifo_pop) begin
-        fifo_head_q <= !fifo_head_q;
+      if (w_fire) begin
+        w_head_q <= w_head_next;
       end
-      fifo_count_q <= fifo_count_q + 2'(fifo_push) - 2'(fifo_pop);
-      if (w_free) begin
-        w_valid_q <= (fifo_count_q != 2'd0) || read_inflight_q;
+      if (w_push) begin
+        w_tail_q <= w_tail_next;
       end
+      w_count_q <= w_count_q + 2'(w_push) - 2'(w_fire);
     end
   end
 
@@ -646,23 +656,25 @@ module fbc_writer
     if (read_issue) begin
       read_last_q <= w_read_last;
     end
-    if (fifo_push) begin
-      fifo_data_q[fifo_head_q ^ fifo_count_q[0]] <= staging_read_data;
-      fifo_last_q[fifo_head_q ^ fifo_count_q[0]] <= read_last_q;
-    end
-    if (fifo_pop) begin
-      w_data_q <= fifo_data_q[fifo_head_q];
-      w_last_q <= fifo_last_q[fifo_head_q];
-    end else if (w_free && read_inflight_q) begin
-      w_data_q <= staging_read_data;
-      w_last_q <= read_last_q;
+    for (int entry = 0; entry < 3; entry++) begin
+      if (w_push && w_tail_q[entry]) begin
+        w_ring_data_q[entry] <= staging_read_data;
+        w_ring_last_q[entry] <= read_last_q;
+      end
     end
   end
 
-  assign m_out_wdata  = w_data_q;
+  always_comb begin
+    m_out_wdata = '0;
+    m_out_wlast = 1'b0;
+    for (int entry = 0; entry < 3; entry++) begin
+      m_out_wdata = m_out_wdata | ({256{w_head_q[entry]}} & w_ring_data_q[entry]);
+      m_out_wlast = m_out_wlast | (w_head_q[entry] & w_ring_last_q[entry]);
+    end
+  end
+
   assign m_out_wstrb  = '1;
-  assign m_out_wlast  = w_last_q;
-  assign m_out_wvalid = w_valid_q && port_en;
+  assign m_out_wvalid = (w_count_q != 2'd0) && port_en;
 
   // ==========================================================================
   // B channel
