@@ -113,8 +113,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # synchronizes both assertion and release. In test mode it bypasses the
 # synchronizer and drives the synchronous resets and port enables of its
 # domain directly. Every path from a reset port is bounded to one period of
-# its own clock, and hold is not checked.
-set_max_delay 909   -ignore_clock_latency -from [get_ports core_rst_n]
+# its own clock in the mode at hand (10 ns for core_clk in shift mode, where
+# the bypass carries core_rst_n to the gated ports within the test clock's
+# cycle), and hold is not checked.
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 

@@ -85,9 +85,11 @@ if {$step eq "global"} {
 
   # Extraction of the routed block read setup 24 ps and hold 6 ps worse than
   # these parasitics did (+0.1 and -2.0 ps here, -23.7 and -8.0 ps after
-  # extraction), so the repair aims that much beyond zero.
+  # extraction), and sign-off's shift mode, with 2 ps more hold uncertainty,
+  # read -10.0 ps on the same scan-in paths (run 6). The repair aims beyond
+  # zero by that much and a margin more.
   repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_timing -hold -hold_margin 20 -verbose
 
   file delete -force $reports/5_grt_congestion.rpt
   global_route -start_incremental
