@@ -186,7 +186,11 @@ estimate_parasitics -placement
 # The tree builder balances gated branches only coarsely, and a port branch can
 # come out 40 ps or more ahead of the mean arrival. Delay buffers go in ahead
 # of the branch root, one per round, until each port group's mean sits within
-# 15 ps, and its earliest register within 30 ps where the latest has room.
+# 8 ps, and its earliest register within 30 ps where the latest has room.
+# Extraction of run 6 put the writer's gated branch 22 ps further ahead of the
+# mean than this placement estimate did (the W output register at -36.6 ps
+# against -12.5 ps, its earliest at -48.3), while the other port groups moved
+# by 8 ps at most; the 8 ps window keeps such a group inside the 45 ps bound.
 proc clock_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || ([$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]])} {
@@ -248,7 +252,7 @@ for {set round 0} {$round < 8} {incr round} {
     set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
     puts [format "Port group %-48s %4d registers, %6.1f ps from the mean (%.1f to %.1f)" \
       $root [llength $offsets] $offset $early $late]
-    if {$offset > -15.0 && ($early > -30.0 || $late > 15.0)} {
+    if {$offset > -8.0 && ($early > -30.0 || $late > 15.0)} {
       continue
     }
     set inst [$block findInst $root]
