@@ -64,6 +64,7 @@ $(KIT)/manifest.sha256: $(KIT)/setup.key
 
 $(BUILD)/1_synth.v: $(KEYS)/synth.key | $(KIT)/manifest.sha256
 	@test -n "$(DESIGN_FILES)" || (echo "$(DESIGN) lists no files" >&2; exit 1)
+	@mkdir -p $(LOGS)
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	@cat $(BUILD)/reports/synth_units.txt
 
