@@ -623,18 +623,19 @@ irq_core               1      regs       interrupt level on core_clk
 --------
 
 The core is sized from the scan netlist at 52% utilization, counting cells
-and macros over the core. The table gives the derivation for the placed
-netlist of LANES = 4 (flow run of section 9 in the run records).
+and macros over the core. The table gives the derivation for the netlist of
+the RTL freeze, LANES = 4 (run 7 in the run table, floorplan report of
+flow/floorplan.tcl).
 
 ================================  ==============
 Item                              Value
 ================================  ==============
-Cell area after the scan swap     9,317 um2
+Cell area after the scan swap     9,274 um2
 Macro area (14 x 16.72 x 42 um)   9,831 um2
-Core at 52%                       36,823 um2
-Core as built (whole rows)        273.78 x 134.73 um, 36,886 um2
-Die (2:1, 2.16 um margin)         278.10 x 139.05 um, 38,670 um2
-Starting utilization              51.9% (52.3% with taps)
+Core at 52%                       36,740 um2
+Core as built (whole rows)        273.24 x 134.46 um, 36,740 um2
+Die (2:1, 2.16 um margin)         277.56 x 138.78 um, 38,520 um2
+Starting utilization              52.0% (52.4% with taps)
 ================================  ==============
 
 9.2 Macros
@@ -675,8 +676,9 @@ taken off their nets before the tree is built and hung on buffers placed at
 each macro, which the tree builder balances with the registers, so an SRAM
 is not clocked far ahead of its interface registers. The registers that
 drive or sample s_axis_, m_ref_ and m_out_ ports form their own branch of
-each clock net, and delay buffers align that branch to within 30 ps of the
-mean arrival, since every port budget counts from the mean arrival. After
+each clock net, and delay buffers align that branch's mean to within 8 ps
+of the mean arrival of all registers, with its earliest register within
+30 ps, since every port budget counts from the mean arrival. After
 the tree is built, the constraints are read again so the port budgets follow
 it, and setup and hold are repaired at the slow and fast corners together.
 

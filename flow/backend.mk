@@ -7,7 +7,10 @@ ECO_BUILD    ?= build/fbc_eco
 ROUTE_ANYWAY ?= 0
 CORNERS      := ss tt ff
 MODES        := func shift
-VIEWS        := $(BUILD)/views
+# The scripted ECO on the routed block gives the signed-off database, and the
+# power analysis and hand-off views are taken from it
+SIGNED       := $(ECO_BUILD)
+VIEWS        := $(SIGNED)/views
 
 # The layout pictures need the GUI without a display
 GUI_ENV := QT_QPA_PLATFORM=offscreen
@@ -30,11 +33,11 @@ $(KEYS)/route.key: $(KEYS)/grt.key FORCE
 $(KEYS)/finish.key: $(KEYS)/route.key FORCE
 	@$(KEY) $@ -- flow/finish.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
 
-$(KEYS)/views.key: $(KEYS)/finish.key FORCE
+$(KEYS)/views.key: $(KEYS)/eco.key FORCE
 	@$(KEY) $@ -- flow/views.tcl constraints/fbc.sdc constraints/fbc_func.sdc \
 	  constraints/fbc_shift.sdc $(OPENROAD_COMMON) $<
 
-$(KEYS)/power.key: $(KEYS)/finish.key FORCE
+$(KEYS)/power.key: $(KEYS)/eco.key FORCE
 	@$(KEY) $@ -- flow/power.tcl $(OPENROAD_COMMON) $<
 
 $(KEYS)/eco.key: $(KEYS)/finish.key FORCE
@@ -70,8 +73,8 @@ $(FINAL) &: $(KEYS)/finish.key | $(BUILD)/5_route.odb
 	  > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
 	@cat $(BUILD)/reports/6_final_summary.txt
 
-$(LOGS)/6_power.log: $(KEYS)/power.key | $(BUILD)/6_final.odb
-	$(call TIMED,6_power) $(OPENROAD) flow/power.tcl > $@.tmp 2>&1 \
+$(LOGS)/6_power.log: $(KEYS)/power.key | $(SIGNED)/6_final.odb
+	$(call TIMED,6_power) env BUILD_DIR=$(SIGNED) $(OPENROAD) flow/power.tcl > $@.tmp 2>&1 \
 	  || (tail -20 $@.tmp; exit 1)
 	@mv $@.tmp $@
 	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $@
@@ -79,27 +82,27 @@ $(LOGS)/6_power.log: $(KEYS)/power.key | $(BUILD)/6_final.odb
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-$(VIEWS)/fbc_%.lib: $(KEYS)/views.key | $(BUILD)/6_final.odb
-	env VIEW="liberty $*" $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 \
+$(VIEWS)/fbc_%.lib: $(KEYS)/views.key | $(SIGNED)/6_final.odb
+	env BUILD_DIR=$(SIGNED) VIEW="liberty $*" $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
 
-$(VIEWS)/fbc_%.sdc: $(KEYS)/views.key | $(BUILD)/6_final.odb
-	env VIEW="sdc $*" $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 \
+$(VIEWS)/fbc_%.sdc: $(KEYS)/views.key | $(SIGNED)/6_final.odb
+	env BUILD_DIR=$(SIGNED) VIEW="sdc $*" $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
 
-$(VIEWS)/fbc.lef $(VIEWS)/fbc_north_pins.txt &: $(KEYS)/views.key | $(BUILD)/6_final.odb
-	env VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_abstract.log 2>&1 \
+$(VIEWS)/fbc.lef $(VIEWS)/fbc_north_pins.txt &: $(KEYS)/views.key | $(SIGNED)/6_final.odb
+	env BUILD_DIR=$(SIGNED) VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_abstract.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_views_abstract.log; exit 1)
 
-$(VIEWS)/fbc.v: $(BUILD)/6_final.v
+$(VIEWS)/fbc.v: $(SIGNED)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/fbc_%.spef: $(BUILD)/6_final_%.spef
+$(VIEWS)/fbc_%.spef: $(SIGNED)/6_final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/fbc.gds: $(BUILD)/6_final.gds
+$(VIEWS)/fbc.gds: $(SIGNED)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -116,7 +119,7 @@ $(ECO_BUILD)/5_route.odb: $(KEYS)/eco.key | $(BUILD)/6_final.odb
 	$(call TIMED,7_eco) env ECO_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl \
 	  > $(LOGS)/7_eco.log 2>&1 || (tail -20 $(LOGS)/7_eco.log; exit 1)
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_route.odb
+$(addprefix $(ECO_BUILD)/6_final,.odb .def .v .gds $(CORNERS:%=_%.spef)) &: $(ECO_BUILD)/5_route.odb
 	env BUILD_DIR=$(ECO_BUILD) $(GUI_ENV) $(OPENROAD) flow/finish.tcl \
 	  > $(LOGS)/7_eco_finish.log 2>&1 || (tail -20 $(LOGS)/7_eco_finish.log; exit 1)
 	@cat $(ECO_BUILD)/reports/6_final_summary.txt

@@ -58,6 +58,61 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Port registers clocked early
+# ------------------------------------------------------------------------------
+# Every port budget counts from the mean clock arrival, and the specification
+# holds each register on a port path to within 5% of the period (45.45 ps) of
+# that mean. The tree is aligned on placement estimates, and extraction moves
+# a gated branch by up to 22 ps against them (run 6), so a few registers can
+# end up early: four fetch registers at -48.2 ps in run 7, which start or end
+# scan chains and so lie on the paths of the scan ports, which the functional
+# mode times too. Each register more than 40 ps ahead of the mean at SS, on
+# the extracted parasitics, that starts or ends a path of an AXI or scan port
+# gets a BUFx2 of its own on its clock pin, about 15 ps of delay. The repair
+# below then sees the new clock arrivals.
+set early_limit 40.0
+set port_ins  [get_ports -quiet {s_axis_* m_ref_* m_out_* scan_in*} -filter "direction == input"]
+set port_outs [get_ports -quiet {s_axis_* m_ref_* m_out_* scan_out*} -filter "direction == output"]
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set sum 0.0
+dict for {pin corners} $latencies {
+  set sum [expr {$sum + [dict get $corners ss]}]
+}
+set mean [expr {$sum / [dict size $latencies]}]
+puts [format "Mean clock arrival at SS: %.1f ps over %d registers" [expr {$mean * 1e12}] [dict size $latencies]]
+set early_pins {}
+dict for {pin corners} $latencies {
+  set offset [expr {([dict get $corners ss] - $mean) * 1e12}]
+  if {$offset >= -$early_limit} {
+    continue
+  }
+  set inst [$pin instance]
+  set name [get_full_name $inst]
+  set data [get_pins -quiet [list $name/D $name/SI]]
+  set port_path 0
+  if {[llength $data] && [llength [find_timing_paths -from $port_ins -to $data -path_delay max]]} {
+    set port_path 1
+  } elseif {[llength [find_timing_paths -from $pin -to $port_outs -path_delay max]]} {
+    set port_path 1
+  }
+  puts [format "Early register %-50s %6.1f ps from the mean%s" $name $offset \
+    [expr {$port_path ? ", on a port path" : ""}]]
+  if {$port_path} {
+    lappend early_pins $pin
+  }
+}
+set units [$block getDbUnitsPerMicron]
+set early_index 0
+foreach pin $early_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name port_clock_eco_$early_index -net_name port_clock_eco_$early_index
+  incr early_index
+}
+puts "Port clock delay buffers: $early_index"
+
+# ------------------------------------------------------------------------------
 # Repair on fresh global routes
 # ------------------------------------------------------------------------------
 # The resizer cannot work on a detailed-routed database with SPEF alone: its

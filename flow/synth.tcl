@@ -50,20 +50,6 @@ flatten
 opt_clean
 
 # ------------------------------------------------------------------------------
-# Register arrays
-# ------------------------------------------------------------------------------
-# Every array of registers becomes flops one word at a time here, before the
-# generic passes can merge words. Left to them, the decoder's sixteen 8-bit
-# residuals came out as two 64-bit words, named stage_residual_q[0][0..63] and
-# [1][0..63], which sign-off's rtl check then paired with the RTL's
-# stage_residual_q[sample][bit] by name and reported as 116 differing
-# registers (whole sign-off of run 6). Mapped word by word, the flops keep the
-# RTL's names.
-memory_collect
-memory_map
-opt_clean
-
-# ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
 # No ABC pass and no full-adder cells at this step: the liberty mapping below
