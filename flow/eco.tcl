@@ -46,6 +46,7 @@ proc net_signature {net} {
 }
 
 remove_fillers
+global_route -start_incremental
 set signatures {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -64,40 +65,95 @@ foreach inst [$block getInsts] {
 # holds each register on a port path to within 5% of the period (45.45 ps) of
 # that mean. The tree is aligned on placement estimates, and extraction moves
 # a gated branch by up to 22 ps against them (run 6), so a few registers can
-# end up early: four fetch registers at -48.2 ps in run 7, which start or end
-# scan chains and so lie on the paths of the scan ports, which the functional
-# mode times too. Each register more than 40 ps ahead of the mean at SS, on
+# end up early: four registers at up to -48.2 ps in run 7, one of them the
+# first flop of a scan chain (the functional mode times the scan ports too).
+# Each register more than 44 ps ahead of the mean at SS, on
 # the extracted parasitics, that starts or ends a path of an AXI or scan port
 # gets a BUFx2 of its own on its clock pin, about 15 ps of delay. The repair
 # below then sees the new clock arrivals.
-set early_limit 40.0
-set port_ins  [get_ports -quiet {s_axis_* m_ref_* m_out_* scan_in*} -filter "direction == input"]
-set port_outs [get_ports -quiet {s_axis_* m_ref_* m_out_* scan_out*} -filter "direction == output"]
+set early_limit 44.0
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The registers reached from a port through combinational cells, 40 cells
+# deep at most: "in" follows loads, "out" follows drivers. This is the clock
+# tree stage's walk, here with the scan ports as well.
+proc port_registers {bterm direction} {
+  set found {}
+  set seen {}
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        set io [$iterm getIoType]
+        if {($direction eq "in" && $io ne "INPUT") || ($direction eq "out" && $io ne "OUTPUT")} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_io [$other getIoType]
+          if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} {
+            continue
+          }
+          if {($direction eq "in" && $other_io eq "OUTPUT") || ($direction eq "out" && $other_io eq "INPUT")} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $found]
+}
+
+set port_regs {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(s_axis_|m_ref_|m_out_|scan_in|scan_out)} [$bterm getName]]} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  foreach name [port_registers $bterm $direction] {
+    dict set port_regs [string map {\\ {}} $name] 1
+  }
+}
+
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 set sum 0.0
 dict for {pin corners} $latencies {
   set sum [expr {$sum + [dict get $corners ss]}]
 }
 set mean [expr {$sum / [dict size $latencies]}]
-puts [format "Mean clock arrival at SS: %.1f ps over %d registers" [expr {$mean * 1e12}] [dict size $latencies]]
+puts [format "Mean clock arrival at SS: %.1f ps over %d registers, %d on port paths" \
+  [expr {$mean * 1e12}] [dict size $latencies] [dict size $port_regs]]
 set early_pins {}
 dict for {pin corners} $latencies {
   set offset [expr {([dict get $corners ss] - $mean) * 1e12}]
-  if {$offset >= -$early_limit} {
-    continue
-  }
-  set inst [$pin instance]
-  set name [get_full_name $inst]
-  set data [get_pins -quiet [list $name/D $name/SI]]
-  set port_path 0
-  if {[llength $data] && [llength [find_timing_paths -from $port_ins -to $data -path_delay max]]} {
-    set port_path 1
-  } elseif {[llength [find_timing_paths -from $pin -to $port_outs -path_delay max]]} {
-    set port_path 1
-  }
-  puts [format "Early register %-50s %6.1f ps from the mean%s" $name $offset \
-    [expr {$port_path ? ", on a port path" : ""}]]
-  if {$port_path} {
+  set name [get_full_name [$pin instance]]
+  if {$offset < -$early_limit && [dict exists $port_regs $name]} {
+    puts [format "Early port register %-50s %6.1f ps from the mean" $name $offset]
     lappend early_pins $pin
   }
 }
@@ -113,31 +169,50 @@ foreach pin $early_pins {
 puts "Port clock delay buffers: $early_index"
 
 # ------------------------------------------------------------------------------
-# Repair on fresh global routes
+# Hold buffers on the extracted parasitics
 # ------------------------------------------------------------------------------
-# The resizer cannot work on a detailed-routed database with SPEF alone: its
-# buffering reads the stored global routes and stops (RSZ-0074) or crashes.
-# The nets are routed globally afresh and the repair runs on those parasitics.
-# Where they read better than the extraction, the gap is added as margin.
-global_route -congestion_iterations 50 -allow_congestion
-estimate_parasitics -global_routing
-figures "global"
-
-set setup_margin [expr {max(0.0, [sta::worst_slack -corner ss -max] - $spef_setup)}]
-set hold_margin  [expr {max(5.0, [sta::worst_slack -corner ff -min] - $spef_hold + 5.0)}]
-puts [format "Margins: setup %.1f ps, hold %.1f ps" $setup_margin $hold_margin]
-
-# Slew misses that the extraction shows can be absent from the global-route
-# view, which puts less capacitance on long wires, so the electrical repair
-# keeps the same 30% margin as the global-route stage.
-global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# The resizer cannot repair a detailed-routed database: with SPEF alone its
+# buffering reads the stored global routes and stops (RSZ-0074), and on fresh
+# global routes of run 7 it stopped the same way, on a net the router could
+# not rebuild, while those routes read hold 100 ps short. The few hold misses
+# that extraction leaves, all on scan-in paths in runs 6 and 7, are mended
+# here directly: every endpoint under the margin at FF gets BUFx2 cells in
+# front of its pin, about 8 ps each there, until the estimate clears it. The
+# margin of 6 ps covers shift mode's 2 ps more hold uncertainty, which the
+# flow's constraints do not carry.
+set hold_margin 6.0
+set hold_index 0
+for {set round 0} {$round < 3} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set endpoints [get_full_name $pin] [$path slack]
+  }
+  puts [format "Hold round %d: %d endpoints under %.0f ps at FF" $round [dict size $endpoints] $hold_margin]
+  if {![dict size $endpoints]} {
+    break
+  }
+  dict for {name slack} $endpoints {
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name hold_eco_$hold_index -net_name hold_eco_$hold_index
+    incr hold_index
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $frozen/6_final_$corner.spef
+  }
+}
+puts "Hold buffers: $hold_index"
 figures repaired
 
-# Only new and resized cells move in legalization. The rest is locked so that
-# the routed wiring around them stays valid.
+# Only the new cells move in legalization. The rest is locked so that the
+# routed wiring around them stays valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

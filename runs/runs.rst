@@ -26,4 +26,14 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 6      8e79053     global rt.   +0.1       0.0        -2.0      0 gcells  n/a    76,076      flow_ar_queue.rst
 6      8e79053     route, RC    -23.7      -605.9     -8.0      n/a       0      76,076      flow_ar_queue.rst
 6      8e79053     sign-off     -30.9      n/a        -10.0     n/a       0      76,076      signoff_run6.rst
+7      34f4fed     synthesis    n/a        n/a        n/a       n/a       n/a    64,161      flow_run7.rst
+7      34f4fed     placement    +0.5       0.0        -9.6      n/a       n/a    64,212      flow_run7.rst
+7      34f4fed     clock tree   -0.2       -0.2       +2.9      n/a       n/a    76,640      flow_run7.rst
+7      34f4fed     global rt.   +6.4       0.0        +10.5     0 gcells  n/a    84,269      flow_run7.rst
+7      34f4fed     route, RC    +5.5       0.0        -3.5      n/a       0      84,269      flow_run7.rst
+7      34f4fed     sign-off     +5.5       0.0        -5.5      n/a       0      84,269      signoff_run7.rst
+8      66ade65     synthesis    n/a        n/a        n/a       n/a       n/a    63,792      flow_run7.rst
+8      66ade65     placement    +1.2       0.0        -10.5     n/a       n/a    63,840      flow_run7.rst
+8      66ade65     clock tree   -0.4       -0.7       +8.0      n/a       n/a    75,948      flow_run7.rst
+8      66ade65     global rt.   -40.9      -350.7     +10.7     0 gcells  n/a    83,972      flow_run7.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================
