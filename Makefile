@@ -137,12 +137,12 @@ ci:
 	$(MAKE) check-scan-shift CHECK_DESIGN=$(BUILD)/4_gplace.odb
 	$(MAKE) test-checks CHECK_PLACED=$(BUILD)/4_gplace.odb
 
-# The whole sign-off: every stage from a clean checkout to GDS, the scripted
-# ECO and the views, the sign-off command, then the project's own checks on
-# the signed-off layout
-SIGNED_DB = $(ECO_BUILD)/6_final.odb
+# The whole sign-off: every stage from a clean checkout to GDS and the views,
+# the sign-off command, then the project's own checks on the signed-off
+# layout
+SIGNED_DB = $(SIGNED)/6_final.odb
 
-signoff: eco views
+signoff: finish views
 	@status=0; \
 	  signoff run signoff/fbc.toml || status=1; \
 	  $(MAKE) check-floorplan PLACED_DB=$(SIGNED_DB) || status=1; \
@@ -151,7 +151,7 @@ signoff: eco views
 	  exit $$status
 
 # The README's picture, from the newest database there is
-PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_grt.odb $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb))
+PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_grt.odb $(BUILD)/6_final.odb))
 
 picture:
 	DB=$(PICTURE_DB) PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

@@ -7,9 +7,11 @@ ECO_BUILD    ?= build/fbc_eco
 ROUTE_ANYWAY ?= 0
 CORNERS      := ss tt ff
 MODES        := func shift
-# The scripted ECO on the routed block gives the signed-off database, and the
-# power analysis and hand-off views are taken from it
-SIGNED       := $(ECO_BUILD)
+# The signed-off database, from which the power analysis and the hand-off
+# views are taken: the routed block. The scripted ECO (make eco) writes its
+# own copy under ECO_BUILD; its detailed route did not converge on run 7, so
+# it stays out of the sign-off until it routes clean.
+SIGNED       := $(BUILD)
 VIEWS        := $(SIGNED)/views
 
 # The layout pictures need the GUI without a display
@@ -33,11 +35,11 @@ $(KEYS)/route.key: $(KEYS)/grt.key FORCE
 $(KEYS)/finish.key: $(KEYS)/route.key FORCE
 	@$(KEY) $@ -- flow/finish.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
 
-$(KEYS)/views.key: $(KEYS)/eco.key FORCE
+$(KEYS)/views.key: $(KEYS)/finish.key FORCE
 	@$(KEY) $@ -- flow/views.tcl constraints/fbc.sdc constraints/fbc_func.sdc \
 	  constraints/fbc_shift.sdc $(OPENROAD_COMMON) $<
 
-$(KEYS)/power.key: $(KEYS)/eco.key FORCE
+$(KEYS)/power.key: $(KEYS)/finish.key FORCE
 	@$(KEY) $@ -- flow/power.tcl $(OPENROAD_COMMON) $<
 
 $(KEYS)/eco.key: $(KEYS)/finish.key FORCE

@@ -10,9 +10,9 @@ Run 7 before the ECO
 ====================
 
 ``signoff run signoff/fbc.toml`` was run whole on the routed database and
-GDS of run 7 (flow of commit 34f4fed), in about 16 minutes, with the
-database read from ``build/fbc``. Its verdict was SIGNOFF FAIL, with 25
-checks passed. Against run 6:
+GDS of run 7 (flow of commit 34f4fed), in about 16 minutes. Its verdict
+was SIGNOFF FAIL, with 25 checks passed; the rows of ``signoff/pending``
+were then those of run 6, three of which no longer failed. Against run 6:
 
 * setup/func/SS passed at +5.5 ps (worst path inside the decoder's scan
   counter); the ``m_out_wready`` paths of run 6 are gone with the W ring.
@@ -51,6 +51,16 @@ The figures line read:
   wire_length_um=6.3077e+05 power_mw=70.224 period_ns=0.909
   setup_slack_ns=0.005477 hold_slack_ns=-0.00551 tile_rate_ratio=0.99787
 
+With ``signoff/pending`` rewritten for run 7 and the residual array under
+[[retimed]], the whole run was repeated with ``--record``, which wrote the
+figures above into ``runs/signoff.csv``. Its verdict was SIGNOFF OPEN: 26
+checks passed (lock, placement, size, structure, grid, design, bench,
+macros, coverage, crossings, equiv, electrical, parasitics, corners, lvs,
+power, gatesim, ir, mutants, drc, routing, rtl, exceptions, constrained,
+sdc, goals), and slack (the two hold rows) and clocks (port skew) stayed
+open under their pending rows. IR drop read 1.78% (12.5 mV), power
+70.2 mW, clock-pin slew at TT 48.9 ps, the clock latency 564 ps at SS.
+
 The ECO
 =======
 
@@ -68,6 +78,17 @@ The ECO
 3. The new cells are legalized with every other cell locked, the 176 nets
    whose pins changed lose their wiring, and the global and detailed
    routers route them again incrementally.
+
+After the edits its timing estimate, with the extracted parasitics and no
+wire on the new nets, read setup +5.5 ps at SS and hold +6.0 ps at FF. The
+incremental global route passed. The detailed route, on 8 threads, swept
+the whole die in each iteration: 600 violations after the first (about 13
+minutes), 498 after the second, and it had not converged when the time for
+this work ran out, so the ECO's database was not signed off. The cause is
+not yet read; the new cells were legalized into the gaps that the removed
+fillers left, under existing wiring, which may explain the shorts. The
+clock-pin buffers and hold buffers stand as the fix for the two open items
+once the ECO routes clean.
 
 A first form of the ECO routed every net globally afresh and repaired on
 those parasitics. On run 7 that global route read hold 102 ps short and

@@ -308,11 +308,39 @@ foreach net [$block getNets] {
       if {(!$supply && $index > $top_signal) || $index > $top_supply} { lappend wrong "[$net getName] [$layer getName]" }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && !$supply} {
-    foreach layer [$wire getLayers] {
-      if {[layer_index [$layer getName]] > $top_signal} { lappend wrong "[$net getName] [$layer getName]" }
+  if {!$supply && [$net getWire] ne "NULL"} {
+    set routed 1
+  }
+}
+# The database gives a wire's layers only through its encoded shapes, so on
+# a routed block the layers of the signal wiring are read from the DEF that
+# the finishing stage writes beside the database. A routed block without
+# that DEF fails the check rather than skipping it.
+if {[info exists routed]} {
+  set def [file rootname $::env(PLACED_DB)].def
+  if {![file exists $def]} {
+    lappend wrong "no DEF beside the routed database ($def)"
+  } else {
+    set channel [open $def]
+    set in_nets 0
+    set net_name ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*NETS\s+\d+} $line]} {
+        set in_nets 1
+        continue
+      }
+      if {$in_nets && [regexp {^\s*END NETS} $line]} {
+        break
+      }
+      if {!$in_nets} continue
+      if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+        set net_name $name
+      }
+      foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(M\d+)} $line] {
+        if {[layer_index $layer] > $top_signal} { lappend wrong "$net_name $layer" }
+      }
     }
+    close $channel
   }
 }
 set supply_pins {}

@@ -5,12 +5,10 @@ include = "signoff/fbc.limits.toml"
 design  = "design.json"
 patience = 3
 
-# The signed-off layout is the routed block after its scripted timing ECO
-# (flow/eco.tcl), which works on a copy of the routed database.
 [files]
 synth = "build/fbc/1_synth.v"
-odb   = "build/fbc_eco/6_final.odb"
-gds   = "build/fbc_eco/6_final.gds"
+odb   = "build/fbc/6_final.odb"
+gds   = "build/fbc/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Kit
