@@ -95,3 +95,18 @@ those parasitics. On run 7 that global route read hold 102 ps short and
 the resizer stopped (RSZ-0074) on a net whose route the router could not
 rebuild, so the ECO now edits on the extracted parasitics and routes only
 the changed nets.
+
+The project's own checks
+========================
+
+On run 7's routed database, as ``make signoff`` runs them: the floorplan
+check (utilization 52.39% at floorplan, outline, macros, pins and the
+826-pin north order, signal wiring at M7 and below, supply pins on M9,
+16 scan chains), the scan shift simulation (16 chains shift 352 bits each
+after their length), the four-state reset check (control outputs known
+after resets of 4 and of 48 core cycles), the strip read depth (2 gates)
+and the Vt mix (SLVT 2.04% of 84,269 cells) all pass. The floorplan check
+had stopped on the routed database, since a wire's layers are not readable
+from the database directly; it now reads them from the DEF beside the
+database, and it was seen to fail with a DEF whose M2 wiring was moved to
+M8 and with the DEF missing.

@@ -21,7 +21,7 @@ figures. Run numbers refer to the run table in `runs/runs.rst`. Run 7 is
 the flow of commit 34f4fed (RTL frozen at 2aa1f2f) from synthesis to the
 routed, extracted database and GDS. Sign-off figures come from the whole
 `signoff run signoff/fbc.toml --record` on that database, with the
-configuration of commit @SIGNOFF_COMMIT@ (`runs/signoff_run7.rst`; verdict
+configuration of commit 4308731 (`runs/signoff_run7.rst`; verdict
 SIGNOFF OPEN, the open items in `signoff/pending`).
 
 | Target | Limit | Result | Source |
