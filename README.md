@@ -96,7 +96,7 @@ Known weaknesses, each also in the run records or the design review:
   condition of the APB bridge in states that the pclk side never overlaps
   with a resync request, so no port behaviour changes.
 * The global-route hold repair of run 7 added about 7,600 buffers under its
-  20 ps margin (2.6% of the cell area), most on scan-in paths.
+  20 ps margin (2.6% of the cell area).
 * The cell count is about 30% over the plan's estimate at either lane count
   (run record `runs/lanes.rst`).
 
