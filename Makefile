@@ -142,7 +142,7 @@ ci:
 # layout
 SIGNED_DB = $(SIGNED)/6_final.odb
 
-signoff: finish views
+signoff: eco views
 	@status=0; \
 	  signoff run signoff/fbc.toml || status=1; \
 	  $(MAKE) check-floorplan PLACED_DB=$(SIGNED_DB) || status=1; \

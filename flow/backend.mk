@@ -8,10 +8,9 @@ ROUTE_ANYWAY ?= 0
 CORNERS      := ss tt ff
 MODES        := func shift
 # The signed-off database, from which the power analysis and the hand-off
-# views are taken: the routed block. The scripted ECO (make eco) writes its
-# own copy under ECO_BUILD; its detailed route did not converge on run 7, so
-# it stays out of the sign-off until it routes clean.
-SIGNED       := $(BUILD)
+# views are taken: the ECO's copy of the routed block (make eco), with the
+# hold and port-clock buffers that the extracted parasitics call for.
+SIGNED       := $(ECO_BUILD)
 VIEWS        := $(SIGNED)/views
 
 # The layout pictures need the GUI without a display
@@ -35,15 +34,16 @@ $(KEYS)/route.key: $(KEYS)/grt.key FORCE
 $(KEYS)/finish.key: $(KEYS)/route.key FORCE
 	@$(KEY) $@ -- flow/finish.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
 
-$(KEYS)/views.key: $(KEYS)/finish.key FORCE
+$(KEYS)/eco.key: $(KEYS)/finish.key FORCE
+	@$(KEY) $@ -- flow/eco.tcl flow/finish.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
+
+# Views and power follow the signed-off database, the ECO's
+$(KEYS)/views.key: $(KEYS)/eco.key FORCE
 	@$(KEY) $@ -- flow/views.tcl constraints/fbc.sdc constraints/fbc_func.sdc \
 	  constraints/fbc_shift.sdc $(OPENROAD_COMMON) $<
 
-$(KEYS)/power.key: $(KEYS)/finish.key FORCE
+$(KEYS)/power.key: $(KEYS)/eco.key FORCE
 	@$(KEY) $@ -- flow/power.tcl $(OPENROAD_COMMON) $<
-
-$(KEYS)/eco.key: $(KEYS)/finish.key FORCE
-	@$(KEY) $@ -- flow/eco.tcl flow/finish.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
 
 # ------------------------------------------------------------------------------
 # Clock tree and routing

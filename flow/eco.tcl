@@ -247,6 +247,27 @@ foreach net [$block getNets] {
 puts "Nets to reroute: $changed"
 
 global_route -end_incremental -allow_congestion
+write_db $out/5_eco_edit.odb
+
+# The tree's root nets carry a non-default rule of double spacing. On a routed
+# database the router checks their stored wires at that spacing, where its own
+# pin access in the full route had used the default: on run 7, 419 of the 498
+# markers left after two iterations stood between such a net's M1/M2 via at a
+# cell pin and a supply rail, and 65 more between such a net and another, on
+# wires the ECO never touched, and the router could not clear them. The rule is
+# taken off before the route; the stored wires keep their spacing, and a
+# rerouted clock net gets the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rule taken off $ndr_nets nets"
+
+# ECO_DRT_ITERS caps the router's iterations for a diagnosis run
+set drt_iters [expr {[info exists ::env(ECO_DRT_ITERS)] ? $::env(ECO_DRT_ITERS) : 64}]
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the repair never touched. The wires of that cell's nets are destroyed
@@ -254,7 +275,7 @@ global_route -end_incremental -allow_congestion
 for {set attempt 0} {$attempt < 3} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $drt_iters -verbose 1
   } message]
   set log [utl::teeStringEnd]
   if {!$failed} {

@@ -5,10 +5,12 @@ include = "signoff/fbc.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The signed-off layout is the ECO's: the routed block with the hold and
+# port-clock buffers of flow/eco.tcl, rerouted incrementally
 [files]
 synth = "build/fbc/1_synth.v"
-odb   = "build/fbc/6_final.odb"
-gds   = "build/fbc/6_final.gds"
+odb   = "build/fbc_eco/6_final.odb"
+gds   = "build/fbc_eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Kit
