@@ -150,8 +150,9 @@ signoff: eco views
 	    CHECK_DESIGN=$(SIGNED_DB) || status=1; \
 	  exit $$status
 
-# The README's picture, from the newest database there is
-PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_grt.odb $(BUILD)/6_final.odb))
+# The README's picture, from the newest database there is: the signed-off
+# one once the ECO has run
+PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_grt.odb $(BUILD)/6_final.odb $(SIGNED_DB)))
 
 picture:
 	DB=$(PICTURE_DB) PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

@@ -34,6 +34,8 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 7      34f4fed     sign-off     +5.5       0.0        -5.5      n/a       0      84,269      signoff_run7.rst
 7      321c9da     ECO edits    +5.5       0.0        +6.0      n/a       n/a    84,368      signoff_run7.rst
 7      321c9da     ECO route    n/a        n/a        n/a       n/a       498    84,368      signoff_run7.rst
+7      e3d08c4     ECO route    +5.5       0.0        +6.0      n/a       0      84,368      signoff_eco7.rst
+7      ee32865     sign-off     +5.5       0.0        +0.7      n/a       0      84,368      signoff_eco7.rst
 8      66ade65     synthesis    n/a        n/a        n/a       n/a       n/a    63,792      flow_run7.rst
 8      66ade65     placement    +1.2       0.0        -10.5     n/a       n/a    63,840      flow_run7.rst
 8      66ade65     clock tree   -0.4       -0.7       +8.0      n/a       n/a    75,948      flow_run7.rst

@@ -84,11 +84,12 @@ wire on the new nets, read setup +5.5 ps at SS and hold +6.0 ps at FF. The
 incremental global route passed. The detailed route, on 8 threads, swept
 the whole die in each iteration: 600 violations after the first (about 13
 minutes), 498 after the second, and it had not converged when the time for
-this work ran out, so the ECO's database was not signed off. The cause is
-not yet read; the new cells were legalized into the gaps that the removed
-fillers left, under existing wiring, which may explain the shorts. The
-clock-pin buffers and hold buffers stand as the fix for the two open items
-once the ECO routes clean.
+this work ran out, so the ECO's database was not signed off. The markers
+were read afterwards: 483 of the 498 lay between the tree's root nets, which
+carry a non-default rule of double spacing, and their neighbours, on wires
+that the ECO never touched. With that rule taken off before the route, the
+ECO converged and its layout was signed off (record "ECO on Run 7 and
+Whole Sign-off of Its Layout").
 
 A first form of the ECO routed every net globally afresh and repaired on
 those parasitics. On run 7 that global route read hold 102 ps short and

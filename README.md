@@ -9,67 +9,63 @@ AXI4 master), intra or raw, and writes payload and per-tile headers over a
 the camera table. The block is one flat level, `fbc`, on ASAP7 at 1.1 GHz,
 with fourteen `fakeram_256x64` macros and full scan.
 
-![Run 7 routed: placement density, macros, M4 and M5 wiring and north pins](runs/layout.png)
+![Run 7 after its ECO, signed off: placement density, macros, M4 and M5 wiring and north pins](runs/layout.png)
 
 The picture is written by `make picture` (flow/picture.tcl) from the newest
-database, here the routed block of run 7.
+database, here the signed-off block: run 7 after its ECO.
 
 ## Targets and results
 
 The table compares the targets of the specification with the latest
 figures. Run numbers refer to the run table in `runs/runs.rst`. Run 7 is
 the flow of commit 34f4fed (RTL frozen at 2aa1f2f) from synthesis to the
-routed, extracted database and GDS. Sign-off figures come from the whole
-`signoff run signoff/fbc.toml --record` on that database, with the
-configuration of commit 4308731 (`runs/signoff_run7.rst`; verdict
-SIGNOFF OPEN, the open items in `signoff/pending`).
+routed, extracted database and GDS; its ECO (`make eco`, flow/eco.tcl of
+commit e3d08c4) adds 26 clock-pin buffers on early port registers and 73
+hold buffers, and reroutes the changed nets. Sign-off figures come from the
+whole `signoff run signoff/fbc.toml --record` on the ECO's database and
+GDS, with the configuration of commit ee32865 (`runs/signoff_eco7.rst`;
+verdict SIGNOFF PASS, `signoff/pending` empty).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | +5.5 ps, TNS 0 (worst inside the decoder's scan counter) | sign-off slack, run 7 |
-| Hold at FF | slack >= 0 | **-3.5 ps func (9 endpoints), -5.5 ps shift (25), scan-in paths; open** | sign-off slack, run 7 |
-| Shift-mode outputs | slack >= 0 | +4.79 ns | sign-off slack, run 7 |
-| Port register skew | within 5% of the period (45.45 ps) | **48.2 ps, 4 of 2,017 registers over; open** | sign-off clocks, run 7 |
-| Clock pin slew at TT | <= 60 ps | 48.9 ps | sign-off clocks, run 7 |
+| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | +5.5 ps, TNS 0 (worst inside the decoder's scan counter) | sign-off slack, run 7 + ECO |
+| Hold at FF | slack >= 0 | +2.7 ps func, +0.7 ps shift (`m_ref_rdata` into the fetcher's skid buffer) | sign-off slack, run 7 + ECO |
+| Shift-mode outputs | slack >= 0 | +4.79 ns | sign-off slack, run 7 + ECO |
+| Port register skew | within 5% of the period (45.45 ps) | 43.9 ps at SS, 0 of 2,017 registers over | sign-off clocks, run 7 + ECO |
+| Clock pin slew at TT | <= 60 ps | 48.9 ps | sign-off clocks, run 7 + ECO |
 | Tile rate, cycles per tile over 3 + 32/LANES | <= 1.0 | 10.977 / 11 = 0.998 | sign-off goals, bench workload |
 | Ingest latency, last beat to staging | <= 16 cycles | 9 | sign-off goals, bench workload |
 | LANES | 4 to 8 | 4 | sign-off goals, FEATURE register |
-| Cells (plan about 50,000, ceiling 100,000) | <= 100,000 | 64,046 synthesized, 84,269 routed | sign-off size and placement, run 7 |
-| Starting utilization | 52% | 52.0% (52.4% with taps), 57.8% routed | floorplan report and sign-off placement, run 7 |
+| Cells (plan about 50,000, ceiling 100,000) | <= 100,000 | 64,046 synthesized, 84,368 routed | sign-off size and placement, run 7 + ECO |
+| Starting utilization | 52% | 52.0% (52.4% with taps), 57.9% routed | floorplan report and sign-off placement, run 7 + ECO |
 | Die | 2:1, north edge long | 277.56 x 138.78 um, 38,520 um2 | sign-off placement |
 | Macros | 14 x fakeram_256x64, no 256x128 | 14, halos 1.5 um, upright pairs | sign-off macros, floorplan check |
-| Routing, DRC, LVS, antennas | clean | 0 router violations; DRC, LVS (metal and vias traced) and routing pass; the kit states no antenna rules | sign-off routing, drc, lvs, antenna, run 7 |
-| Static IR drop | <= 3% per rail | 1.78% (12.5 mV) | sign-off ir, run 7 |
-| Power, workload at 909 ps | | 70.2 mW | sign-off power, run 7 |
-| SLVT share | <= 35% | 2.0% | Vt check, run 7 |
-| Scan | 16 chains | 15 of 755 to 756 on core_clk, 1 of 103 on pclk, shift simulated | scan shift check, run 7 |
+| Routing, DRC, LVS, antennas | clean | 0 router violations; DRC, LVS (metal and vias traced) and routing pass; the kit states no antenna rules | sign-off routing, drc, lvs, antenna, run 7 + ECO |
+| Static IR drop | <= 3% per rail | 1.78% VDD (12.5 mV), 1.42% VSS | sign-off ir, run 7 + ECO |
+| Power, workload at 909 ps | | 70.3 mW (macros 51.5 mW) | sign-off power, run 7 + ECO |
+| SLVT share | <= 35% | 2.0% | Vt check, run 7 + ECO |
+| Scan | 16 chains | 15 of 755 to 756 on core_clk, 1 of 103 on pclk, shift simulated | scan shift check, run 7 + ECO |
 | Strip read depth | <= 4 gates | 2 | strip depth check |
-| Equivalence, RTL match, gate simulation, crossings | pass | pass (rtl with the residual array under [[retimed]]) | sign-off, run 7 |
-| Coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage, run 7 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutants, run 7 |
+| Equivalence, RTL match, gate simulation, crossings | pass | pass (rtl with the residual array under [[retimed]]) | sign-off, run 7 + ECO |
+| Coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage, run 7 + ECO |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off mutants, run 7 + ECO |
 
 ## Status
 
-The block is not signed off: the whole sign-off of run 7 reads SIGNOFF
-OPEN, with 26 checks passed and two open. The full-size design with all
-fourteen macros and scan is routed at 909 ps; setup at SS is met (+5.5 ps),
-and routing, DRC, LVS, grid, IR drop, power, equivalence, the RTL match,
-gate-level simulation, crossings, coverage and mutants pass. Open, each
-with its figure and cause in `signoff/pending`:
+The block is signed off: the whole sign-off of run 7 after its ECO reads
+SIGNOFF PASS, 28 checks passed and none open (`runs/signoff_eco7.rst`).
+The full-size design with all fourteen macros and scan is routed at
+909 ps; setup at SS is met by 5.5 ps, hold at FF by 0.7 ps (shift) and
+2.7 ps (func), and the port registers lie within 43.9 ps of the mean clock
+arrival. The project's own checks (floorplan, scan shift, four-state reset,
+strip read depth, Vt mix) pass on the same database.
 
-* hold at FF, -3.5 ps on 9 scan-in endpoints in func and -5.5 ps on 25 in
-  shift mode;
-* port-register skew, 48.2 ps against 45.45 ps, four registers that start
-  or end scan chains or lie on AXI port paths.
-
-The scripted ECO (`make eco`, flow/eco.tcl of commit 321c9da) targets both
-on the extracted parasitics of run 7: 26 clock-pin buffers on the port
-registers more than 44 ps early and 73 hold buffers, after which its timing
-estimate read setup +5.5 ps and hold +6.0 ps at FF. Its incremental detailed
-route of the 176 changed nets did not converge within the time of this
-work (600 and then 498 violations after the first two iterations of about
-13 minutes each), so the ECO is not part of the sign-off yet
-(`runs/signoff_run7.rst`). Run records in `runs/` give the cause and fix of
+Run 7's own route had left hold 3.5 ps short at FF on 9 scan-in endpoints
+(5.5 ps on 25 in shift mode) and port skew at 48.2 ps. The scripted ECO on
+the extracted parasitics mends both; its incremental detailed route
+converged once the tree's non-default spacing rule was taken off the
+routed clock nets, whose untouched wires the router otherwise flagged
+(483 of 498 markers). Run records in `runs/` give the cause and fix of
 every run that decided something.
 
 Known weaknesses, each also in the run records or the design review:
@@ -90,11 +86,20 @@ Known weaknesses, each also in the run records or the design review:
   power-up rule of the specification (the core reset outlasting four pclk
   cycles of `presetn`). A shorter power-up core reset lets the APB bridge's
   core side sample unreset pclk flip-flops.
-* Two mutants survive. One inverts bit 2 of the 6-bit `rs_delta_sum` in the
-  comparison with 31, which never moves the sum across 31, so it is
-  equivalent to the design. The other changes the acknowledge load
-  condition of the APB bridge in states that the pclk side never overlaps
-  with a resync request, so no port behaviour changes.
+* One mutant survives in the sign-off of the ECO's layout (control group,
+  19 of 20): `core_state_q == CORE_RUN` stuck at 1 in the APB bridge's
+  acknowledge load condition. By reasoning only, the pclk side never
+  overlaps those states with a resync request, so no port behaviour
+  changes; no test tells it apart yet. In run 7's sign-off a second one
+  survived, bit 2 of the 6-bit `rs_delta_sum` inverted in the comparison
+  with 31, which never moves the sum across 31 and so is equivalent to the
+  design.
+* Hold at FF is met by 0.7 ps in shift mode and 2.7 ps in func, on the
+  `m_ref_rdata` input path into the fetcher's skid buffer. The ECO's own
+  estimate put that path at 6 ps or more, so it added nothing there.
+* The ECO takes the tree's non-default spacing rule off the clock nets
+  before its route (the stored wires keep their spacing); a clock net
+  that the ECO reroutes gets the default rule.
 * The global-route hold repair of run 7 added about 7,600 buffers under its
   20 ps margin (2.6% of the cell area).
 * The cell count is about 30% over the plan's estimate at either lane count
@@ -116,10 +121,10 @@ through global placement with the floorplan check, runs `signoff --early` on
 that database, and runs the project's own checks and their bad-input tests.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
-whole sign-off and the project's own checks on the routed block. `make eco`
-runs the scripted timing ECO on a copy of the routed block in
-`build/fbc_eco` (see Status). `make views` writes the hand-off views of the
-routed block under `build/fbc/views/`: Liberty at SS, TT and FF (one session a corner, from
+scripted timing ECO (`make eco`, on a copy of the routed block in
+`build/fbc_eco`), then the whole sign-off and the project's own checks on
+the ECO's layout, the signed-off one. `make views` writes the hand-off
+views of the signed-off block under `build/fbc_eco/views/`: Liberty at SS, TT and FF (one session a corner, from
 the constraints without set_driving_cell), SDC by mode, SPEF, the abstract
 LEF, the netlist, the GDS and the north-edge pin order. The kit set-up
 script is `flow/kit_setup.sh`. Stages are keyed on the content of
