@@ -682,6 +682,11 @@ of the mean arrival of all registers, with its earliest register within
 the tree is built, the constraints are read again so the port budgets follow
 it, and setup and hold are repaired at the slow and fast corners together.
 
+Extraction moves a gated branch by up to 22 ps against the placement
+estimate, so the routed block's ECO gives each port register more than
+44 ps ahead of the mean at SS a buffer of its own on its clock pin, against
+the limit of 45.45 ps (5% of the period).
+
 11. Power
 =========
 

@@ -88,15 +88,22 @@ Known weaknesses, each also in the run records or the design review:
   core side sample unreset pclk flip-flops.
 * One mutant survives in the sign-off of the ECO's layout (control group,
   19 of 20): `core_state_q == CORE_RUN` stuck at 1 in the APB bridge's
-  acknowledge load condition. By reasoning only, the pclk side never
-  overlaps those states with a resync request, so no port behaviour
-  changes; no test tells it apart yet. In run 7's sign-off a second one
+  acknowledge load condition. The mutant copies the request toggle into
+  the acknowledge toggle in the access states whenever a resync request is
+  up, which the original does one or two cycles later in its answer state.
+  By reasoning only, the pclk side reads the acknowledge toggle during a
+  resync only after the core's answer, when both hold the same value, so
+  no port behaviour changes; no test tells the two apart, and the
+  sign-off's proof did not decide it. In run 7's sign-off a second one
   survived, bit 2 of the 6-bit `rs_delta_sum` inverted in the comparison
   with 31, which never moves the sum across 31 and so is equivalent to the
   design.
 * Hold at FF is met by 0.7 ps in shift mode and 2.7 ps in func, on the
   `m_ref_rdata` input path into the fetcher's skid buffer. The ECO's own
   estimate put that path at 6 ps or more, so it added nothing there.
+* The port registers lie within 43.9 ps of the mean clock arrival at SS
+  after the ECO, inside the 45.45 ps limit but not within the 30 ps for the
+  earliest register that the clock tree aims at on placement estimates.
 * The ECO takes the tree's non-default spacing rule off the clock nets
   before its route (the stored wires keep their spacing); a clock net
   that the ECO reroutes gets the default rule.
