@@ -76,6 +76,14 @@ close $handle
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$map_args {*}$dont_use_args \
   -constr $constraints -D $clock_period_ps
 
+# The order of cells and wires inside a module after ABC changes from run to
+# run, though the design is the same, and the enumeration below would number
+# them differently each time. Reading the design back from RTLIL, which is
+# written sorted by name, fixes the order so that synthesis repeats exactly.
+write_rtlil $out/1_mapped.il
+design -reset
+read_rtlil $out/1_mapped.il
+
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
