@@ -41,7 +41,8 @@ $(KIT)/setup.key: FORCE
 	@$(KEY) $@ FLOW_HOME=$(FLOW_HOME) -- flow/kit_setup.sh
 
 $(KEYS)/synth.key: $(KIT)/setup.key FORCE
-	@$(KEY) $@ LANES=$(LANES) -- flow/synth.tcl flow/settings.tcl $(DESIGN) $(DESIGN_FILES) $<
+	@$(KEY) $@ LANES=$(LANES) -- flow/synth.tcl flow/synth_netlist.tcl flow/settings.tcl $(DESIGN) \
+	  $(DESIGN_FILES) $<
 
 $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
 	@$(KEY) $@ -- flow/floorplan.tcl flow/scan.tcl $(OPENROAD_COMMON) $<
@@ -66,6 +67,8 @@ $(BUILD)/1_synth.v: $(KEYS)/synth.key | $(KIT)/manifest.sha256
 	@test -n "$(DESIGN_FILES)" || (echo "$(DESIGN) lists no files" >&2; exit 1)
 	@mkdir -p $(LOGS)
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	$(YOSYS) -c flow/synth_netlist.tcl > $(LOGS)/1_synth_netlist.log 2>&1 \
+	  || (tail -20 $(LOGS)/1_synth_netlist.log; exit 1)
 	@cat $(BUILD)/reports/synth_units.txt
 
 $(BUILD)/2_floorplan.odb: $(KEYS)/floorplan.key | $(BUILD)/1_synth.v
