@@ -135,8 +135,10 @@ views of the signed-off block under `build/fbc_eco/views/`: Liberty at SS, TT an
 the constraints without set_driving_cell), SDC by mode, SPEF, the abstract
 LEF, the netlist, the GDS and the north-edge pin order. The kit set-up
 script is `flow/kit_setup.sh`. Stages are keyed on the content of
-their inputs, so an unchanged stage is not rerun. `LANES` defaults to the
-top's parameter (4).
+their inputs, so an unchanged stage is not rerun. Synthesis runs in two
+Yosys sessions, so that the netlist repeats exactly (`runs/synth_repeat.rst`),
+and the OpenROAD stages run on a fixed thread count (`NUM_CORES`, 8 by
+default). `LANES` defaults to the top's parameter (4).
 
 Tools: the installed `signoff` command (the project's sign-off, required),
 Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout
