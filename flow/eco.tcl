@@ -34,13 +34,21 @@ set spef_hold  [sta::worst_slack -corner ff -min]
 # ------------------------------------------------------------------------------
 # Snapshot of the routed netlist
 # ------------------------------------------------------------------------------
-# A net is rerouted when any of its pins changed cell, place or orientation
+# A net is rerouted when any of its pins changed cell, place or orientation.
+# The kit's three Vt flavours of a cell share one layout of pins (their
+# abstracts differ only in the implant layers), so a cell swapped to another
+# Vt keeps its wiring: the signature names the cell without its Vt.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} name
+  return $name
+}
+
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $pins]
 }
@@ -169,6 +177,102 @@ foreach pin $early_pins {
 puts "Port clock delay buffers: $early_index"
 
 # ------------------------------------------------------------------------------
+# Setup by Vt swap on the extracted parasitics
+# ------------------------------------------------------------------------------
+# A setup miss left after routing is mended without new wiring: each logic
+# cell on a path under the margin at SS moves one Vt step faster, RVT to LVT
+# and LVT to SLVT, in place (swapMaster). Registers, clock gates, macros and
+# the clock network keep their cells. Rounds repeat on the new timing until no
+# path is under the margin or no cell on them can step further. The margin
+# of 3 ps covers the difference between this estimate and sign-off's reading.
+# A faster cell shortens the short paths through it as well, so a cell whose
+# output has less than the hold margin and 4 ps more at FF keeps its Vt.
+set setup_margin 3.0
+set hold_margin 10.0
+set swap_hold_guard [expr {$hold_margin + 4.0}]
+set vt_step {R L L SL}
+set db [ord::get_db]
+
+proc is_sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [is_register $inst] || [string match ICG* [$master getName]]}]
+}
+
+# The cells of a path's data part, each with its output pin on the path:
+# from its startpoint (a port, a register's output or a macro's output) on, so
+# that the launching clock's buffers stay
+proc data_cells {path_end} {
+  set cells {}
+  set started 0
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} {
+      set started 1
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[is_sequential $inst]} {
+      set started 1
+      continue
+    }
+    if {$started && [$pin is_driver]} {
+      dict set cells [$inst getName] [list $inst $pin]
+    }
+  }
+  return [dict values $cells]
+}
+
+# The hold slack at a pin, in ps
+proc hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+# The paths' cells are collected before any query or swap, since the timing
+# update that either causes ends the paths' objects
+proc swap_setup {label} {
+  global setup_margin swap_hold_guard vt_step db
+  set total 0
+  for {set round 0} {$round < 6} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin \
+                -group_path_count 10000 -endpoint_path_count 1]
+    set count [llength $ends]
+    set cells {}
+    foreach path_end $ends {
+      foreach cell [data_cells $path_end] {
+        dict set cells [[lindex $cell 0] getName] $cell
+      }
+    }
+    set swaps {}
+    dict for {name cell} $cells {
+      lassign $cell inst pin
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} continue
+      if {![dict exists $vt_step $vt]} continue
+      set target ${base}_ASAP7_75t_[dict get $vt_step $vt]
+      set dont 0
+      foreach pattern $::dont_use {
+        if {[string match $pattern $target]} {set dont 1}
+      }
+      set new [$db findMaster $target]
+      if {$dont || $new eq "NULL" || [hold_slack $pin] < $swap_hold_guard} continue
+      lappend swaps $inst $new
+    }
+    foreach {inst new} $swaps {
+      $inst swapMaster $new
+    }
+    set swapped [expr {[llength $swaps] / 2}]
+    puts [format "%s round %d: %d endpoints under %.0f ps at SS, %d cells swapped" \
+      $label $round $count $setup_margin $swapped]
+    incr total $swapped
+    if {!$swapped} break
+  }
+  return $total
+}
+
+set vt_swaps [swap_setup "Setup swap"]
+figures swapped
+
+# ------------------------------------------------------------------------------
 # Hold buffers on the extracted parasitics
 # ------------------------------------------------------------------------------
 # The resizer cannot repair a detailed-routed database: with SPEF alone its
@@ -178,9 +282,10 @@ puts "Port clock delay buffers: $early_index"
 # that extraction leaves, all on scan-in paths in runs 6 and 7, are mended
 # here directly: every endpoint under the margin at FF gets BUFx2 cells in
 # front of its pin, about 8 ps each there, until the estimate clears it. The
-# margin of 6 ps covers shift mode's 2 ps more hold uncertainty, which the
-# flow's constraints do not carry.
-set hold_margin 6.0
+# margin of 10 ps covers shift mode's 2 ps more hold uncertainty, which the
+# flow's constraints do not carry, and the difference between this estimate
+# and sign-off's reading: run 7's sign-off read 0.7 ps in shift mode on an
+# m_ref_rdata path that this estimate, with a margin of 6 ps, had left alone.
 set hold_index 0
 for {set round 0} {$round < 3} {incr round} {
   set endpoints {}
@@ -211,12 +316,24 @@ for {set round 0} {$round < 3} {incr round} {
 puts "Hold buffers: $hold_index"
 figures repaired
 
+# The hold buffers load their drivers, so setup is read again
+incr vt_swaps [swap_setup "Setup swap after hold"]
+puts "Vt swaps: $vt_swaps"
+figures repaired
+
+# A swap that sped up a short path as well is seen here
+set hold_after [sta::worst_slack -corner ff -min]
+if {$hold_after < 0} {
+  puts [format "Warning: hold at FF is %.1f ps after the setup swaps" $hold_after]
+}
+
 # Only the new cells move in legalization. The rest is locked so that the
 # routed wiring around them stays valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+  if {[dict exists $masters $name]
+      && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
