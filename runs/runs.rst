@@ -40,4 +40,8 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 8      66ade65     placement    +1.2       0.0        -10.5     n/a       n/a    63,840      flow_run7.rst
 8      66ade65     clock tree   -0.4       -0.7       +8.0      n/a       n/a    75,948      flow_run7.rst
 8      66ade65     global rt.   -40.9      -350.7     +10.7     0 gcells  n/a    83,972      flow_run7.rst
+10     15ef309     synthesis    n/a        n/a        n/a       n/a       n/a    64,046      flow_run10.rst
+10     15ef309     placement    +0.8       0.0        -10.4     n/a       n/a    64,234      flow_run10.rst
+10     15ef309     clock tree   -19.0      -37.0      +7.8      n/a       n/a    76,181      flow_run10.rst
+10     15ef309     global rt.   -7.8       -15.2      +10.0     0 gcells  n/a    83,732      flow_run10.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

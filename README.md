@@ -68,6 +68,17 @@ routed clock nets, whose untouched wires the router otherwise flagged
 (483 of 498 markers). Run records in `runs/` give the cause and fix of
 every run that decided something.
 
+The signed-off netlist of run 7 cannot be rebuilt (`runs/synth_repeat.rst`).
+Run 10 is the committed flow from an empty build folder (commit 15ef309,
+`runs/flow_run10.rst`): synthesis 64,046 cells; placement +0.8 ps setup;
+clock tree -19.0 ps; global route -7.8 ps setup (TNS -15.2 ps) on the
+`m_ref_rvalid` paths below, +10.0 ps hold, no congested gcell, 83,732
+cells. Its detailed route ended with 0 violations, fully routed (189 minutes); its extraction, ECO and sign-off were not run. Run 10 has no sign-off yet. The ECO now also mends
+setup by Vt swaps in place, without new wiring, and buffers hold to 10 ps
+instead of 6 (commit d007bcf); its edit stage, tried on run 10's global
+route with global-route parasitics, took setup from -7.8 to +5.2 ps with 18
+swaps and left hold at +10.0 ps. It has not yet run on a routed block.
+
 Known weaknesses, each also in the run records or the design review:
 
 * The R beat register of the fetcher is enabled by `m_ref_rvalid`, a late
@@ -75,7 +86,8 @@ Known weaknesses, each also in the run records or the design review:
   `m_out_wready` before the RTL freeze. Run 7 met it by its placement (the
   worst SS paths lie elsewhere); run 8, with a different synthesis, missed
   it by 40.9 ps at global route once hold buffers landed on the beat
-  register's D pins (`runs/flow_run7.rst`). The next RTL change makes
+  register's D pins (`runs/flow_run7.rst`), and run 10 by 7.8 ps on the
+  same paths (`runs/flow_run10.rst`). The next RTL change makes
   `m_ref_rvalid` select a precomputed beat instead.
 * The decoder's residual array is compared by the rtl check over random
   cycles, not by name: synthesis merges its sixteen 8-bit words into two
@@ -100,7 +112,8 @@ Known weaknesses, each also in the run records or the design review:
   design.
 * Hold at FF is met by 0.7 ps in shift mode and 2.7 ps in func, on the
   `m_ref_rdata` input path into the fetcher's skid buffer. The ECO's own
-  estimate put that path at 6 ps or more, so it added nothing there.
+  estimate put that path at 6 ps or more, so it added nothing there; its
+  margin is now 10 ps (commit d007bcf), not yet run on a routed block.
 * The port registers lie within 43.9 ps of the mean clock arrival at SS
   after the ECO, inside the 45.45 ps limit but not within the 30 ps for the
   earliest register that the clock tree aims at on placement estimates.
@@ -129,7 +142,8 @@ that database, and runs the project's own checks and their bad-input tests.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 scripted timing ECO (`make eco`, on a copy of the routed block in
-`build/fbc_eco`), then the whole sign-off and the project's own checks on
+`build/fbc_eco`: clock-pin buffers on early port registers, Vt swaps in
+place for setup, hold buffers), then the whole sign-off and the project's own checks on
 the ECO's layout, the signed-off one. `make views` writes the hand-off
 views of the signed-off block under `build/fbc_eco/views/`: Liberty at SS, TT and FF (one session a corner, from
 the constraints without set_driving_cell), SDC by mode, SPEF, the abstract
@@ -138,7 +152,9 @@ script is `flow/kit_setup.sh`. Stages are keyed on the content of
 their inputs, so an unchanged stage is not rerun. Synthesis runs in two
 Yosys sessions, so that the netlist repeats exactly (`runs/synth_repeat.rst`),
 and the OpenROAD stages run on a fixed thread count (`NUM_CORES`, 8 by
-default). `LANES` defaults to the top's parameter (4).
+default). In run 10 the stages up to the clock tree repeated exactly from
+one start to the next; the global route's repairs did not
+(`runs/flow_run10.rst`). `LANES` defaults to the top's parameter (4).
 
 Tools: the installed `signoff` command (the project's sign-off, required),
 Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout
