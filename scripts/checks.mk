@@ -10,7 +10,7 @@ CHECK_SYNTH  ?= $(BUILD)/1_synth.v
 CHECK_PLACED ?= $(BUILD)/4_place.odb
 CHECK_DESIGN ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(CHECK_PLACED))
 
-.PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix test-checks
+.PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix report-repair test-checks
 
 check-scan-shift:
 	scripts/check_scan_shift.sh $(CHECK_DESIGN)
@@ -27,6 +27,20 @@ check-strip-depth:
 
 check-vt-mix:
 	scripts/check_vt_mix.sh $(CHECK_DESIGN)
+
+# Repair cells of a database after the clock tree, classed by the pins they
+# protect. The earlier stages' databases must sit beside it.
+REPAIR_DB     ?= $(BUILD)/5_grt.odb
+REPAIR_OUT    ?= build/repair
+REPAIR_REPORT ?= $(REPAIR_OUT)/$(basename $(notdir $(REPAIR_DB))).txt
+
+report-repair:
+	@mkdir -p $(REPAIR_OUT)
+	REPAIR_DB=$(REPAIR_DB) REPAIR_REPORT=$(REPAIR_REPORT) $(OPENROAD) scripts/report_repair.tcl \
+	  > $(REPAIR_OUT)/$(basename $(notdir $(REPAIR_DB))).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) repair report' $(REPAIR_OUT)/$(basename $(notdir $(REPAIR_DB))).log \
+	  || echo "FAIL repair report: no verdict, see $(REPAIR_OUT)/$(basename $(notdir $(REPAIR_DB))).log"; \
+	  test -s $(REPAIR_REPORT) && cat $(REPAIR_REPORT); exit $$status
 
 test-checks:
 	tests/scripts/run.sh $(CHECK_PLACED)
