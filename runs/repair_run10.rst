@@ -80,7 +80,7 @@ An earlier SRAM clock adds its shift to the input hold and to the read
 paths' setup, and takes it from the input setup. The worst input setup of
 +74.2 ps leaves room for about 30 ps more, which would lift the median SRAM
 input before repair from +9.8 to about +40 ps, above the 20 ps margin, and
-so remove most of the 449 SRAM-input hold buffers (33 um2). The read paths
+so remove most of the 449 repair cells on SRAM inputs (33 um2). The read paths
 need no help. All SRAM figures rest on the macro's typical-only view and
 are estimates.
 
