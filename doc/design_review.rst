@@ -71,10 +71,10 @@ a minor one breaks a figure or a margin of the plan.
 |     | a later W stream with an old AW, and stale |          | waits for IDLE first (section 3.2).        |                                |
 |     | R beats fill the window.                   |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 8   | South-west region of 60 x 26 um held the   | serious  | Regions are sized from unit areas at 60 to | Global placement in CI; no     |
-|     | decoder, register file and APB bridge,     |          | 65% density, the register file moved to    | check yet reads the density of |
-|     | about 2,560 um2 of cells in 1,560 um2.     |          | the south centre and the south-west region | each region                    |
-|     |                                            |          | widened to 110 um.                         |                                |
+| 8   | South-west region of 60 x 26 um held the   | serious  | Regions are sized from unit areas at 60 to | Global placement in CI; the    |
+|     | decoder, register file and APB bridge,     |          | 65% density, the register file moved to    | placement report gives each    |
+|     | about 2,560 um2 of cells in 1,560 um2.     |          | the south centre and the south-west region | unit's share of its region and |
+|     |                                            |          | widened to 110 um.                         | the density by bin             |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 9   | Delta frame 2,048 pixels wide with         | serious  | Header rows are prefetched into a 32-word  | +test=workload at 400-cycle    |
 |     | 400-cycle reads. The first payload returns |          | ring while the current strip is coded,     | read latency                   |

@@ -10,7 +10,7 @@ CHECK_SYNTH  ?= $(BUILD)/1_synth.v
 CHECK_PLACED ?= $(BUILD)/4_place.odb
 CHECK_DESIGN ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(CHECK_PLACED))
 
-.PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix test-checks
+.PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix report-placement test-checks
 
 check-scan-shift:
 	scripts/check_scan_shift.sh $(CHECK_DESIGN)
@@ -27,6 +27,11 @@ check-strip-depth:
 
 check-vt-mix:
 	scripts/check_vt_mix.sh $(CHECK_DESIGN)
+
+# Units against their floorplan regions, on the database named by PLACED_DB
+report-placement:
+	PLACED_DB=$(PLACED_DB) PLACEMENT_REPORT=$(BUILD)/reports/placement_$(basename $(notdir $(PLACED_DB))).txt \
+	  $(OPENROAD) scripts/report_placement.tcl
 
 test-checks:
 	tests/scripts/run.sh $(CHECK_PLACED)
