@@ -9,9 +9,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Global placement fills the south centre to its target density and leaves the
 # south corners empty, which no pin or macro pin pulls at. The clock tree and
 # hold buffers then take the centre above 80%. A blockage over 20% of the
-# centre's sites moves that share of its cells outward. It is soft, so
-# detailed placement and the buffers of later stages ignore it, and only
-# global placement sees it.
+# centre's sites pushes part of its cells outward. It is soft, so detailed
+# placement and the buffers of later stages ignore it, and only global
+# placement sees it.
 set centre_density 80
 
 # Both parts of the south centre of the floorplan regions
