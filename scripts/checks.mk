@@ -10,7 +10,7 @@ CHECK_SYNTH  ?= $(BUILD)/1_synth.v
 CHECK_PLACED ?= $(BUILD)/4_place.odb
 CHECK_DESIGN ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(CHECK_PLACED))
 
-.PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix report-repair test-checks
+.PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix report-repair report-placement test-checks
 
 check-scan-shift:
 	scripts/check_scan_shift.sh $(CHECK_DESIGN)
@@ -41,6 +41,11 @@ report-repair:
 	  status=$$?; grep -E '^(PASS|FAIL) repair report' $(REPAIR_OUT)/$(basename $(notdir $(REPAIR_DB))).log \
 	  || echo "FAIL repair report: no verdict, see $(REPAIR_OUT)/$(basename $(notdir $(REPAIR_DB))).log"; \
 	  test -s $(REPAIR_REPORT) && cat $(REPAIR_REPORT); exit $$status
+
+# Units against their floorplan regions, on the database named by PLACED_DB
+report-placement:
+	PLACED_DB=$(PLACED_DB) PLACEMENT_REPORT=$(BUILD)/reports/placement_$(basename $(notdir $(PLACED_DB))).txt \
+	  $(OPENROAD) scripts/report_placement.tcl
 
 test-checks:
 	tests/scripts/run.sh $(CHECK_PLACED)
