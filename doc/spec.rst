@@ -654,10 +654,35 @@ would stand less than 14 um tall between keep-outs or the core edge are
 removed, so every row gets taps.
 
 The south centre, between the two lower pairs, holds the tile assembly, the
-residual lanes, mode select, packer and register file. The decoder and APB
-bridge sit to the south-west and the writer to the south-east, next to
-their macros. Placement is not fenced, because the placer keeps each unit
-near its macros and ports on its own.
+residual lanes, mode select and packer. The decoder lies west of them,
+between window pair B and the lanes that it feeds, and reaches into the
+south-west. The register file and the APB bridge lie in the south-west and
+the west channel, beside the APB pins. The writer lies in the staging
+column and along the packer, between its macros and the ``m_out_`` pins.
+The south-east corner is left to the clock tree and the repair cells,
+because nothing that connects there pulls cells into it. The plan was
+changed to this from the placement of run 10, which put the decoder,
+register file and writer largely outside their earlier regions (33.5%,
+36.1% and 63.8% inside). The table gives each unit's share inside its
+region of this plan for the same placement (placement report).
+
+==================  ==========  ===========================  =================
+Unit                Cells       Centroid (um)                Inside its region
+==================  ==========  ===========================  =================
+u_ref_decoder       14,370      92.3, 35.2                   84.3%
+u_regs              6,004       61.9, 42.3                   100%
+u_writer            8,237       200.8, 88.7                  96.1%
+u_apb_bridge        791         6.9, 33.4                    100%
+u_ref_fetch         4,557       35.9, 100.3                  90.4%
+u_packer            11,613      183.2, 42.5                  97.2%
+u_residual          7,046       144.0, 45.0                  100%
+u_tile_former       5,442       139.5, 93.7                  100%
+==================  ==========  ===========================  =================
+
+Placement is not fenced. Region fences in the placer drove its density
+penalty up without bringing the overflow under 1.4, and a soft blockage at
+80% over the south centre moved packer cells rather than the decoder and
+writer, at 5% more wirelength.
 
 9.3 Pins
 --------

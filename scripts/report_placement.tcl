@@ -21,20 +21,19 @@ proc fault {message} { lappend ::errors $message }
 # Regions of the specification, section 9.2 (Macros), drawn on the built
 # floorplan: core 2.16 to 275.40 by 2.16 to 136.62 um, macro keep-outs of the
 # two tiers from 32.148 to 122.652 um. A macro column is its pair with a 12 um
-# channel on either side. The south-west is 110 um wide, as the design
-# review's finding 8 sized it. The specification places no reset
-# synchronizer, so those two may lie anywhere in the core.
+# channel on either side. The south-east corner is left to the clock tree and
+# the repair cells, so it is no unit's region. The specification places no
+# reset synchronizer, so those two may lie anywhere in the core.
 #
 # region          x0 (um)  y0 (um)  x1 (um)  y1 (um)  units
 set plan {
   port_band         2.160  122.652  275.400  136.620  u_tile_former u_ref_fetch u_writer
-  window_column     2.160   32.148   62.600  122.652  u_ref_fetch
+  window_column     2.160   32.148   62.600  122.652  u_ref_fetch u_ref_decoder u_regs u_apb_bridge
   strip_tier       50.600   77.652  226.960  122.652  u_tile_former
   staging_column  214.960   32.148  275.400  122.652  u_writer
-  south_centre     62.600   32.148  214.960   77.652  u_tile_former u_residual u_mode_select u_packer u_regs
-  south_centre    112.160    2.160  214.960   32.148  u_tile_former u_residual u_mode_select u_packer u_regs
-  south_west        2.160    2.160  112.160   32.148  u_ref_decoder u_apb_bridge
-  south_east      214.960    2.160  275.400   32.148  u_writer
+  south_centre     62.600   32.148  214.960   77.652  u_tile_former u_residual u_mode_select u_packer u_ref_decoder u_regs u_writer
+  south_centre    112.160    2.160  214.960   32.148  u_tile_former u_residual u_mode_select u_packer u_writer
+  south_west        2.160    2.160  112.160   32.148  u_ref_decoder u_regs u_apb_bridge
   core              2.160    2.160  275.400  136.620  u_core_reset_sync u_apb_reset_sync
 }
 
