@@ -71,13 +71,13 @@ fi
 
 # The plan table of a copy of the placement report names a unit that the
 # design lacks, and drops the writer
-row="  south_west        2.160    2.160  112.160   32.148  u_ref_decoder u_apb_bridge"
+row="  south_west        2.160    2.160  112.160   32.148  u_ref_decoder u_regs u_apb_bridge"
 if [ "$(grep -cxF "$row" scripts/report_placement.tcl)" -ne 1 ]; then
   echo "FAIL placement_plan: the south-west row is not one line of report_placement.tcl"
   failures=$((failures + 1))
 else
   sed -e "s/^$row\$/$row u_lens_shading/" scripts/report_placement.tcl > "$work/report_unknown_unit.tcl"
-  sed -e '/^  \(staging_column\|south_east\|port_band\) /s/ u_writer//' scripts/report_placement.tcl \
+  sed -e '/^  [a-z_]* *[0-9.]* /s/ u_writer//' scripts/report_placement.tcl \
     > "$work/report_no_writer.tcl"
   expect placement_unknown_unit 'FAIL u_lens_shading of the plan has no cells' \
     env PLACED_DB="$placed" PLACEMENT_REPORT="$work/placement_unknown_unit.txt" \
