@@ -15,9 +15,9 @@ RTL_FILES := $(ROOT)/rtl/fbc_sync.sv $(COMMON)
 # Random initial values in every flop, so power-up is tested from any state
 SIM_FLAGS := --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-ZERODLY lint.vlt --x-assign unique --x-initial unique
 
-.PHONY: test lint bridge bridge_jitter regs four_state synth
+.PHONY: test lint bridge bridge_jitter regs four_state resync_proof synth
 
-test: lint bridge bridge_jitter regs four_state
+test: lint bridge bridge_jitter regs four_state resync_proof
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module fbc_apb_bridge lint.vlt $(RTL_FILES)
@@ -61,6 +61,13 @@ four_state: bridge_tb.sv regs_tb.sv $(RTL_FILES)
 	grep -q "^PASS" $(BUILD)/icarus/bridge_run.log
 	vvp -n $(BUILD)/icarus/regs.vvp | tee $(BUILD)/icarus/regs_run.log | grep -E "^(PASS|FAIL|ERROR)"
 	grep -q "^PASS" $(BUILD)/icarus/regs_run.log
+
+# The resync request never reaches the core side during an access, from any
+# power-up state. The slow_core task must fail, which shows the assertion can.
+resync_proof: resync.sby resync_check.sv resync_env.sv $(RTL_FILES)
+	mkdir -p $(BUILD)
+	sby -f --prefix $(BUILD)/resync resync.sby > $(BUILD)/resync.log
+	grep -E "DONE" $(BUILD)/resync.log
 
 # Quick synthesis and worst register path of each unit
 UNITS := fbc_regs fbc_apb_bridge

@@ -100,16 +100,20 @@ Known weaknesses, each also in the run records or the design review:
   core side sample unreset pclk flip-flops.
 * One mutant survives in the sign-off of the ECO's layout (control group,
   19 of 20): `core_state_q == CORE_RUN` stuck at 1 in the APB bridge's
-  acknowledge load condition. The mutant copies the request toggle into
-  the acknowledge toggle in the access states whenever a resync request is
-  up, which the original does one or two cycles later in its answer state.
-  By reasoning only, the pclk side reads the acknowledge toggle during a
-  resync only after the core's answer, when both hold the same value, so
-  no port behaviour changes; no test tells the two apart, and the
-  sign-off's proof did not decide it. In run 7's sign-off a second one
-  survived, bit 2 of the 6-bit `rs_delta_sum` inverted in the comparison
-  with 31, which never moves the sum across 31 and so is equivalent to the
-  design.
+  acknowledge load condition. It differs from the design only if the
+  synchronized resync request reaches the core side during an access. The
+  resync proof of the control unit tests shows that this never happens
+  from any power-up state while core_clk runs at least as fast as pclk, so
+  the mutant is equivalent at the ports; the sign-off's own proof still
+  leaves it undecided (`runs/mutant_bridge_ack.rst`). The proof assumes
+  two-stage synchronizers that resolve in one cycle; with a first stage that
+  may resolve a cycle late it fails at the rated clocks, and whether an
+  access is then replayed was not settled. A bench of the bridge alone
+  performed accesses twice with core_clk at 16 ns or slower against pclk at
+  10 ns, and the specification states no bound on the ratio. In run 7's
+  sign-off a second one survived, bit 2 of the 6-bit `rs_delta_sum`
+  inverted in the comparison with 31, which never moves the sum across 31
+  and so is equivalent to the design.
 * Hold at FF is met by 0.7 ps in shift mode and 2.7 ps in func, on the
   `m_ref_rdata` input path into the fetcher's skid buffer. The ECO's own
   estimate put that path at 6 ps or more, so it added nothing there; its
@@ -157,8 +161,8 @@ one start to the next; the global route's repairs did not
 (`runs/flow_run10.rst`). `LANES` defaults to the top's parameter (4).
 
 Tools: the installed `signoff` command (the project's sign-off, required),
-Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout
-and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The kit
+Yosys with read_slang, SymbiYosys, OpenROAD, OpenSTA, Verilator, Icarus
+Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The kit
 set-up script `flow/kit_setup.sh` builds the macro set under `build/kit`
 without `fakeram_256x128`, which the SRAM release withdraws.
 
