@@ -108,9 +108,18 @@ $(VIEWS)/fbc.gds: $(SIGNED)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(VIEWS)/fbc.odb: $(SIGNED)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/kit_setup.sh: flow/kit_setup.sh | $(SIGNED)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
 VIEW_FILES := $(CORNERS:%=$(VIEWS)/fbc_%.lib) $(MODES:%=$(VIEWS)/fbc_%.sdc) \
               $(CORNERS:%=$(VIEWS)/fbc_%.spef) $(VIEWS)/fbc.lef $(VIEWS)/fbc.v \
-              $(VIEWS)/fbc.gds $(VIEWS)/fbc_north_pins.txt
+              $(VIEWS)/fbc.gds $(VIEWS)/fbc.odb $(VIEWS)/fbc_north_pins.txt \
+              $(VIEWS)/kit_setup.sh
 
 # ------------------------------------------------------------------------------
 # ECO

@@ -53,6 +53,27 @@ if {$kind eq "liberty"} {
   read_spef -corner $corner $out/6_final_$corner.spef
 
   write_timing_model -library_name fbc_$corner -cell_name fbc $views/fbc_$corner.lib
+
+  # The model writes the supplies as plain inputs, which a chip netlist would
+  # have to drive as signals. They become supply pins on the corner's voltage.
+  set handle [open $views/fbc_$corner.lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text - voltage]} {
+    error "fbc_$corner.lib states no nom_voltage"
+  }
+  set supplies 0
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set pattern "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    incr supplies [regsub $pattern $text "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }" text]
+  }
+  if {$supplies != 2} {
+    error "fbc_$corner.lib: $supplies of the two supply pins found"
+  }
+  regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);\n" text
+  set handle [open $views/fbc_$corner.lib w]
+  puts -nonewline $handle $text
+  close $handle
   report_worst_slack -max
   report_worst_slack -min
   exit

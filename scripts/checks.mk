@@ -10,7 +10,8 @@ CHECK_SYNTH  ?= $(BUILD)/1_synth.v
 CHECK_PLACED ?= $(BUILD)/4_place.odb
 CHECK_DESIGN ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(CHECK_PLACED))
 
-.PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix report-repair report-placement test-checks
+.PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix report-repair report-placement \
+        test-checks link-views
 
 check-scan-shift:
 	scripts/check_scan_shift.sh $(CHECK_DESIGN)
@@ -49,3 +50,11 @@ report-placement:
 
 test-checks:
 	tests/scripts/run.sh $(CHECK_PLACED)
+
+# The views of each corner linked in one session, as the chip reads them
+link-views:
+	@mkdir -p $(LOGS)
+	@status=0; for corner in ss tt ff; do \
+	  VIEWS=$(VIEWS) CORNER=$$corner $(OPENROAD) scripts/link_views.tcl > $(LOGS)/link_views_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|link|Error|\[ERROR)' $(LOGS)/link_views_$$corner.log; \
+	done; exit $$status
