@@ -77,9 +77,13 @@ foreach inst [$block getInsts] {
 # first flop of a scan chain (the functional mode times the scan ports too).
 # Each register more than 44 ps ahead of the mean at SS, on
 # the extracted parasitics, that starts or ends a path of an AXI or scan port
-# gets a BUFx2 of its own on its clock pin, about 15 ps of delay. The repair
-# below then sees the new clock arrivals.
+# gets a string of BUFx2 on its clock pin, one per 15 ps that it lies beyond
+# the tree's 30 ps aim. A single buffer gave 19 ps, which left a register of
+# run 10 at -77.6 ps still 58.5 ps early at sign-off. The repair below then
+# sees the new clock arrivals.
 set early_limit 44.0
+set early_aim   30.0
+set early_step  15.0
 
 proc is_register {inst} {
   set master [$inst getMaster]
@@ -161,18 +165,21 @@ dict for {pin corners} $latencies {
   set offset [expr {([dict get $corners ss] - $mean) * 1e12}]
   set name [get_full_name [$pin instance]]
   if {$offset < -$early_limit && [dict exists $port_regs $name]} {
-    puts [format "Early port register %-50s %6.1f ps from the mean" $name $offset]
-    lappend early_pins $pin
+    set count [expr {int(ceil((-$offset - $early_aim) / $early_step))}]
+    puts [format "Early port register %-50s %6.1f ps from the mean, %d buffers" $name $offset $count]
+    lappend early_pins $pin $count
   }
 }
 set units [$block getDbUnitsPerMicron]
 set early_index 0
-foreach pin $early_pins {
+foreach {pin count} $early_pins {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
-    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-    -buffer_name port_clock_eco_$early_index -net_name port_clock_eco_$early_index
-  incr early_index
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name port_clock_eco_$early_index -net_name port_clock_eco_$early_index
+    incr early_index
+  }
 }
 puts "Port clock delay buffers: $early_index"
 
