@@ -32,6 +32,19 @@ core_clk    909 ps      27 ps            8 ps             stream, AXI, all codin
 pclk        10 ns       300 ps           10 ps            APB side, ``irq``
 ==========  ==========  ===============  ===============  ==========================
 
+The chip balances its clock tree to the block's clock latency at its port
+registers, the mean arrival from the clock pin to the registers on port
+paths. The table gives the figures of the block's own tree, from the
+sign-off of run 10 after its ECO, with extracted parasitics. Every core_clk
+port register must lie within 45.45 ps of the mean (5% of the period).
+
+==========  ==========  ==========  ==========  =============================
+Clock       SS          TT          FF          Port registers
+==========  ==========  ==========  ==========  =============================
+core_clk    593 ps      442 ps      358 ps      2,017 (func), 2,015 (shift)
+pclk        88 ps       66 ps       54 ps       86 (func), 84 (shift)
+==========  ==========  ==========  ==========  =============================
+
 Both clocks must run while their resets are asserted, because every
 flip-flop but those of the reset synchronizers resets synchronously. Both
 must also run whenever software uses the APB slave, because each access
@@ -77,7 +90,8 @@ and APB accesses during a core reset end with ``pslverr``.
 4.1 West edge
 -------------
 
-The west-edge pins are placed on M4. They hold ``core_clk``, ``core_rst_n``,
+The 124 west-edge pins are placed on M4, spread evenly over the core's
+134.46 um height on the M4 track grid, 0.4 um deep. They hold ``core_clk``, ``core_rst_n``,
 ``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
 ``scan_out[15:0]``, the APB slave (``apb_psel``, ``apb_penable``,
 ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
@@ -88,7 +102,10 @@ and ``irq``. Their order along the edge is not fixed.
 --------------
 
 The 826 north-edge pins are placed on M5 in the order of the abutting
-switch, from west to east. Each bus runs in ascending bit order, so bit 0 is
+switch, from west to east, between x = 2.172 um and 275.388 um on the M5
+track grid. Their pitch is 0.331 um on average (0.288 to 0.336 um), and
+each pin is 0.024 um wide and 0.4 um deep. The views hold the order with
+each pin's layer and position (fbc_north_pins.txt). Each bus runs in ascending bit order, so bit 0 is
 its westmost pin. The table gives the order, with each pin's position
 counted from 0 at the west end.
 
@@ -180,6 +197,16 @@ pclk flip-flops. The flip-flops of the two reset synchronizers are the only
 ones outside the chains. The kit's scan flip-flop has only an inverting
 output, so each chain inverts the data between its ends.
 
+The table gives the chains of the routed block.
+
+=========  ==========  =========  ======================
+Chains     Clock       Length     Ends
+=========  ==========  =========  ======================
+0 to 10    core_clk    756        scan_in[i], scan_out[i]
+11 to 14   core_clk    755        scan_in[i], scan_out[i]
+15         pclk        103        scan_in[15], scan_out[15]
+=========  ==========  =========  ======================
+
 Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at
 1. ``test_mode`` bypasses the reset synchronizers, so the tester drives both
 reset inputs directly. The clock gates pass the clock while ``scan_en`` is
@@ -197,7 +224,16 @@ Static IR drop inside the block is held to 3% of the supply per rail,
 measured from the M9 pins to the cell rails, with each SRAM at 1.5 mW
 (21 mW for the fourteen). The chip's own grid drop to the block's M9 pins
 adds to this, so the chip must hold its own drop at the pins within the
-share of the chip budget that it leaves outside the block.
+share of the chip budget that it leaves outside the block. The table gives
+the block's figures from the sign-off of run 10 after its ECO, on the
+workload at TT (70.5 mW, of which 51.5 mW in the macros).
+
+==========  ==========  ==========  ================================
+Rail        Drop        Of 0.7 V    Left to the chip of a 3% budget
+==========  ==========  ==========  ================================
+VDD         12.3 mV     1.76%       1.24% (8.7 mV)
+VSS         9.8 mV      1.40%       1.60% (11.2 mV)
+==========  ==========  ==========  ================================
 
 8. Hand-off views
 =================
@@ -212,10 +248,13 @@ Routed database            OpenROAD database of the routed block
 GDS                        layout, with the kit's cells and macros merged
 Netlist                    Verilog after scan insertion and routing, with
                            power pins
-SPEF                       extracted parasitics of the routed block
+SPEF                       extracted parasitics of the routed block, one file
+                           per corner (SS, TT, FF)
 LEF                        abstract with pins, blockages and M9 supply pins
-Liberty                    timing model of the block at its ports
-SDC                        constraints of each mode (func and shift)
+Liberty                    timing model of the block at its ports, one file per
+                           corner (SS, TT, FF), with VDD and VSS as supply pins
+SDC                        constraints of each mode (func and shift), written
+                           by the tool with every value resolved
 North-edge pin order       the table of section 4.2
 Kit set-up script          builds the macro set from the installed kit
 =========================  ====================================================
@@ -223,6 +262,22 @@ Kit set-up script          builds the macro set from the installed kit
 The release withdraws ``fakeram_256x128``. The kit set-up script
 (``flow/kit_setup.sh``) builds the macro set from the installed ASAP7 kit
 without it, so an instance of it fails to link. The chip must link the block
-against the same macro set. The SRAM model has only a typical view, so the
-timing figures of paths through the macros are estimates, derated by 10% at
-every corner.
+against the same macro set.
+
+The views were linked as the chip reads them, the netlist with the kit's
+abstracts and the block's abstract, and the kit's Liberty with the block's,
+in one session per corner (``make link-views``). For run 10 after its ECO,
+the netlist linked with 84,163 instances at SS, TT and FF, and its 950
+signal ports matched the abstract's and the Liberty's pins one for one.
+
+9. Estimates
+============
+
+Some figures rest on models that the kit gives only in part. The SRAM
+model has only a typical view, so the timing figures of paths through the
+macros are estimates, derated by 10% at every corner, and the macros'
+power and their share of the IR drop are estimates too. The kit states no
+antenna rules, so antennas were not judged. The DRC figures come from the
+flow's KLayout deck on a sample of windows (79 of 392 in run 10's
+sign-off), with the markers of the 17 rules that stock blocks also break
+left out.
