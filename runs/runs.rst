@@ -44,4 +44,12 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 10     15ef309     placement    +0.8       0.0        -10.4     n/a       n/a    64,234      flow_run10.rst
 10     15ef309     clock tree   -19.0      -37.0      +7.8      n/a       n/a    76,181      flow_run10.rst
 10     15ef309     global rt.   -7.8       -15.2      +10.0     0 gcells  n/a    83,732      flow_run10.rst
+10     15ef309     route        n/a        n/a        n/a       n/a       0      83,732      flow_run10.rst
+10     15ef309     route, RC    -29.7      -63.0      -18.3     n/a       0      83,732      flow_run10.rst
+10     93dc36e     ECO route    +5.6       0.0        +9.2      n/a       411    84,149      flow_run10.rst
+10     93dc36e     sign-off     +11.0      0.0        +3.8      n/a       0      84,149      flow_run10.rst
+11     f1677b0     synthesis    n/a        n/a        n/a       n/a       n/a    63,712      flow_run11.rst
+11     f1677b0     placement    -1.3       -1.3       -10.1     n/a       n/a    64,142      flow_run11.rst
+11     f1677b0     clock tree   -0.1       -0.2       +0.1      n/a       n/a    68,958      flow_run11.rst
+11     f1677b0     global rt.   +4.1       0.0        +10.0     0 gcells  n/a    69,893      flow_run11.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================
