@@ -48,14 +48,15 @@ if {[llength $macros] != 14} {
   error "expected 14 $macro_master macros, found [llength $macros]"
 }
 
-# Die of W = 2H around a core with equal margins: (2H - 2m)(H - 2m) = A
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# The outline is frozen in the limits, 2:1 with the north edge long
 set m $core_margin
-set die_h [expr {(6.0 * $m + sqrt(36.0 * $m * $m - 8.0 * (4.0 * $m * $m - $core_target))) / 4.0}]
 set row_h [um [[$db findMaster $tap_master] getHeight]]
-set rows  [expr {round(($die_h - 2.0 * $m) / $row_h)}]
-set die_h [expr {$rows * $row_h + 2.0 * $m}]
-set die_w [expr {$die_aspect * $die_h}]
+set rows  [expr {($die_height - 2.0 * $m) / $row_h}]
+if {abs($rows - round($rows)) > 1e-6} {
+  error "die height $die_height um holds no whole number of $row_h um rows"
+}
+set die_w $die_width
+set die_h $die_height
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_w $die_h] \

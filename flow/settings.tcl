@@ -59,8 +59,8 @@ set units            {fbc_tile_former fbc_ref_fetch fbc_ref_decoder fbc_residual
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-set utilization      0.52
-set die_aspect       2.0
+set die_width        277.56
+set die_height       138.78
 set core_margin      2.16
 set macro_halo       1.5
 set channel_width    12.0

@@ -15,11 +15,8 @@ set limits       signoff/fbc.limits.toml
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-# From the requirements: outline, halo and scan. The layers come from the
-# locked limits.
-set target_utilization 0.52
-set utilization_margin 0.01
-set target_aspect      2.0
+# From the requirements: halo and scan. The outline and the layers come
+# from the locked limits.
 set target_halo        1.5
 set target_channel     12.0
 set target_chains      16
@@ -32,6 +29,11 @@ close $handle
 if {![regexp {\ntop_layer\s*=\s*"(\w+)"} $text - top_signal_layer] ||
     ![regexp {\ntop_supply_layer\s*=\s*"(\w+)"} $text - top_supply_layer]} {
   puts "FAIL limits: no routing layers in $limits"
+  exit 1
+}
+if {![regexp {figure\s*=\s*"die_area_um2"[^\n]*\nmin\s*=\s*([0-9.]+)\nmax\s*=\s*([0-9.]+)} $text - area_min area_max] ||
+    ![regexp {figure\s*=\s*"die_aspect"[^\n]*\n[^\n]*\nmin\s*=\s*([0-9.]+)\nmax\s*=\s*([0-9.]+)} $text - aspect_min aspect_max]} {
+  puts "FAIL limits: no frozen outline in $limits"
   exit 1
 }
 
@@ -64,8 +66,10 @@ proc layer_index {name} { return [lsearch -exact $::layers $name] }
 set top_signal [layer_index $top_signal_layer]
 set top_supply [layer_index $top_supply_layer]
 
-result settings/utilization [expr {abs($utilization - $target_utilization) < 1e-6}] "$utilization"
-result settings/aspect      [expr {abs($die_aspect - $target_aspect) < 1e-6}] "$die_aspect"
+set outline_area [expr {$die_width * $die_height}]
+result settings/outline [expr {$outline_area >= $area_min && $outline_area <= $area_max &&
+  $die_width / $die_height >= $aspect_min && $die_width / $die_height <= $aspect_max}] \
+  [format "%.2f x %.2f um, %.1f um2" $die_width $die_height $outline_area]
 result settings/halo        [expr {abs($macro_halo - $target_halo) < 1e-6}] "$macro_halo um"
 result settings/channel     [expr {$channel_width >= $target_channel}] "$channel_width um"
 result settings/chains      [expr {$scan_chains == $target_chains && $scan_pclk_chain == $target_pclk_chain}] \
@@ -97,8 +101,11 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set start [expr {$area / (double([$core dx]) * [$core dy])}]
-result utilization [expr {abs($start - $target_utilization) <= $utilization_margin}] \
-  [format "%.2f%% of the core at floorplan, cells, taps and macros" [expr {100.0 * $start}]]
+# Measured, since the outline is frozen. It must leave the global placement
+# room below its density target.
+result utilization [expr {$start > 0.0 && $start < $place_density}] \
+  [format "%.2f%% of the core at floorplan, cells, taps and macros, below %.0f%%" \
+    [expr {100.0 * $start}] [expr {100.0 * $place_density}]]
 
 # ------------------------------------------------------------------------------
 # Placed design
@@ -112,7 +119,9 @@ proc um {value} { return [expr {$value / double($::dbu)}] }
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-result outline [expr {abs($aspect - $target_aspect) < 1e-3 && [$die dx] > [$die dy]}] \
+set die_um2 [expr {[um [$die dx]] * [um [$die dy]]}]
+result outline [expr {$aspect >= $aspect_min && $aspect <= $aspect_max && [$die dx] > [$die dy] &&
+  $die_um2 >= $area_min && $die_um2 <= $area_max}] \
   [format "die %.3f x %.3f um, north edge long" [um [$die dx]] [um [$die dy]]]
 
 # ------------------------------------------------------------------------------

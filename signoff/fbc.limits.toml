@@ -76,3 +76,15 @@ max = 1.0
 [[goal]]
 figure = "bench_ingest_latency_max"    # last input beat of a tile to its staging write
 max = 16
+
+# Outline, frozen with the RTL: 2:1, north edge long, sized at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"                # 277.56 x 138.78 um
+min = 38519
+max = 38521
+
+[[goal]]
+figure = "die_aspect"                  # width over height
+value = "die_width_um / die_height_um"
+min = 1.999
+max = 2.001

@@ -35,6 +35,11 @@ sed 's/^set max_signal_layer .*/set max_signal_layer M8/' flow/settings.tcl > "$
 check PLACED_DB="$placed" SETTINGS="$work/settings_m8.tcl" > "$work/settings_m8.log"
 expect signal_layer_m8 $? settings/signal_layers "$work/settings_m8.log"
 
+# Settings with a die one row taller than the frozen outline
+sed 's/^set die_height .*/set die_height 139.05/' flow/settings.tcl > "$work/settings_tall.tcl"
+check PLACED_DB="$placed" SETTINGS="$work/settings_tall.tcl" > "$work/settings_tall.log"
+expect outline_tall $? settings/outline "$work/settings_tall.log"
+
 # Database with the first north pin moved to the east end of the edge
 MOVE_FROM="$placed" MOVE_TO="$work/moved_pin.odb" \
   openroad -no_init -exit tests/flow/move_pin.tcl > "$work/moved_pin.log" 2>&1
