@@ -50,6 +50,17 @@ flatten
 opt_clean
 
 # ------------------------------------------------------------------------------
+# Register arrays
+# ------------------------------------------------------------------------------
+# Arrays of registers become flops one word at a time, before the generic
+# passes can merge words. Merged, the decoder's sixteen 8-bit residuals came
+# out as two 64-bit words under other names, which the sign-off's rtl check
+# could not pair with the RTL's registers.
+memory_collect
+memory_map
+opt_clean
+
+# ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
 # No ABC pass and no full-adder cells at this step: the liberty mapping below

@@ -75,17 +75,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after floorplan and are stitched by location after global placement"
 
-# Yosys's memory passes merge the sixteen 8-bit words of the decoder's
-# residual stage into two 64-bit words, and the flops take the merged names
-# stage_residual_q[0][0..63] and [1][0..63]. Those names do not pair with the
-# RTL's stage_residual_q[sample][bit]: paired by name, the rtl check reported
-# 116 of them as differing (runs 6 and 7), while equiv and gatesim pass.
-# Mapping the array word by word ahead of the generic passes keeps the RTL's
-# names (tried in run 8), and comes back with the next synthesis.
-[[retimed]]
-registers = ["u_ref_decoder.stage_residual_q"]
-reason = "synthesis merges the 16 x 8 residual array into two 64-bit words under other names; the registers they feed are compared over random cycles"
-
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
