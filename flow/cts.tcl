@@ -332,7 +332,9 @@ if {$cells && $slvt > 0.33 * $cells} {
 # extracted wires on short paths. The SRAM inputs need about 50 ps of hold at
 # every corner from their own Liberty, which the repair sees directly.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+hold_cells 1
 repair_timing -hold -hold_margin 10 -verbose
+hold_cells 0
 
 detailed_placement
 check_placement -verbose

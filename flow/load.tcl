@@ -51,6 +51,17 @@ proc load_design {odb} {
   }
 }
 
+# The delay cells serve the hold repair alone
+proc hold_cells {allowed} {
+  foreach pattern $::hold_cells {
+    if {$allowed} {
+      unset_dont_use [get_lib_cells */$pattern]
+    } else {
+      set_dont_use [get_lib_cells */$pattern]
+    }
+  }
+}
+
 # Every supply pin sits on a net of its kind. With shapes, every grid shape
 # and every placed cell of each supply net is connected too, which holds only
 # once cells stand on rows.

@@ -89,7 +89,9 @@ if {$step eq "global"} {
   # read -10.0 ps on the same scan-in paths (run 6). The repair aims beyond
   # zero by that much and a margin more.
   repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+  hold_cells 1
   repair_timing -hold -hold_margin 20 -verbose
+  hold_cells 0
 
   file delete -force $reports/5_grt_congestion.rpt
   global_route -start_incremental

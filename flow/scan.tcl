@@ -129,8 +129,17 @@ proc stitch_scan_chains {} {
     }
   }
 
+  # Neighbours on a chain share a clock branch where they can. The tree
+  # balances separately gated branches only coarsely, and a hop between two
+  # of them needs hold repair, so the flops of each clock net are stitched
+  # together, the nets taken in the order of their first flop.
+  set by_net {}
+  foreach inst [serpentine $core_flops $band] {
+    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ordered [concat {*}[dict values $by_net]]
+
   set core_chains [expr {$::scan_chains - 1}]
-  set ordered [serpentine $core_flops $band]
   set total [llength $ordered]
   set chains {}
   set start 0

@@ -120,3 +120,7 @@ set min_clock_layer  M4
 # tree have added their cells, so global placement aims at the middle of that
 set place_density    0.62
 set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
+
+# The kit's delay cells are barred above but serve the hold repair. One HB4xp67 gives
+# the delay of a string of small buffers on an SRAM input or a scan hop.
+set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
