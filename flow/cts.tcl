@@ -330,11 +330,11 @@ if {$cells && $slvt > 0.33 * $cells} {
 
 # The hold margin of 10 ps covers the gap between placement estimates and the
 # extracted wires on short paths. The SRAM inputs need about 50 ps of hold at
-# every corner from their own Liberty, which the repair sees directly.
+# every corner from their own Liberty, which the repair sees directly. Scan-in
+# hops are only mended here where they fail, since the global route repairs
+# them on better parasitics (run 10 put 5,449 cells on them at this stage).
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-hold_cells 1
-repair_timing -hold -hold_margin 10 -verbose
-hold_cells 0
+repair_hold 10 0
 
 detailed_placement
 check_placement -verbose

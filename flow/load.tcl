@@ -51,35 +51,20 @@ proc load_design {odb} {
   }
 }
 
-# The delay cells serve the hold repair alone
-proc hold_cells {allowed} {
+# Hold repair in two passes. Scan-in hops are bare wires between flops on
+# one clock branch, which extraction reads much as estimated, so they are
+# repaired to their own smaller margin after the data pins have theirs.
+# The kit's delay cells serve this repair alone.
+proc repair_hold {data_margin scan_margin} {
   foreach pattern $::hold_cells {
-    if {$allowed} {
-      unset_dont_use [get_lib_cells */$pattern]
-    } else {
-      set_dont_use [get_lib_cells */$pattern]
-    }
+    unset_dont_use [get_lib_cells */$pattern]
   }
-}
-
-# Every supply pin sits on a net of its kind. With shapes, every grid shape
-# and every placed cell of each supply net is connected too, which holds only
-# once cells stand on rows.
-proc check_supplies {{shapes 1}} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      set type [[$iterm getMTerm] getSigType]
-      if {$type ni {POWER GROUND}} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne $type} {
-        error "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
-      }
-    }
-  }
-  if {!$shapes} return
-  foreach net {VDD VSS} {
-    if {![check_power_grid -net $net]} {
-      error "the $net grid has unconnected shapes"
-    }
+  set scan_flops [get_lib_cells */SDFH*]
+  set_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin $data_margin -verbose
+  unset_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin $scan_margin -verbose
+  foreach pattern $::hold_cells {
+    set_dont_use [get_lib_cells */$pattern]
   }
 }

@@ -87,11 +87,11 @@ if {$step eq "global"} {
   # these parasitics did (+0.1 and -2.0 ps here, -23.7 and -8.0 ps after
   # extraction), and sign-off's shift mode, with 2 ps more hold uncertainty,
   # read -10.0 ps on the same scan-in paths (run 6). The repair aims beyond
-  # zero by that much and a margin more.
+  # zero by that much and a margin more. Scan-in hops take 10 ps: at 20 ps
+  # run 10 put 6,661 buffers on hops whose median slack was +14.6 ps, and the
+  # ECO mends those that extraction still reads under its own margin.
   repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
-  hold_cells 1
-  repair_timing -hold -hold_margin 20 -verbose
-  hold_cells 0
+  repair_hold 20 10
 
   file delete -force $reports/5_grt_congestion.rpt
   global_route -start_incremental
