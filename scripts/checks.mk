@@ -10,7 +10,7 @@ CHECK_SYNTH  ?= $(BUILD)/1_synth.v
 CHECK_PLACED ?= $(BUILD)/4_place.odb
 CHECK_DESIGN ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(CHECK_PLACED))
 
-.PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix test-checks
+.PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix estimate-gap test-checks
 
 check-scan-shift:
 	scripts/check_scan_shift.sh $(CHECK_DESIGN)
@@ -27,6 +27,18 @@ check-strip-depth:
 
 check-vt-mix:
 	scripts/check_vt_mix.sh $(CHECK_DESIGN)
+
+# Stage estimates against extraction, on a routed database with its SPEF
+# beside it. The report is kept in runs/.
+GAP_DATABASE ?= $(BUILD)/6_final.odb
+GAP_REPORT   ?= runs/estimate_gap.txt
+GAP_LOG      := build/verif/estimate_gap/report_estimate_gap.log
+
+estimate-gap:
+	@mkdir -p $(dir $(GAP_LOG))
+	GAP_DATABASE=$(GAP_DATABASE) GAP_REPORT=$(GAP_REPORT) \
+	  openroad -no_init -exit -threads 4 scripts/report_estimate_gap.tcl > $(GAP_LOG) 2>&1 \
+	  || (tail -20 $(GAP_LOG); exit 1)
 
 test-checks:
 	tests/scripts/run.sh $(CHECK_PLACED)
