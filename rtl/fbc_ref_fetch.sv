@@ -344,13 +344,15 @@ module fbc_ref_fetch (
   logic       r_fire;
   logic       write_now;
   logic [1:0] skid_count_next;
+  logic [1:0] skid_slot;
 
   assign m_ref_rready = rready_q & port_en;
   assign r_fire       = m_ref_rvalid & rready_q & port_en;
 
   // The decoder owns the window port whenever it reads, and R waits
   assign write_now       = (skid_count_q != 2'd0) && !window_read;
-  assign skid_count_next = skid_count_q + {1'b0, r_fire} - {1'b0, write_now};
+  assign skid_slot       = skid_count_q - {1'b0, write_now};
+  assign skid_count_next = r_fire ? skid_slot + 2'd1 : skid_slot;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -364,13 +366,17 @@ module fbc_ref_fetch (
     end
   end
 
+  // The entry at skid_slot takes rdata in every cycle, whether or not a beat
+  // arrives, and only the count moves on rvalid. Keep rvalid out of these
+  // enables, because it arrives 410 ps into the cycle; as the enable of the
+  // 512 data flops it missed setup at global route.
   always_ff @(posedge gated_clk) begin
     if (write_now && (skid_count_q == 2'd2)) begin
       skid_data_q[0] <= skid_data_q[1];
-    end else if (r_fire && (skid_count_q == (write_now ? 2'd1 : 2'd0))) begin
+    end else if (skid_slot == 2'd0) begin
       skid_data_q[0] <= m_ref_rdata;
     end
-    if (r_fire && (skid_count_next == 2'd2)) begin
+    if (skid_slot == 2'd1) begin
       skid_data_q[1] <= m_ref_rdata;
     end
   end
