@@ -34,3 +34,12 @@ Macros                           14 x fakeram_256x64
 
 From here on an RTL change needs a reason from a report, a review finding
 or a failing test, named in its commit message and in a run record.
+
+The table lists the RTL changes since the freeze.
+
+=========  =================================================  ===============
+Commit     Change and reason                                  Record
+=========  =================================================  ===============
+265e2c7    R skid buffer enable taken off ``m_ref_rvalid``;   rtl_r_skid.rst
+           setup missed at global route in runs 8 and 10
+=========  =================================================  ===============

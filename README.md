@@ -81,14 +81,14 @@ swaps and left hold at +10.0 ps. It has not yet run on a routed block.
 
 Known weaknesses, each also in the run records or the design review:
 
-* The R beat register of the fetcher is enabled by `m_ref_rvalid`, a late
-  input that fans out to 256 registers, as the W output register was by
-  `m_out_wready` before the RTL freeze. Run 7 met it by its placement (the
-  worst SS paths lie elsewhere); run 8, with a different synthesis, missed
-  it by 40.9 ps at global route once hold buffers landed on the beat
-  register's D pins (`runs/flow_run7.rst`), and run 10 by 7.8 ps on the
-  same paths (`runs/flow_run10.rst`). The next RTL change makes
-  `m_ref_rvalid` select a precomputed beat instead.
+* The R skid buffer of the fetcher was enabled by `m_ref_rvalid`, a late
+  input that fanned out to 512 data registers, as the W output register was
+  by `m_out_wready` before the RTL freeze. Run 8 missed setup on it by
+  40.9 ps at global route once hold buffers landed on the beat register's D
+  pins (`runs/flow_run7.rst`), and run 10 by 7.8 ps on the same paths
+  (`runs/flow_run10.rst`). Since commit 265e2c7 the buffer takes rdata in
+  every cycle and `m_ref_rvalid` reaches four registers
+  (`runs/rtl_r_skid.rst`); no flow beyond synthesis has run on that RTL.
 * The decoder's residual array is compared by the rtl check over random
   cycles, not by name: synthesis merges its sixteen 8-bit words into two
   64-bit words with other names, listed under [[retimed]] in the sign-off
@@ -127,6 +127,8 @@ Known weaknesses, each also in the run records or the design review:
 
 The RTL is frozen at commit 2aa1f2f (`runs/rtl_freeze.rst`); a later RTL
 change needs a reason from a report, a review finding or a failing test.
+The one change since is the fetcher's R skid buffer (commit 265e2c7), for
+the setup misses of runs 8 and 10.
 
 ## Building and testing
 
