@@ -68,3 +68,25 @@ proc repair_hold {data_margin scan_margin} {
     set_dont_use [get_lib_cells */$pattern]
   }
 }
+
+# Every supply pin sits on a net of its kind. With shapes, every grid shape
+# and every placed cell of each supply net is connected too, which holds only
+# once cells stand on rows.
+proc check_supplies {{shapes 1}} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+  if {!$shapes} return
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+      error "the $net grid has unconnected shapes"
+    }
+  }
+}

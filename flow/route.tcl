@@ -83,15 +83,14 @@ if {$step eq "global"} {
     set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   }
 
-  # Extraction of the routed block read setup 24 ps and hold 6 ps worse than
-  # these parasitics did (+0.1 and -2.0 ps here, -23.7 and -8.0 ps after
-  # extraction), and sign-off's shift mode, with 2 ps more hold uncertainty,
-  # read -10.0 ps on the same scan-in paths (run 6). The repair aims beyond
-  # zero by that much and a margin more. Scan-in hops take 10 ps: at 20 ps
-  # run 10 put 6,661 buffers on hops whose median slack was +14.6 ps, and the
-  # ECO mends those that extraction still reads under its own margin.
-  repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
-  repair_hold 20 10
+  # Margins from the gap between this estimate and extraction on run 10's
+  # routed block (estimate gap report): setup read 29.8 ps worse at the 1st
+  # percentile of near-critical endpoints, hold 16.4 ps worse. Scan-in hops
+  # take 10 ps, since at 20 ps run 10 put 6,661 buffers on hops whose median
+  # slack was +14.6 ps, and the ECO mends those that extraction still reads
+  # under its own margin.
+  repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+  repair_hold 17 10
 
   file delete -force $reports/5_grt_congestion.rpt
   global_route -start_incremental
