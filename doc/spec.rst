@@ -622,20 +622,20 @@ irq_core               1      regs       interrupt level on core_clk
 9.1 Size
 --------
 
-The core is sized from the scan netlist at 52% utilization, counting cells
-and macros over the core. The table gives the derivation for the netlist of
-the RTL freeze, LANES = 4 (run 7 in the run table, floorplan report of
-flow/floorplan.tcl).
+The outline is frozen with the RTL at 277.56 x 138.78 um (38,520 um2, 2:1,
+north edge long), a core of 273.24 x 134.46 um inside a 2.16 um margin. It
+was sized from the scan netlist of the RTL freeze at 52% utilization,
+counting cells and macros over the core. The floorplan takes it as given,
+and the starting utilization of each netlist is measured by the floorplan
+check. The table gives the figures of the netlist of run 11.
 
 ================================  ==============
 Item                              Value
 ================================  ==============
-Cell area after the scan swap     9,274 um2
+Cell area after the scan swap     9,231 um2
 Macro area (14 x 16.72 x 42 um)   9,831 um2
-Core at 52%                       36,740 um2
-Core as built (whole rows)        273.24 x 134.46 um, 36,740 um2
-Die (2:1, 2.16 um margin)         277.56 x 138.78 um, 38,520 um2
-Starting utilization              52.0% (52.4% with taps)
+Core                              36,740 um2
+Starting utilization              51.9% (52.3% with taps)
 ================================  ==============
 
 9.2 Macros
