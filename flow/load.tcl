@@ -51,6 +51,24 @@ proc load_design {odb} {
   }
 }
 
+# Hold repair in two passes. Scan-in hops are bare wires between flops on
+# one clock branch, which extraction reads much as estimated, so they are
+# repaired to their own smaller margin after the data pins have theirs.
+# The kit's delay cells serve this repair alone.
+proc repair_hold {data_margin scan_margin} {
+  foreach pattern $::hold_cells {
+    unset_dont_use [get_lib_cells */$pattern]
+  }
+  set scan_flops [get_lib_cells */SDFH*]
+  set_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin $data_margin -verbose
+  unset_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin $scan_margin -verbose
+  foreach pattern $::hold_cells {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
 # Every supply pin sits on a net of its kind. With shapes, every grid shape
 # and every placed cell of each supply net is connected too, which holds only
 # once cells stand on rows.

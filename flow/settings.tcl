@@ -59,8 +59,8 @@ set units            {fbc_tile_former fbc_ref_fetch fbc_ref_decoder fbc_residual
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-set utilization      0.52
-set die_aspect       2.0
+set die_width        277.56
+set die_height       138.78
 set core_margin      2.16
 set macro_halo       1.5
 set channel_width    12.0
@@ -120,3 +120,7 @@ set min_clock_layer  M4
 # tree have added their cells, so global placement aims at the middle of that
 set place_density    0.62
 set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
+
+# The kit's delay cells are barred above but serve the hold repair. One HB4xp67 gives
+# the delay of a string of small buffers on an SRAM input or a scan hop.
+set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
