@@ -9,125 +9,108 @@ AXI4 master), intra or raw, and writes payload and per-tile headers over a
 the camera table. The block is one flat level, `fbc`, on ASAP7 at 1.1 GHz,
 with fourteen `fakeram_256x64` macros and full scan.
 
-![Run 7 after its ECO, signed off: placement density, macros, M4 and M5 wiring and north pins](runs/layout.png)
+![Run 10 after its first ECO: placement density, macros, M4 and M5 wiring and north pins](runs/layout.png)
 
-The picture is written by `make picture` (flow/picture.tcl) from the newest
-database, here the signed-off block: run 7 after its ECO.
+The picture is written by `make picture` (flow/picture.tcl), here from run
+10's database after its first ECO.
 
 ## Targets and results
 
-The table compares the targets of the specification with the latest
-figures. Run numbers refer to the run table in `runs/runs.rst`. Run 7 is
-the flow of commit 34f4fed (RTL frozen at 2aa1f2f) from synthesis to the
-routed, extracted database and GDS; its ECO (`make eco`, flow/eco.tcl of
-commit e3d08c4) adds 26 clock-pin buffers on early port registers and 73
-hold buffers, and reroutes the changed nets. Sign-off figures come from the
-whole `signoff run signoff/fbc.toml --record` on the ECO's database and
-GDS, with the configuration of commit ee32865 (`runs/signoff_eco7.rst`;
-verdict SIGNOFF PASS, `signoff/pending` empty).
+The block is not signed off. The table compares the targets of the
+specification with the figures of run 10, the committed flow from an empty
+build folder: `make finish NUM_CORES=8` on commit 15ef309, then `make eco
+views power` with the ECO of commit 93dc36e, whose stage keys showed every
+earlier stage unchanged. Sign-off figures come from a whole `signoff run
+signoff/fbc.toml --out build/signoff_run10` on the ECO's database and GDS
+(not recorded; verdict SIGNOFF FAIL, 27 checks passed, clocks and record
+failed), in `runs/flow_run10.rst`. Run numbers refer to the run table in
+`runs/runs.rst`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | +5.5 ps, TNS 0 (worst inside the decoder's scan counter) | sign-off slack, run 7 + ECO |
-| Hold at FF | slack >= 0 | +2.7 ps func, +0.7 ps shift (`m_ref_rdata` into the fetcher's skid buffer) | sign-off slack, run 7 + ECO |
-| Shift-mode outputs | slack >= 0 | +4.79 ns | sign-off slack, run 7 + ECO |
-| Port register skew | within 5% of the period (45.45 ps) | 43.9 ps at SS, 0 of 2,017 registers over | sign-off clocks, run 7 + ECO |
-| Clock pin slew at TT | <= 60 ps | 48.9 ps | sign-off clocks, run 7 + ECO |
+| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | +11.0 ps, TNS 0 (`m_out_awready` into the writer) | sign-off slack, run 10 + ECO |
+| Hold at FF | slack >= 0 | +5.8 ps func, +3.8 ps shift (`m_ref_rdata[222]` into the fetcher) | sign-off slack, run 10 + ECO |
+| Port register skew | within 5% of the period (45.45 ps) | 58.5 ps at SS, 48.1 ps at TT, 2 of 2,017 registers over (open) | sign-off clocks, run 10 + ECO |
+| Clock pin slew at TT | <= 60 ps | 46.9 ps | sign-off clocks, run 10 + ECO |
 | Tile rate, cycles per tile over 3 + 32/LANES | <= 1.0 | 10.977 / 11 = 0.998 | sign-off goals, bench workload |
 | Ingest latency, last beat to staging | <= 16 cycles | 9 | sign-off goals, bench workload |
-| LANES | 4 to 8 | 4 | sign-off goals, FEATURE register |
-| Cells (plan about 50,000, ceiling 100,000) | <= 100,000 | 64,046 synthesized, 84,368 routed | sign-off size and placement, run 7 + ECO |
-| Starting utilization | 52% | 52.0% (52.4% with taps), 57.9% routed | floorplan report and sign-off placement, run 7 + ECO |
-| Die | 2:1, north edge long | 277.56 x 138.78 um, 38,520 um2 | sign-off placement |
-| Macros | 14 x fakeram_256x64, no 256x128 | 14, halos 1.5 um, upright pairs | sign-off macros, floorplan check |
-| Routing, DRC, LVS, antennas | clean | 0 router violations; DRC, LVS (metal and vias traced) and routing pass; the kit states no antenna rules | sign-off routing, drc, lvs, antenna, run 7 + ECO |
-| Static IR drop | <= 3% per rail | 1.78% VDD (12.5 mV), 1.42% VSS | sign-off ir, run 7 + ECO |
-| Power, workload at 909 ps | | 70.3 mW (macros 51.5 mW) | sign-off power, run 7 + ECO |
-| SLVT share | <= 35% | 2.0% | Vt check, run 7 + ECO |
-| Scan | 16 chains | 15 of 755 to 756 on core_clk, 1 of 103 on pclk, shift simulated | scan shift check, run 7 + ECO |
-| Strip read depth | <= 4 gates | 2 | strip depth check |
-| Equivalence, RTL match, gate simulation, crossings | pass | pass (rtl with the residual array under [[retimed]]) | sign-off, run 7 + ECO |
-| Coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage, run 7 + ECO |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off mutants, run 7 + ECO |
+| LANES | 4 to 8 | 4 | sign-off goals |
+| Cells (plan about 50,000, ceiling 100,000) | <= 100,000 | 64,046 synthesized, 84,149 routed | sign-off size, ECO summary, run 10 |
+| Die, frozen outline | 38,519 to 38,521 um2, 2:1 | 277.56 x 138.78 um, 38,520 um2 | sign-off goals and placement |
+| Starting utilization | measured | 52.4% with taps (run 10), 52.3% (run 11) | floorplan check |
+| Routed utilization | | 57.8% | ECO summary, run 10 |
+| Routing, DRC, LVS | clean | sign-off routing, DRC (79 of 392 windows) and LVS pass; the ECO's router left 411 markers (open) | sign-off, run 10 + ECO |
+| Antennas | | not judged: the kit states no antenna rules | sign-off antenna |
+| Static IR drop | <= 3% per rail | 1.76% VDD (12.3 mV), 1.40% VSS (9.8 mV) | sign-off ir, run 10 + ECO |
+| Power, workload at 909 ps | | 70.5 mW (macros 51.5 mW) | sign-off power, run 10 + ECO |
+| SLVT share | <= 35% | 1.5% | ECO summary, run 10 |
+| Coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage, run 10 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 (1 proved equivalent), 19 of 20 | sign-off mutants, run 10 |
+| Equivalence, RTL match, gate simulation, crossings | pass | pass | sign-off, run 10 + ECO |
+
+Run 7 after its ECO read SIGNOFF PASS (`runs/signoff_eco7.rst`), but its
+netlist cannot be rebuilt from the repository (`runs/synth_repeat.rst`),
+so it stays in the run table as history.
 
 ## Status
 
-The block is signed off: the whole sign-off of run 7 after its ECO reads
-SIGNOFF PASS, 28 checks passed and none open (`runs/signoff_eco7.rst`).
-The full-size design with all fourteen macros and scan is routed at
-909 ps; setup at SS is met by 5.5 ps, hold at FF by 0.7 ps (shift) and
-2.7 ps (func), and the port registers lie within 43.9 ps of the mean clock
-arrival. The project's own checks (floorplan, scan shift, four-state reset,
-strip read depth, Vt mix) pass on the same database.
+Run 10 is routed, extracted and through its ECO, and the whole sign-off
+fails only on two port registers of the writer clocked early and on the
+record of the new outline figure. The ECO gave every early port register
+one buffer of about 19 ps, which left `u_writer.gather_q[234]` at
+-58.5 ps; it now strings one buffer per 15 ps beyond the tree's 30 ps aim
+(commit 5c3874f), and its rerun on run 10 had not finished when this was
+written. The ECO's incremental detailed route left 411 markers that the
+sign-off's routing and DRC checks did not report; which reading holds is
+not settled.
 
-Run 7's own route had left hold 3.5 ps short at FF on 9 scan-in endpoints
-(5.5 ps on 25 in shift mode) and port skew at 48.2 ps. The scripted ECO on
-the extracted parasitics mends both; its incremental detailed route
-converged once the tree's non-default spacing rule was taken off the
-routed clock nets, whose untouched wires the router otherwise flagged
-(483 of 498 markers). Run records in `runs/` give the cause and fix of
-every run that decided something.
-
-The signed-off netlist of run 7 cannot be rebuilt (`runs/synth_repeat.rst`).
-Run 10 is the committed flow from an empty build folder (commit 15ef309,
-`runs/flow_run10.rst`): synthesis 64,046 cells; placement +0.8 ps setup;
-clock tree -19.0 ps; global route -7.8 ps setup (TNS -15.2 ps) on the
-`m_ref_rvalid` paths below, +10.0 ps hold, no congested gcell, 83,732
-cells. Its detailed route ended with 0 violations, fully routed (189 minutes); its extraction, ECO and sign-off were not run. Run 10 has no sign-off yet. The ECO now also mends
-setup by Vt swaps in place, without new wiring, and buffers hold to 10 ps
-instead of 6 (commit d007bcf); its edit stage, tried on run 10's global
-route with global-route parasitics, took setup from -7.8 to +5.2 ps with 18
-swaps and left hold at +10.0 ps. It has not yet run on a routed block.
+Run 11 (`runs/flow_run11.rst`) takes the current RTL and flow to global
+route in 69 minutes from an empty build folder: setup +4.1 ps, hold
++10.0 ps, no congestion, 69,893 cells against run 10's 83,732, and 3,287
+hold cells at the clock tree and global route against 17,061. It carries
+the fetcher's R skid change (`m_ref_rvalid` now reaches four registers),
+the word-by-word array mapping, the frozen outline, scan chains stitched
+by clock net and a two-pass hold repair with the kit's delay cells and
+margins measured on run 10 (`runs/estimate_gap.txt`). Its detailed route,
+ECO and sign-off have not run.
 
 Known weaknesses, each also in the run records or the design review:
 
-* The R skid buffer of the fetcher was enabled by `m_ref_rvalid`, a late
-  input that fanned out to 512 data registers, as the W output register was
-  by `m_out_wready` before the RTL freeze. Run 8 missed setup on it by
-  40.9 ps at global route once hold buffers landed on the beat register's D
-  pins (`runs/flow_run7.rst`), and run 10 by 7.8 ps on the same paths
-  (`runs/flow_run10.rst`). Since commit 265e2c7 the buffer takes rdata in
-  every cycle and `m_ref_rvalid` reaches four registers
-  (`runs/rtl_r_skid.rst`); no flow beyond synthesis has run on that RTL.
-* The decoder's residual array is compared by the rtl check over random
-  cycles, not by name: synthesis merges its sixteen 8-bit words into two
-  64-bit words with other names, listed under [[retimed]] in the sign-off
-  configuration. The word-by-word mapping that keeps the names (run 8)
-  returns with the next synthesis.
+* The ECO's incremental detailed route does not converge on run 10: 411
+  markers, mostly shorts and end-of-line spacing on M2 and M3, around the
+  fetcher's R enable nets and the writer's port-clock buffers.
+* A `make signoff` from a clean checkout takes about six hours on this
+  machine at run 10's size (global route 101 minutes, detailed route 189
+  minutes at 30.8 GB, ECO 102 minutes at 33.2 GB). Run 11's global route
+  took 34 minutes; its detailed route has not run.
+* The global route's repairs did not repeat exactly in run 10 (-9.2 and
+  -7.8 ps on two starts). The command that does not repeat was not found.
 * The four-state reset check passes on the synthesized netlist only with the
   power-up rule of the specification (the core reset outlasting four pclk
   cycles of `presetn`). A shorter power-up core reset lets the APB bridge's
   core side sample unreset pclk flip-flops.
-* One mutant survives in the sign-off of the ECO's layout (control group,
-  19 of 20): `core_state_q == CORE_RUN` stuck at 1 in the APB bridge's
-  acknowledge load condition. It differs from the design only if the
-  synchronized resync request reaches the core side during an access. The
-  resync proof of the control unit tests shows that this never happens
-  from any power-up state while core_clk runs at least as fast as pclk, so
-  the mutant is equivalent at the ports; the sign-off's own proof still
-  leaves it undecided (`runs/mutant_bridge_ack.rst`). The proof assumes
-  two-stage synchronizers that resolve in one cycle; with a first stage that
-  may resolve a cycle late it fails at the rated clocks, and whether an
-  access is then replayed was not settled. A bench of the bridge alone
-  performed accesses twice with core_clk at 16 ns or slower against pclk at
-  10 ns, and the specification states no bound on the ratio. In run 7's
-  sign-off a second one survived, bit 2 of the 6-bit `rs_delta_sum`
-  inverted in the comparison with 31, which never moves the sum across 31
-  and so is equivalent to the design.
-* Hold at FF is met by 0.7 ps in shift mode and 2.7 ps in func, on the
-  `m_ref_rdata` input path into the fetcher's skid buffer. The ECO's own
-  estimate put that path at 6 ps or more, so it added nothing there; its
-  margin is now 10 ps (commit d007bcf), not yet run on a routed block.
-* The port registers lie within 43.9 ps of the mean clock arrival at SS
-  after the ECO, inside the 45.45 ps limit but not within the 30 ps for the
-  earliest register that the clock tree aims at on placement estimates.
+* One control mutant survives (`core_state_q == CORE_RUN` stuck at 1 in
+  the APB bridge's acknowledge load condition). The resync proof of the
+  control unit tests shows it equivalent at the ports while core_clk runs
+  at least as fast as pclk; the sign-off's own proof leaves it undecided
+  (`runs/mutant_bridge_ack.rst`). The proof assumes synchronizers that
+  resolve in one cycle; with a first stage that may resolve a cycle late it
+  fails at the rated clocks, and whether an access is then replayed was not
+  settled. A bench of the bridge alone performed accesses twice with
+  core_clk at 16 ns or slower against pclk at 10 ns, and the specification
+  states no bound on the ratio. `rs_delta_sum[2]` inverted against 31 is
+  proved equivalent by the sign-off.
+* Hold at FF is met by 3.8 ps in shift mode in run 10, on an `m_ref_rdata`
+  input path.
+* The clock tree's estimate puts the writer's W ring registers near the
+  mean arrival, and extraction puts them 32 ps early on average (earliest
+  -60.5 ps, `runs/estimate_gap.txt`). Most leaf clock wire is routed on M2
+  and M3 while the tree stage estimates it on M5; the cause of the gap was
+  not measured.
 * The ECO takes the tree's non-default spacing rule off the clock nets
-  before its route (the stored wires keep their spacing); a clock net
-  that the ECO reroutes gets the default rule.
-* The global-route hold repair of run 7 added about 7,600 buffers under its
-  20 ps margin (2.6% of the cell area).
-* The cell count is about 30% over the plan's estimate at either lane count
-  (run record `runs/lanes.rst`).
+  before its route; a clock net that it reroutes gets the default rule.
+* The cell count is about 30% over the plan's estimate at either lane
+  count before repair (`runs/lanes.rst`).
 
 The RTL is frozen at commit 2aa1f2f (`runs/rtl_freeze.rst`); a later RTL
 change needs a reason from a report, a review finding or a failing test.
@@ -150,17 +133,23 @@ that database, and runs the project's own checks and their bad-input tests.
 scripted timing ECO (`make eco`, on a copy of the routed block in
 `build/fbc_eco`: clock-pin buffers on early port registers, Vt swaps in
 place for setup, hold buffers), then the whole sign-off and the project's own checks on
-the ECO's layout, the signed-off one. `make views` writes the hand-off
-views of the signed-off block under `build/fbc_eco/views/`: Liberty at SS, TT and FF (one session a corner, from
+the ECO's layout, the one to be signed off. `make views` writes the hand-off
+views of that block under `build/fbc_eco/views/`: Liberty at SS, TT and FF (one session a corner, from
 the constraints without set_driving_cell), SDC by mode, SPEF, the abstract
-LEF, the netlist, the GDS and the north-edge pin order. The kit set-up
-script is `flow/kit_setup.sh`. Stages are keyed on the content of
+LEF, the netlist, the GDS, the routed database, the north-edge pin order
+and the kit set-up script `flow/kit_setup.sh`. `make link-views` links
+them as the chip would, one session a corner. `make report-repair`,
+`make report-placement` and `make estimate-gap` report the repair cells by
+class, the units against the floorplan plan and the gap between the
+stages' estimates and extraction. Stages are keyed on the content of
 their inputs, so an unchanged stage is not rerun. Synthesis runs in two
 Yosys sessions, so that the netlist repeats exactly (`runs/synth_repeat.rst`),
 and the OpenROAD stages run on a fixed thread count (`NUM_CORES`, 8 by
 default). In run 10 the stages up to the clock tree repeated exactly from
 one start to the next; the global route's repairs did not
-(`runs/flow_run10.rst`). `LANES` defaults to the top's parameter (4).
+(`runs/flow_run10.rst`). From an empty build folder, run 10 took about
+six hours to its ECO on this machine, and its detailed route needs about
+31 GB of memory on 8 threads. `LANES` defaults to the top's parameter (4).
 
 Tools: the installed `signoff` command (the project's sign-off, required),
 Yosys with read_slang, SymbiYosys, OpenROAD, OpenSTA, Verilator, Icarus
