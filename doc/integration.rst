@@ -35,8 +35,10 @@ pclk        10 ns       300 ps           10 ps            APB side, ``irq``
 The chip balances its clock tree to the block's clock latency at its port
 registers, the mean arrival from the clock pin to the registers on port
 paths. The table gives the figures of the block's own tree, from the
-sign-off of run 10 after its ECO, with extracted parasitics. Every core_clk
-port register must lie within 45.45 ps of the mean (5% of the period).
+sign-off of run 10 after its first ECO, with extracted parasitics. Every
+core_clk port register must lie within 45.45 ps of the mean (5% of the
+period). In run 10 two registers of the writer lay outside it, the worst
+at 58.5 ps at SS, which is open.
 
 ==========  ==========  ==========  ==========  =============================
 Clock       SS          TT          FF          Port registers
@@ -225,7 +227,7 @@ measured from the M9 pins to the cell rails, with each SRAM at 1.5 mW
 (21 mW for the fourteen). The chip's own grid drop to the block's M9 pins
 adds to this, so the chip must hold its own drop at the pins within the
 share of the chip budget that it leaves outside the block. The table gives
-the block's figures from the sign-off of run 10 after its ECO, on the
+the block's figures from the sign-off of run 10 after its first ECO, on the
 workload at TT (70.5 mW, of which 51.5 mW in the macros).
 
 ==========  ==========  ==========  ================================
@@ -266,7 +268,7 @@ against the same macro set.
 
 The views were linked as the chip reads them, the netlist with the kit's
 abstracts and the block's abstract, and the kit's Liberty with the block's,
-in one session per corner (``make link-views``). For run 10 after its ECO,
+in one session per corner (``make link-views``). For run 10 after its first ECO,
 the netlist linked with 84,163 instances at SS, TT and FF, and its 950
 signal ports matched the abstract's and the Liberty's pins one for one.
 
