@@ -72,19 +72,8 @@ foreach inst [$block getInsts] {
 # Every port budget counts from the mean clock arrival, and the specification
 # holds each register on a port path to within 5% of the period (45.45 ps) of
 # that mean. The tree is aligned on placement estimates, and extraction moves
-# a gated branch by up to 22 ps against them (run 6), so a few registers can
-# end up early: four registers at up to -48.2 ps in run 7, one of them the
-# first flop of a scan chain (the functional mode times the scan ports too).
-# Each register more than 44 ps ahead of the mean at SS, on
-# the extracted parasitics, that starts or ends a path of an AXI or scan port
-# gets a string of BUFx2 on its clock pin, one per 15 ps that it lies beyond
-# the tree's 30 ps aim. A single buffer gave 19 ps, which left a register of
-# run 10 at -77.6 ps still 58.5 ps early at sign-off. The repair below then
-# sees the new clock arrivals.
-set early_limit 44.0
-set early_aim   30.0
-set early_step  15.0
-
+# a port branch against them, so registers can end up early. Groups are
+# aligned first, then single registers.
 proc is_register {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match ICG* [$master getName]]} {
@@ -152,25 +141,118 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
-set sum 0.0
-dict for {pin corners} $latencies {
-  set sum [expr {$sum + [dict get $corners ss]}]
+proc port_offsets {port_regs} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set sum 0.0
+  dict for {pin corners} $latencies {
+    set sum [expr {$sum + [dict get $corners ss]}]
+  }
+  set mean [expr {$sum / [dict size $latencies]}]
+  set offsets {}
+  dict for {pin corners} $latencies {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $port_regs $name]} {
+      dict set offsets $name [list $pin [expr {([dict get $corners ss] - $mean) * 1e12}]]
+    }
+  }
+  puts [format "Mean clock arrival at SS: %.1f ps over %d registers, %d on port paths" \
+    [expr {$mean * 1e12}] [dict size $latencies] [dict size $offsets]]
+  return $offsets
 }
-set mean [expr {$sum / [dict size $latencies]}]
-puts [format "Mean clock arrival at SS: %.1f ps over %d registers, %d on port paths" \
-  [expr {$mean * 1e12}] [dict size $latencies] [dict size $port_regs]]
+
+# Port groups, as the clock tree stage forms them: the registers behind one
+# port branch buffer or clock gate
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || ([$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]])} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc branch_root {inst} {
+  set iterm [clock_input $inst]
+  while {[$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]] || [string match port_clock_branch* [$cell getName]]} {
+      return $cell
+    }
+    set iterm [clock_input $cell]
+  }
+  return NULL
+}
+
+set groups {}
+dict for {name entry} [port_offsets $port_regs] {
+  set root [branch_root [sta::sta_to_db_inst [[lindex $entry 0] instance]]]
+  if {$root ne "NULL"} {
+    dict lappend groups [$root getName] $name
+  }
+}
+
+# A whole port group that extraction puts early is delayed at its root, one
+# BUFx12 a round, until its earliest register is within the 30 ps aim or its
+# latest would pass it. Run 10's W ring came out 32 ps early on average
+# against the tree's placement estimate, spread over 46 leaf buffers of one
+# branch, and one buffer a register (329) left 411 router markers.
+set units [$block getDbUnitsPerMicron]
+set early_limit 40.0
+set early_aim   30.0
+set group_index 0
+for {set round 0} {$round < 6} {incr round} {
+  set offsets [port_offsets $port_regs]
+  set moved 0
+  dict for {root names} $groups {
+    set values {}
+    foreach name $names {
+      if {[dict exists $offsets $name]} {
+        lappend values [lindex [dict get $offsets $name] 1]
+      }
+    }
+    if {[llength $values] < 16} {
+      continue
+    }
+    set values [lsort -real $values]
+    set early [lindex $values 0]
+    set late [lindex $values end]
+    puts [format "Port group %-40s %4d registers, %6.1f to %6.1f ps from the mean" \
+      $root [llength $values] $early $late]
+    if {$early > -$early_limit || $late > 15.0} {
+      continue
+    }
+    set inst [$block findInst $root]
+    set input [clock_input $inst]
+    lassign [$input getAvgXY] ok x y
+    insert_buffer -net [get_nets [[$input getNet] getName]] \
+      -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+      -buffer_cell BUFx12_ASAP7_75t_L -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name port_group_eco_$group_index -net_name port_group_eco_$group_index
+    incr group_index
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+}
+puts "Port group delay buffers: $group_index"
+
+# A register left beyond the limit gets a string of BUFx2 on its own clock
+# pin, one per 15 ps that it lies beyond the aim. A single buffer gave 19 ps.
+set early_step 15.0
 set early_pins {}
-dict for {pin corners} $latencies {
-  set offset [expr {([dict get $corners ss] - $mean) * 1e12}]
-  set name [get_full_name [$pin instance]]
-  if {$offset < -$early_limit && [dict exists $port_regs $name]} {
+dict for {name entry} [port_offsets $port_regs] {
+  lassign $entry pin offset
+  if {$offset < -$early_limit - 4.0} {
     set count [expr {int(ceil((-$offset - $early_aim) / $early_step))}]
     puts [format "Early port register %-50s %6.1f ps from the mean, %d buffers" $name $offset $count]
     lappend early_pins $pin $count
   }
 }
-set units [$block getDbUnitsPerMicron]
 set early_index 0
 foreach {pin count} $early_pins {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
@@ -328,6 +410,14 @@ incr vt_swaps [swap_setup "Setup swap after hold"]
 puts "Vt swaps: $vt_swaps"
 figures repaired
 
+set values {}
+dict for {name entry} [port_offsets $port_regs] {
+  lappend values [list $name [lindex $entry 1]]
+}
+set values [lsort -real -index 1 $values]
+puts [format "Port registers after the edits: %.1f ps (%s) to %.1f ps (%s) from the mean" \
+  [lindex $values 0 1] [lindex $values 0 0] [lindex $values end 1] [lindex $values end 0]]
+
 # A swap that sped up a short path as well is seen here
 set hold_after [sta::worst_slack -corner ff -min]
 if {$hold_after < 0} {
@@ -372,6 +462,11 @@ puts "Nets to reroute: $changed"
 
 global_route -end_incremental -allow_congestion
 write_db $out/5_eco_edit.odb
+
+# ECO_STOP=edit ends a diagnosis run before the detailed route
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "edit"} {
+  exit
+}
 
 # The tree's root nets carry a non-default rule of double spacing. On a routed
 # database the router checks their stored wires at that spacing, where its own
