@@ -10,9 +10,9 @@ FORMER := $(COMMON) $(ROOT)/rtl/fbc_tile_former.sv
 WRITER := $(COMMON) $(ROOT)/rtl/fbc_writer.sv
 SIM    := verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal
 
-.PHONY: test lint former writer synth
+.PHONY: test lint former writer held_proof synth
 
-test: lint former writer
+test: lint former writer held_proof
 
 lint:
 	for lanes in 4 8; do \
@@ -33,6 +33,14 @@ writer: $(BUILD)/writer/Vwriter_tb
 	  $(BUILD)/writer/Vwriter_tb +mode=$$mode +verilator+seed+3 | tee $(BUILD)/writer.$$mode.log; \
 	  grep -q '^PASS' $(BUILD)/writer.$$mode.log || exit 1; \
 	done
+
+# No line-3 beat waits in the skid buffer for its row 3 at four lanes with
+# any sink, or at eight lanes behind the residual unit. The lanes8_free task
+# must fail, which shows that the assertion can fire.
+held_proof: held.sby held_check.sv held_env.sv $(FORMER) $(ROOT)/rtl/fbc_residual.sv
+	mkdir -p $(BUILD)
+	sby -f --prefix $(BUILD)/held held.sby > $(BUILD)/held.log
+	grep -E "DONE" $(BUILD)/held.log
 
 $(BUILD)/former%/Vformer_tb: former_tb.sv lint.vlt $(FORMER)
 	$(SIM) -GLANES=$* --top-module former_tb --Mdir $(BUILD)/former$* lint.vlt $(FORMER) $(MODELS) former_tb.sv
