@@ -9,27 +9,55 @@ set out $::env(ECO_DIR)
 set reports $out/reports
 file mkdir $reports
 
+# All three corners are loaded, since sign-off reads hold at each: run 11's
+# extraction read -21.7 ps at SS and -9.9 ps at TT against -7.4 ps at FF.
+set corners {ss tt ff}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [corner_libs [string toupper $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $frozen/6_final.odb
 set ::clock_tree_built 1
-load_design $frozen/6_final.odb
+read_constraints constraints/fbc.sdc
+set_parasitics
+foreach pattern $::dont_use {
+  set_dont_use [get_lib_cells */$pattern]
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+proc worst_hold {} {
+  set worst 1e9
+  foreach corner $::corners {
+    set worst [expr {min($worst, [sta::worst_slack -corner $corner -min])}]
+  }
+  return $worst
+}
+
+proc read_parasitics {frozen} {
+  foreach corner $::corners {
+    read_spef -corner $corner $frozen/6_final_$corner.spef
+  }
+}
+
 proc figures {label} {
-  puts [format "%-10s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  slew %d  cap %d" $label \
+  puts [format "%-10s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS, all corners %7.1f ps  slew %d  cap %d" $label \
     [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
-    [sta::worst_slack -corner ff -min] [sta::max_slew_violation_count] \
+    [worst_hold] [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
 }
 
 # ------------------------------------------------------------------------------
 # Starting point on extracted parasitics
 # ------------------------------------------------------------------------------
-foreach corner {ss ff} {
-  read_spef -corner $corner $frozen/6_final_$corner.spef
-}
+read_parasitics $frozen
 figures extracted
-set spef_setup [sta::worst_slack -corner ss -max]
-set spef_hold  [sta::worst_slack -corner ff -min]
+foreach corner $corners {
+  report_checks -corner $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+    -format end > $reports/7_eco_hold_$corner.txt
+}
 
 # ------------------------------------------------------------------------------
 # Snapshot of the routed netlist
@@ -369,28 +397,31 @@ figures swapped
 # global routes of run 7 it stopped the same way, on a net the router could
 # not rebuild, while those routes read hold 100 ps short. The few hold misses
 # that extraction leaves, all on scan-in paths in runs 6 and 7, are mended
-# here directly: every endpoint under the margin at FF gets BUFx2 cells in
-# front of its pin, about 8 ps each there, until the estimate clears it. The
+# here directly: every endpoint under the margin at any corner gets BUFx2
+# cells in front of its pin, about 8 ps each at FF, until the estimate clears
+# it. The
 # margin of 10 ps covers shift mode's 2 ps more hold uncertainty, which the
 # flow's constraints do not carry, and the difference between this estimate
 # and sign-off's reading: run 7's sign-off read 0.7 ps in shift mode on an
 # m_ref_rdata path that this estimate, with a margin of 6 ps, had left alone.
 set hold_index 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin \
-                  -group_path_count 10000 -endpoint_path_count 1] {
-    set pin [$path pin]
-    if {[$pin is_top_level_port]} {
-      continue
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [$path pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      dict set endpoints [get_full_name $pin] 1
     }
-    dict set endpoints [get_full_name $pin] [$path slack]
   }
-  puts [format "Hold round %d: %d endpoints under %.0f ps at FF" $round [dict size $endpoints] $hold_margin]
+  puts [format "Hold round %d: %d endpoints under %.0f ps at SS, TT or FF" $round [dict size $endpoints] $hold_margin]
   if {![dict size $endpoints]} {
     break
   }
-  dict for {name slack} $endpoints {
+  dict for {name unused} $endpoints {
     set pin [get_pins $name]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
     insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
@@ -398,9 +429,7 @@ for {set round 0} {$round < 3} {incr round} {
       -buffer_name hold_eco_$hold_index -net_name hold_eco_$hold_index
     incr hold_index
   }
-  foreach corner {ss ff} {
-    read_spef -corner $corner $frozen/6_final_$corner.spef
-  }
+  read_parasitics $frozen
 }
 puts "Hold buffers: $hold_index"
 figures repaired
@@ -419,9 +448,9 @@ puts [format "Port registers after the edits: %.1f ps (%s) to %.1f ps (%s) from 
   [lindex $values 0 1] [lindex $values 0 0] [lindex $values end 1] [lindex $values end 0]]
 
 # A swap that sped up a short path as well is seen here
-set hold_after [sta::worst_slack -corner ff -min]
+set hold_after [worst_hold]
 if {$hold_after < 0} {
-  puts [format "Warning: hold at FF is %.1f ps after the setup swaps" $hold_after]
+  puts [format "Warning: hold is %.1f ps after the setup swaps" $hold_after]
 }
 
 # Only the new cells move in legalization. The rest is locked so that the
