@@ -106,7 +106,8 @@ Not checked
   the assertion fails at the rated clocks (step 344). The request toggle and
   the resync request leave the pclk side on the same edge when a core reset
   ends, and a late resync request lets a running core side take the new
-  request toggle as an access. Whether a replayed access follows at the
-  ports was not settled.
+  request toggle as an access. The record APB Bridge with a Late
+  Synchronizer Stage, section 3, shows that access at the register file
+  while no APB access is open.
 * The proof covers the bridge alone. Clock gating of core_clk and clock
   stops are not modelled.

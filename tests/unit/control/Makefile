@@ -15,7 +15,7 @@ RTL_FILES := $(ROOT)/rtl/fbc_sync.sv $(COMMON)
 # Random initial values in every flop, so power-up is tested from any state
 SIM_FLAGS := --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-ZERODLY lint.vlt --x-assign unique --x-initial unique
 
-.PHONY: test lint bridge bridge_jitter regs four_state resync_proof synth
+.PHONY: test lint bridge bridge_jitter regs four_state resync_proof late_sync synth
 
 test: lint bridge bridge_jitter regs four_state resync_proof
 
@@ -68,6 +68,19 @@ resync_proof: resync.sby resync_check.sv resync_env.sv $(RTL_FILES)
 	mkdir -p $(BUILD)
 	sby -f --prefix $(BUILD)/resync resync.sby > $(BUILD)/resync.log
 	grep -E "DONE" $(BUILD)/resync.log
+
+# Late first synchronizer stage, outside CI (about 10 minutes on one thread).
+# Both tasks are expected to fail, and sby returns non-zero for any other
+# result. The other tasks of late_sync.sby ran out of time undecided.
+LATE_TASKS := resync_late ports_late_prove
+
+late_sync: late_sync.sby access_env.sv held_start.sv sync_jitter.sv resync_check.sv resync_env.sv $(RTL_FILES)
+	mkdir -p $(BUILD)
+	@for task in $(LATE_TASKS); do \
+	  sby -f --prefix $(BUILD)/late_sync late_sync.sby $$task > $(BUILD)/late_sync_$$task.log; \
+	  status=$$?; grep -E "summary: (engine|  failed)|DONE" $(BUILD)/late_sync_$$task.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 # Quick synthesis and worst register path of each unit
 UNITS := fbc_regs fbc_apb_bridge
