@@ -35,16 +35,15 @@ pclk        10 ns       300 ps           10 ps            APB side, ``irq``
 The chip balances its clock tree to the block's clock latency at its port
 registers, the mean arrival from the clock pin to the registers on port
 paths. The table gives the figures of the block's own tree, from the
-sign-off of run 10 after its first ECO, with extracted parasitics. Every
-core_clk port register must lie within 45.45 ps of the mean (5% of the
-period). In run 10 two registers of the writer lay outside it, the worst
-at 58.5 ps at SS, which is open.
+sign-off of run 11 after its ECO, with extracted parasitics. Every
+core_clk port register lies within 45.45 ps of the mean (5% of the
+period), the farthest at 39.8 ps at SS (``u_tile_former.row_data[115]``).
 
 ==========  ==========  ==========  ==========  =============================
 Clock       SS          TT          FF          Port registers
 ==========  ==========  ==========  ==========  =============================
-core_clk    593 ps      442 ps      358 ps      2,017 (func), 2,015 (shift)
-pclk        88 ps       66 ps       54 ps       86 (func), 84 (shift)
+core_clk    584 ps      434 ps      350 ps      2,016 (func), 2,014 (shift)
+pclk        89 ps       66 ps       53 ps       86 (func), 84 (shift)
 ==========  ==========  ==========  ==========  =============================
 
 Both clocks must run while their resets are asserted, because every
@@ -85,6 +84,13 @@ stream beats up to the next frame start afterwards.
 An APB reset alone leaves the core running. A core reset alone is seen by the
 APB side whatever its length. After either reset the bridge resynchronizes,
 and APB accesses during a core reset end with ``pslverr``.
+
+Core resets should be spaced by at least four pclk cycles. A formal run of
+the bridge at the rated clocks, with synchronizers whose first stage may
+resolve a cycle late, found that a burst of core resets less than one pclk
+cycle apart can start a register access that no APB master made, with the
+fields of the last access that the pclk side took. Spacing the resets
+avoids the traced sequence, but no proof covers that rule.
 
 4. Pins
 =======
@@ -227,14 +233,14 @@ measured from the M9 pins to the cell rails, with each SRAM at 1.5 mW
 (21 mW for the fourteen). The chip's own grid drop to the block's M9 pins
 adds to this, so the chip must hold its own drop at the pins within the
 share of the chip budget that it leaves outside the block. The table gives
-the block's figures from the sign-off of run 10 after its first ECO, on the
-workload at TT (70.5 mW, of which 51.5 mW in the macros).
+the block's figures from the sign-off of run 11 after its ECO, on the
+workload at TT (71.0 mW, of which 51.5 mW in the macros).
 
 ==========  ==========  ==========  ================================
 Rail        Drop        Of 0.7 V    Left to the chip of a 3% budget
 ==========  ==========  ==========  ================================
-VDD         12.3 mV     1.76%       1.24% (8.7 mV)
-VSS         9.8 mV      1.40%       1.60% (11.2 mV)
+VDD         10.5 mV     1.49%       1.51% (10.5 mV)
+VSS         9.0 mV      1.29%       1.71% (12.0 mV)
 ==========  ==========  ==========  ================================
 
 8. Hand-off views
@@ -268,8 +274,8 @@ against the same macro set.
 
 The views were linked as the chip reads them, the netlist with the kit's
 abstracts and the block's abstract, and the kit's Liberty with the block's,
-in one session per corner (``make link-views``). For run 10 after its first ECO,
-the netlist linked with 84,163 instances at SS, TT and FF, and its 950
+in one session per corner (``make link-views``). For run 11 after its ECO,
+the netlist linked with 70,055 instances at SS, TT and FF, and its 950
 signal ports matched the abstract's and the Liberty's pins one for one.
 
 9. Estimates
@@ -280,6 +286,6 @@ model has only a typical view, so the timing figures of paths through the
 macros are estimates, derated by 10% at every corner, and the macros'
 power and their share of the IR drop are estimates too. The kit states no
 antenna rules, so antennas were not judged. The DRC figures come from the
-flow's KLayout deck on a sample of windows (79 of 392 in run 10's
+flow's KLayout deck on a sample of windows (79 of 392 in run 11's
 sign-off), with the markers of the 17 rules that stock blocks also break
 left out.

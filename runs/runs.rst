@@ -52,4 +52,8 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 11     f1677b0     placement    -1.3       -1.3       -10.1     n/a       n/a    64,142      flow_run11.rst
 11     f1677b0     clock tree   -0.1       -0.2       +0.1      n/a       n/a    68,958      flow_run11.rst
 11     f1677b0     global rt.   +4.1       0.0        +10.0     0 gcells  n/a    69,893      flow_run11.rst
+11     f1677b0     route        n/a        n/a        n/a       n/a       0      69,893      flow_run11.rst
+11     f1677b0     route, RC    +9.3       0.0        -7.4      n/a       0      69,893      flow_run11.rst
+11     33f0d6a     ECO route    +9.7       0.0        +8.4      n/a       0      70,041      flow_run11.rst
+11     33f0d6a     sign-off     +9.7       0.0        +1.1      n/a       0      70,041      flow_run11.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================
