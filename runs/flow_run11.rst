@@ -183,6 +183,15 @@ Coverage                               98.6% lines, 97.8% branches
 Cells, utilization, SLVT               70,041 placed, 55.2%, 2.4%
 =====================================  ==============================================
 
+The release run, ``signoff run signoff/fbc.toml --release --out
+build/signoff_release11`` on the same database, read SIGNOFF PASS with 29
+checks passed, the record check among them (21 of 21 figures within 2% of
+runs/signoff.csv), in 1,647 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's own checks passed on the ECO's database: the floorplan and
 scan check, the scan shift simulation of all 16 chains, the four-state
 reset simulation, the strip read depth, the Vt mix and the link of the
