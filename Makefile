@@ -140,17 +140,30 @@ ci:
 	$(MAKE) check-scan-shift CHECK_DESIGN=$(BUILD)/4_gplace.odb
 	$(MAKE) test-checks CHECK_PLACED=$(BUILD)/4_gplace.odb
 
-# The whole sign-off: every stage from a clean checkout to GDS and the views,
-# the sign-off command, then the project's own checks on the signed-off
-# layout
-SIGNED_DB = $(SIGNED)/6_final.odb
+# The whole sign-off: every stage from a clean checkout to GDS, the views and
+# the power analysis, then the sign-off command with the project's own checks
+# on the signed-off layout beside it (they read only finished files, and the
+# sign-off command leaves the cores that they use idle for most of its run).
+# SIGNOFF_ARGS passes options such as --record to the sign-off command.
+SIGNED_DB    = $(SIGNED)/6_final.odb
+SIGNOFF_ARGS ?=
 
-signoff: eco views
+own-checks:
 	@status=0; \
-	  signoff run signoff/fbc.toml || status=1; \
 	  $(MAKE) check-floorplan PLACED_DB=$(SIGNED_DB) || status=1; \
 	  $(MAKE) check-scan-shift check-reset-x check-strip-depth check-vt-mix \
 	    CHECK_DESIGN=$(SIGNED_DB) || status=1; \
+	  $(MAKE) link-views || status=1; \
+	  exit $$status
+
+signoff: eco views power
+	@mkdir -p $(LOGS)
+	@status=0; \
+	  $(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & checks=$$!; \
+	  $(call TIMED,8_signoff) signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
+	  wait $$checks || status=1; \
+	  echo "Project checks ($(LOGS)/own_checks.log):"; \
+	  grep -E '^(PASS|FAIL|check_floorplan|link)' $(LOGS)/own_checks.log; \
 	  exit $$status
 
 # The README's picture, from the newest database there is: the signed-off
@@ -160,7 +173,7 @@ PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_grt.odb $(BUILD)/6_final.odb $(SI
 picture:
 	DB=$(PICTURE_DB) PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
-.PHONY: unit-tests bench ci signoff picture
+.PHONY: unit-tests bench ci signoff own-checks picture
 
 -include flow/backend.mk
 include scripts/checks.mk
