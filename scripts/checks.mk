@@ -11,7 +11,7 @@ CHECK_PLACED ?= $(BUILD)/4_place.odb
 CHECK_DESIGN ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(CHECK_PLACED))
 
 .PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix report-repair report-placement \
-        estimate-gap test-checks link-views
+        estimate-gap test-checks link-views dump-database
 
 check-scan-shift:
 	scripts/check_scan_shift.sh $(CHECK_DESIGN)
@@ -70,3 +70,13 @@ link-views:
 	  VIEWS=$(VIEWS) CORNER=$$corner $(OPENROAD) scripts/link_views.tcl > $(LOGS)/link_views_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|link|Error|\[ERROR)' $(LOGS)/link_views_$$corner.log; \
 	done; exit $$status
+
+# Placement, connectivity and guides of one database as text, to compare
+# two builds of one stage
+DUMP_DB  ?= $(BUILD)/5_grt.odb
+DUMP_OUT ?= build/dump/$(basename $(notdir $(DUMP_DB)))
+
+dump-database:
+	@mkdir -p $(dir $(DUMP_OUT))
+	DUMP_DB=$(DUMP_DB) DUMP_OUT=$(DUMP_OUT) openroad -no_init -exit -threads 2 scripts/dump_database.tcl
+	@md5sum $(DUMP_OUT).place $(DUMP_OUT).nets
