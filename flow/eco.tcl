@@ -223,14 +223,112 @@ dict for {name entry} [port_offsets $port_regs] {
   }
 }
 
+set units [$block getDbUnitsPerMicron]
+set early_limit 40.0
+set early_aim   30.0
+
+# A port group that extraction puts late can sit behind delay buffers that
+# the clock tree stage added on its placement estimate. The estimate reads a
+# clock gate that drives a long wire up to 40 ps slower than extraction (run
+# 12: the writer's gate, 131 ps estimated against 89 ps extracted), so the
+# tree comes out late elsewhere, as for the tile former's group behind
+# port_clock_delay_5 (+7.4 to +40.0 ps). The delay buffer nearest the root is
+# taken out, one a round, while the group's latest register is beyond the
+# aim and its earliest stays within it without that buffer's stage.
+proc stage_delay {inst} {
+  sta::worst_slack_cmd max
+  set input [get_pins [$inst getName]/A]
+  set load_times {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend load_times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk ss]
+    }
+  }
+  set start [dict get [::clock_arrival::at_vertex [lindex [$input vertices] 0] rise] core_clk ss]
+  return [expr {([tcl::mathfunc::min {*}$load_times] - $start) * 1e12}]
+}
+
+proc root_delay_buffer {root} {
+  set iterm [clock_input $root]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      return NULL
+    }
+    if {[string match port_clock_delay_* [$cell getName]]} {
+      return $cell
+    }
+    set iterm [clock_input $cell]
+  }
+  return NULL
+}
+
+proc bypass_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+set late_removed 0
+for {set round 0} {$round < 4} {incr round} {
+  set offsets [port_offsets $port_regs]
+  set moved 0
+  dict for {root names} $groups {
+    set values {}
+    foreach name $names {
+      if {[dict exists $offsets $name]} {
+        lappend values [lindex [dict get $offsets $name] 1]
+      }
+    }
+    if {[llength $values] < 16} {
+      continue
+    }
+    set values [lsort -real $values]
+    set early [lindex $values 0]
+    set late [lindex $values end]
+    if {$late <= $early_aim} {
+      continue
+    }
+    set buffer [root_delay_buffer [$block findInst $root]]
+    if {$buffer eq "NULL"} {
+      puts [format "Late port group %-40s %6.1f to %6.1f ps, no delay buffer above it" $root $early $late]
+      continue
+    }
+    set stage [stage_delay $buffer]
+    if {$early - $stage < -$early_aim} {
+      puts [format "Late port group %-40s %6.1f to %6.1f ps, %s kept (%.1f ps)" \
+        $root $early $late [$buffer getName] $stage]
+      continue
+    }
+    puts [format "Late port group %-40s %6.1f to %6.1f ps, %s taken out (%.1f ps)" \
+      $root $early $late [$buffer getName] $stage]
+    bypass_buffer $buffer
+    incr late_removed
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+}
+puts "Port delay buffers taken out: $late_removed"
+
 # A whole port group that extraction puts early is delayed at its root, one
 # BUFx12 a round, until its earliest register is within the 30 ps aim or its
 # latest would pass it. Run 10's W ring came out 32 ps early on average
 # against the tree's placement estimate, spread over 46 leaf buffers of one
 # branch, and one buffer a register (329) left 411 router markers.
-set units [$block getDbUnitsPerMicron]
-set early_limit 40.0
-set early_aim   30.0
 set group_index 0
 for {set round 0} {$round < 6} {incr round} {
   set offsets [port_offsets $port_regs]
