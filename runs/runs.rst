@@ -56,4 +56,14 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 11     f1677b0     route, RC    +9.3       0.0        -7.4      n/a       0      69,893      flow_run11.rst
 11     33f0d6a     ECO route    +9.7       0.0        +8.4      n/a       0      70,041      flow_run11.rst
 11     33f0d6a     sign-off     +9.7       0.0        +1.1      n/a       0      70,041      flow_run11.rst
+12     f07ec16     synthesis    n/a        n/a        n/a       n/a       n/a    63,712      flow_run12.rst
+12     f07ec16     placement    -1.3       -1.3       -10.1     n/a       n/a    64,142      flow_run12.rst
+12     f07ec16     clock tree   -0.1       -0.2       +0.1      n/a       n/a    68,958      flow_run12.rst
+12     f07ec16     global rt.   +4.1       0.0        +10.0     0 gcells  n/a    69,893      flow_run12.rst
+12     f07ec16     route        n/a        n/a        n/a       n/a       0      69,893      flow_run12.rst
+12     f07ec16     route, RC    +9.3       0.0        -7.4      n/a       0      69,893      flow_run12.rst
+12     f07ec16     ECO route    +9.7       0.0        +8.4      n/a       0      70,041      flow_run12.rst
+12     f07ec16     sign-off     +9.7       0.0        +1.1      n/a       0      70,041      flow_run12.rst
+13     ed77dee     ECO route    +8.7       0.0        +10.0     n/a       0      70,093      flow_run13.rst
+13     ed77dee     sign-off     +8.7       0.0        +1.6      n/a       0      70,093      flow_run13.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

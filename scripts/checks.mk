@@ -11,7 +11,7 @@ CHECK_PLACED ?= $(BUILD)/4_place.odb
 CHECK_DESIGN ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(CHECK_PLACED))
 
 .PHONY: check-scan-shift check-reset-x check-strip-depth check-vt-mix report-repair report-placement \
-        estimate-gap test-checks link-views dump-database
+        estimate-gap test-checks link-views dump-database clock-path
 
 check-scan-shift:
 	scripts/check_scan_shift.sh $(CHECK_DESIGN)
@@ -80,3 +80,11 @@ dump-database:
 	@mkdir -p $(dir $(DUMP_OUT))
 	DUMP_DB=$(DUMP_DB) DUMP_OUT=$(DUMP_OUT) openroad -no_init -exit -threads 2 scripts/dump_database.tcl
 	@md5sum $(DUMP_OUT).place $(DUMP_OUT).nets
+
+# Clock path stages of named instances, placement estimate against extraction
+CLOCK_PATH_DB    ?= $(BUILD)/6_final.odb
+CLOCK_PATH_INSTS ?= port_clock_branch_0
+
+clock-path:
+	CLOCK_PATH_DB=$(CLOCK_PATH_DB) CLOCK_PATH_INSTS='$(CLOCK_PATH_INSTS)' \
+	  openroad -no_init -exit -threads 4 scripts/report_clock_path.tcl

@@ -94,6 +94,45 @@ proc is_gated {inst} {
 }
 set gated_nets {}
 
+# The port branch buffer above a register, or "" for a register outside the
+# port branches. The walk stops at a clock gate, since the branches hang
+# below the gates.
+proc port_branch {inst} {
+  set net [[clock_iterm $inst] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[string match port_clock_branch_* [$cell getName]]} {
+      return [$cell getName]
+    }
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  error "clock walk from [$inst getName] is deeper than 64 cells"
+}
+
+# Clock arrival at SS at the input of every port branch buffer
+proc root_arrivals {} {
+  set found {}
+  foreach root $::port_roots {
+    set vertex [lindex [[get_pins $root/A] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times core_clk ss]} {
+      error "no core_clk arrival at SS on $root/A"
+    }
+    dict set found $root [expr {[dict get $times core_clk ss] * 1e12}]
+  }
+  return $found
+}
+
 proc endpoint_class {pin} {
   if {[$pin is_top_level_port]} {
     return "output port"
@@ -195,11 +234,22 @@ proc collect {source {classify 0}} {
   dict set ::hold      $source [endpoint_slacks min ff $classify]
   dict set ::setup     $source [endpoint_slacks max ss $classify]
   dict set ::arrival   $source [arrivals]
+  dict set ::roots     $source [root_arrivals]
   dict set ::wire_caps $source [wire_capacitance]
   puts [format "%-12s %6d hold and %6d setup endpoints" $source \
     [dict size [dict get $::hold $source]] [dict size [dict get $::setup $source]]]
 }
 set classes {min {} max {}}
+
+set port_roots {}
+foreach inst [$block getInsts] {
+  if {[string match port_clock_branch_* [$inst getName]]} {
+    lappend port_roots [$inst getName]
+  }
+}
+if {![llength $port_roots]} {
+  error "no port_clock_branch buffers"
+}
 
 # ------------------------------------------------------------------------------
 # Placement estimate, as the clock tree stage sees it
@@ -379,6 +429,42 @@ foreach source {placement global_route extracted} {
 }
 
 # ------------------------------------------------------------------------------
+# Port branches
+# ------------------------------------------------------------------------------
+# Each branch's registers against the mean arrival, and its buffer input
+# against the mean, which parts the gap into the path above the branch and
+# the branch's own tree
+set branch_members {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  set name [get_full_name $pin]
+  if {![dict exists $core_pins $name]} {
+    continue
+  }
+  set root [port_branch [[sta::sta_to_db_pin $pin] getInst]]
+  if {$root ne ""} {
+    dict lappend branch_members $root $name
+  }
+}
+set branch_lines [list [format "%-22s %9s %-14s %8s %8s %8s %8s" branch registers source root mean earliest latest]]
+foreach root [lsort -dictionary [dict keys $branch_members]] {
+  set names [dict get $branch_members $root]
+  foreach source {placement global_route extracted} {
+    set mean [dict get $means $source]
+    set offsets {}
+    foreach name $names {
+      lappend offsets [expr {[dict get $arrival $source $name] - $mean}]
+    }
+    set sorted [lsort -real $offsets]
+    lappend branch_lines [format "%-22s %9d %-14s %8.1f %8.1f %8.1f %8.1f" $root [llength $names] $source \
+      [expr {[dict get $roots $source $root] - $mean}] \
+      [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}] [lindex $sorted 0] [lindex $sorted end]]
+  }
+}
+if {![dict size $branch_members]} {
+  error "no core_clk registers below the port branch buffers"
+}
+
+# ------------------------------------------------------------------------------
 # Routed clock wiring
 # ------------------------------------------------------------------------------
 set units [$block getDbUnitsPerMicron]
@@ -489,6 +575,9 @@ lappend lines "" "=== Clock arrival at SS, extracted minus estimate (ps), core_c
 lappend lines {*}$arrival_lines
 lappend lines "" "Offset of the u_writer.w_ring_* registers from the mean core_clk arrival at SS (ps)"
 lappend lines {*}$ring_lines
+lappend lines "" "=== Port branches: offset from the mean core_clk arrival at SS (ps)"
+lappend lines "root: the branch buffer's input; mean, earliest, latest: its registers' clock pins"
+lappend lines {*}$branch_lines
 lappend lines "" "=== Clock wiring of the routed database"
 lappend lines "" "Routed length by layer (um); trunk nets carry the tree's non-default rule"
 lappend lines {*}$wiring_lines

@@ -9,79 +9,76 @@ AXI4 master), intra or raw, and writes payload and per-tile headers over a
 the camera table. The block is one flat level, `fbc`, on ASAP7 at 1.1 GHz,
 with fourteen `fakeram_256x64` macros and full scan.
 
-![Run 11 after its ECO: placement density, macros, M4 and M5 wiring and north pins](runs/layout.png)
+![Run 13 after its ECO: placement density, macros, M4 and M5 wiring and north pins](runs/layout.png)
 
 The picture is written by `make picture` (flow/picture.tcl), here from run
-11's database after its ECO, the released layout.
+13's database after its ECO, the released layout.
 
 ## Targets and results
 
 The table compares the targets of the specification with the figures of
-run 11, the committed flow from an empty build folder on 8 threads
-(`runs/flow_run11.rst`): synthesis to global route on commit f1677b0, the
-detailed route and finishing stage on the same build in a later session
-with unchanged stage keys, then the ECO of commit 33f0d6a (`make eco views
-power`). Sign-off figures come from `signoff run signoff/fbc.toml --record
---out build/signoff_run11` on the ECO's database and GDS, recorded in
+run 13 (`runs/flow_run13.rst`). Run 12 was one `make signoff` from a clean
+checkout of commit f07ec16 into an empty build folder on 8 threads, which
+passed the whole sign-off in 2 h 17 min (`runs/flow_run12.rst`). Run 13 is
+`make signoff` on a clean checkout of commit ed77dee, whose ECO also takes
+a clock tree delay buffer out above a late port group, with a copy of run
+12's build folder: the stage keys up to finishing matched, so make reran
+the ECO and everything after it (59 min). Sign-off figures come from
+`signoff run signoff/fbc.toml --record` within that run, recorded in
 `runs/signoff.csv`. Run numbers refer to the run table in `runs/runs.rst`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | +9.7 ps, TNS 0 (`u_packer.pk_valid` into `u_writer.word_address_q[26]`) | sign-off slack, run 11 |
-| Hold, func, at SS / TT / FF | slack >= 0 | +17.8 / +14.4 / +3.1 ps | sign-off slack, run 11 |
-| Hold, shift, at SS / TT / FF | slack >= 0 | +15.8 / +12.4 / +1.1 ps (`s_axis_tdata[88]` into the tile former's skid buffer) | sign-off slack, run 11 |
-| Port register skew | within 5% of the period (45.45 ps) | 39.8 ps at SS, 38.4 ps at TT, 37.4 ps at FF, 0 of 2,016 over | sign-off clocks, run 11 |
-| Clock pin slew at TT | <= 60 ps | 46.0 ps | sign-off clocks, run 11 |
+| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | +8.7 ps, TNS 0 (`u_packer.pk_valid` into `u_writer.word_address_q[26]`) | sign-off slack, run 13 |
+| Hold, func, at SS / TT / FF | slack >= 0 | +24.3 / +13.9 / +3.6 ps | sign-off slack, run 13 |
+| Hold, shift, at SS / TT / FF | slack >= 0 | +22.3 / +11.9 / +1.6 ps (`scan_in[13]` into the scan input of `u_ref_fetch.beat_data[191]`) | sign-off slack, run 13 |
+| Port register skew | within 5% of the period (45.45 ps) | 38.2 ps at SS, 27.7 ps at TT, 23.9 ps at FF, 0 of 2,016 over | sign-off clocks, run 13 |
+| Clock pin slew at TT | <= 60 ps | 46.0 ps | sign-off clocks, run 13 |
 | Tile rate, cycles per tile over 3 + 32/LANES | <= 1.0 | 10.977 / 11 = 0.998 | sign-off goals, bench workload |
 | Ingest latency, last beat to staging | <= 16 cycles | 9 | sign-off goals, bench workload |
 | LANES | 4 to 8 | 4 | sign-off goals |
-| Cells (plan about 50,000, ceiling 100,000) | <= 100,000 | 63,712 synthesized, 70,041 routed | flow summaries, run 11 |
+| Cells (plan 70,000 routed, ceiling 100,000) | <= 100,000 | 63,712 synthesized, 70,093 routed | flow summaries, run 13 |
 | Die, frozen outline | 38,519 to 38,521 um2, 2:1 | 277.56 x 138.78 um, 38,520 um2 | sign-off goals and placement |
-| Starting utilization | measured | 52.3% with taps | floorplan check, run 11 |
-| Routed utilization | | 55.2% | sign-off size, run 11 |
-| Routing, DRC, LVS | clean | pass: 0 opens, shorts and rule violations; DRC on 79 of 392 windows | sign-off, run 11 |
+| Starting utilization | measured | 52.3% with taps | floorplan check, run 12 |
+| Routed utilization | | 55.3% | sign-off size, run 13 |
+| Routing, DRC, LVS | clean | pass: 0 opens, shorts and rule violations; DRC on 79 of 392 windows | sign-off, run 13 |
 | Antennas | | not judged: the kit states no antenna rules | sign-off antenna |
-| Static IR drop | <= 3% per rail | 1.49% VDD (10.5 mV), 1.29% VSS (9.0 mV) | sign-off ir, run 11 |
-| Power, workload at 909 ps | | 71.0 mW (macros 51.5 mW) | sign-off power, run 11 |
-| SLVT share | <= 35% | 2.4% | sign-off and Vt mix check, run 11 |
-| Coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage, run 11 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20, one more in each draw proved equivalent by the sign-off | sign-off mutants, run 11 |
-| Equivalence, RTL match, gate simulation, crossings | pass | pass | sign-off, run 11 |
-| `make signoff` time | 4.5 h (closure aim) | about 5 h as a sum of stage times | `runs/flow_run11.rst` |
-
-The release run, `signoff run signoff/fbc.toml --release --out
-build/signoff_release11` on the same database, read SIGNOFF PASS with 29 checks passed and none open (frozen, antenna,
-rebuilt, levels and faults do not apply).
+| Static IR drop | <= 3% per rail | 1.49% VDD (10.5 mV) | sign-off ir, run 13 |
+| Power, workload at 909 ps | | 71.0 mW (macros 51.5 mW) | sign-off power, run 13 |
+| SLVT share | <= 35% | 2.4% | sign-off and Vt mix check, run 13 |
+| Coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage, run 13 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20, one more in each draw proved equivalent by the sign-off | sign-off mutants, run 13 |
+| Equivalence, RTL match, gate simulation, crossings | pass | pass | sign-off, run 13 |
+| `make signoff` time | 4.5 h (closure aim) | 2 h 17 min from a clean checkout and an empty build folder | run 12 |
 
 ## Status
 
-Release 1.0 is declared by this README. It is the ECO database of run 11
+Release 1.1 is declared by this README. It is the ECO database of run 13
 (`build/fbc_eco/6_final.odb` and its GDS), signed off by the release run
-above. Its figures come from run 11 of the committed flow, built from an
-empty build folder in two sessions with unchanged stage keys, whose stage
-times add up to about 5 hours (`runs/flow_run11.rst`). `make views` builds
-the hand-off views from it, and `make link-views` linked them at SS, TT
-and FF (70,055 instances, 950 ports).
-
-Run 11 is the first run of the committed flow to pass the whole sign-off.
-Its ECO aligns early port groups at their branch root on the extracted
-parasitics and repairs hold at all three corners. It put one BUFx12 ahead
-of the writer's port branch, six BUFx2 on two single registers and 141
-hold buffers, and its incremental route converged in four iterations
-(282, 26, 16 and 0 violations). signoff/pending is empty.
+above. Release 1.0 was run 11's database, and run 12 rebuilt it exactly
+from a clean checkout: every stage gave the same figures and the
+sign-off the same 19 recorded figures. `make views` builds the hand-off
+views from the released database, and `make link-views` linked them at
+SS, TT and FF within run 13 (70,107 instances, 950 ports). signoff/pending
+is empty.
 
 Known weaknesses, each also in the run records or the design review:
 
-* A `make signoff` from a clean checkout takes about 5 hours on this
-  machine (sum of run 11's stage times): synthesis to global route 69
-  minutes, detailed route 136 minutes at 28.9 GB, ECO 49 minutes at 34.0 GB,
-  sign-off 26 minutes. The 4.5-hour aim is missed by about 30 minutes, and
-  the stages ran in two sessions, so no single run was timed end to end.
-* The global route's repairs did not repeat exactly in run 10 (-9.2 and
-  -7.8 ps on two starts). The command that does not repeat was not found,
-  so a rebuild may not reproduce run 11's figures exactly.
-* Hold is met by 1.1 ps in shift mode at FF, on an `s_axis_tdata` input
-  path into the tile former's skid buffer.
+* Run 12's 2 h 17 min come from a faster machine than run 11's: the same
+  stages with the same figures took about 5 hours there. The detailed
+  route is still the longest stage (59 min at 29.8 GB), and its first
+  three iterations take most of it, on about 14,000 M2 violations after
+  iteration 0 that were not traced to cells or areas.
+* Port register skew is within the tree's 30 ps aim at TT and FF but not
+  at SS (38.2 ps). The cause is the clock tree stage's placement estimate,
+  which reads a clock gate driving a long wire up to 43 ps slower than
+  extraction (the writer's gate, `runs/flow_run12.rst`). The ECO delays
+  early groups and takes tree delay buffers out above late ones, but it
+  strings buffers only on single registers beyond 44 ps, so the last flop
+  of scan chain 11 stays 38.2 ps early.
+* Hold is met by 1.6 ps in shift mode at FF, on a `scan_in[13]` input
+  path, which sign-off reads at least 8.4 ps worse than the ECO's own
+  estimate. That gap was not traced.
 * With synchronizers whose first stage may resolve a cycle late, the APB
   bridge can start a register access that no APB master made, after a burst
   of core resets less than one pclk cycle apart (`runs/bridge_late_sync.rst`,
@@ -94,7 +91,7 @@ Known weaknesses, each also in the run records or the design review:
   power-up rule of the specification (the core reset outlasting four pclk
   cycles of `presetn`). A shorter power-up core reset lets the APB bridge's
   core side sample unreset pclk flip-flops.
-* Two mutants survive run 11's sign-off, one in each draw, and the
+* Two mutants survive the sign-off, one in each draw, and the
   project's own reasoning holds both equivalent. `rs_delta_sum[2]` inverted
   against 31 in the mode select is equivalent by reasoning, as in run 7.
   `core_state_q == CORE_RUN` stuck at 1 in the APB bridge's acknowledge
@@ -106,17 +103,16 @@ Known weaknesses, each also in the run records or the design review:
   former as equivalent, which the held proof of the port unit tests
   confirms (`runs/mutant_held_load.rst`). That proof also shows that the
   tile former's held path never acts in the block.
-* The clock tree's placement estimate puts the writer's port branch near
-  the mean arrival, and extraction puts it about 20 to 30 ps early (runs 10
-  and 11, `runs/estimate_gap.txt`). The ECO corrects it; the cause in the
-  tree stage was not measured.
 * The ECO takes the tree's non-default spacing rule off the clock nets
   before its route; a clock net that it reroutes gets the default rule.
-* The hold margins of the flow rest on the estimate gap of one netlist
-  (run 10's), and the flow repairs hold at FF alone; run 11's extraction
-  read -21.7 ps at SS before the ECO.
-* The cell count is about 30% over the plan's estimate at either lane
-  count before repair (`runs/lanes.rst`).
+* The flow repairs hold at FF alone, and the ECO mends SS and TT on the
+  extracted parasitics (run 12's extraction read -21.7 ps at SS before the
+  ECO). The flow's hold margins at global route (17 ps on data pins, 10 ps
+  on scan-in hops) cover the 1st percentile of run 12's estimate gap (12.8
+  and 6.4 ps, `runs/estimate_gap_run12.txt`).
+* The cell count is 70,093 routed against the plan's first estimate of
+  about 50,000 at four lanes, the fewest that the block allows
+  (`runs/lanes.rst`); the specification now plans 70,000.
 
 The RTL is frozen at commit 2aa1f2f (`runs/rtl_freeze.rst`); a later RTL
 change needs a reason from a report, a review finding or a failing test.
@@ -152,11 +148,13 @@ stages' estimates and extraction. Stages are keyed on the content of
 their inputs, so an unchanged stage is not rerun. Synthesis runs in two
 Yosys sessions, so that the netlist repeats exactly (`runs/synth_repeat.rst`),
 and the OpenROAD stages run on a fixed thread count (`NUM_CORES`, 8 by
-default). In run 10 the stages up to the clock tree repeated exactly from
-one start to the next; the global route's repairs did not
-(`runs/flow_run10.rst`). From an empty build folder, run 11's stages add
-up to about 5 hours on this machine, and its detailed route and ECO need
-about 29 and 34 GB of memory on 8 threads. `LANES` defaults to the top's parameter (4).
+default). Two copies of run 12's global-route stage and run 12 itself gave
+equal placement, connectivity and guides (`make dump-database`,
+`runs/grt_repeat.rst`), and run 12 repeated run 11's figures at every
+stage. From an empty build folder, `make signoff` took 2 h 17 min on this
+machine (run 12), and its detailed route and ECO need about 30 and 35 GB
+of memory on 8 threads. `make clock-path` compares the stages of named
+clock paths between the placement estimate and extraction. `LANES` defaults to the top's parameter (4).
 
 Tools: the installed `signoff` command (the project's sign-off, required),
 Yosys with read_slang, SymbiYosys, OpenROAD, OpenSTA, Verilator, Icarus
