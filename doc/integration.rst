@@ -35,14 +35,15 @@ pclk        10 ns       300 ps           10 ps            APB side, ``irq``
 The chip balances its clock tree to the block's clock latency at its port
 registers, the mean arrival from the clock pin to the registers on port
 paths. The table gives the figures of the block's own tree, from the
-sign-off of run 11 after its ECO, with extracted parasitics. Every
+sign-off of run 13 after its ECO, with extracted parasitics. Every
 core_clk port register lies within 45.45 ps of the mean (5% of the
-period), the farthest at 39.8 ps at SS (``u_tile_former.row_data[115]``).
+period), the farthest at 38.2 ps at SS (``u_ref_fetch.second_q[30]``, the
+last flop of scan chain 11).
 
 ==========  ==========  ==========  ==========  =============================
 Clock       SS          TT          FF          Port registers
 ==========  ==========  ==========  ==========  =============================
-core_clk    584 ps      434 ps      350 ps      2,016 (func), 2,014 (shift)
+core_clk    582 ps      432 ps      349 ps      2,016 (func), 2,014 (shift)
 pclk        89 ps       66 ps       53 ps       86 (func), 84 (shift)
 ==========  ==========  ==========  ==========  =============================
 
@@ -233,7 +234,7 @@ measured from the M9 pins to the cell rails, with each SRAM at 1.5 mW
 (21 mW for the fourteen). The chip's own grid drop to the block's M9 pins
 adds to this, so the chip must hold its own drop at the pins within the
 share of the chip budget that it leaves outside the block. The table gives
-the block's figures from the sign-off of run 11 after its ECO, on the
+the block's figures from the sign-off of run 13 after its ECO, on the
 workload at TT (71.0 mW, of which 51.5 mW in the macros).
 
 ==========  ==========  ==========  ================================
@@ -274,8 +275,8 @@ against the same macro set.
 
 The views were linked as the chip reads them, the netlist with the kit's
 abstracts and the block's abstract, and the kit's Liberty with the block's,
-in one session per corner (``make link-views``). For run 11 after its ECO,
-the netlist linked with 70,055 instances at SS, TT and FF, and its 950
+in one session per corner (``make link-views``). For run 13 after its ECO,
+the netlist linked with 70,107 instances at SS, TT and FF, and its 950
 signal ports matched the abstract's and the Liberty's pins one for one.
 
 9. Estimates
@@ -286,6 +287,6 @@ model has only a typical view, so the timing figures of paths through the
 macros are estimates, derated by 10% at every corner, and the macros'
 power and their share of the IR drop are estimates too. The kit states no
 antenna rules, so antennas were not judged. The DRC figures come from the
-flow's KLayout deck on a sample of windows (79 of 392 in run 11's
+flow's KLayout deck on a sample of windows (79 of 392 in run 13's
 sign-off), with the markers of the 17 rules that stock blocks also break
 left out.

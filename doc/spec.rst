@@ -627,7 +627,7 @@ north edge long), a core of 273.24 x 134.46 um inside a 2.16 um margin. It
 was sized from the scan netlist of the RTL freeze at 52% utilization,
 counting cells and macros over the core. The floorplan takes it as given,
 and the starting utilization of each netlist is measured by the floorplan
-check. The table gives the figures of runs 11 and 12, which are equal.
+check. The table gives the figures of run 13.
 
 ================================  ==============
 Item                              Value
@@ -637,13 +637,13 @@ Macro area (14 x 16.72 x 42 um)   9,831 um2
 Core                              36,740 um2
 Starting utilization              51.9% (52.3% with taps)
 Cells, synthesized                63,712
-Cells, routed after the ECO       70,041
-Utilization, routed               55.2%
+Cells, routed after the ECO       70,093
+Utilization, routed               55.3%
 ================================  ==============
 
 The planned size was about 50,000 cells at four lanes, the fewest that the
 block allows. The netlist has 63,712 cells, and the clock tree, the repairs
-and the ECO add 6,329, so the block is planned at 70,000 cells. The
+and the ECO add 6,381, so the block is planned at 70,000 cells. The
 sign-off counts 58,025 of the routed cells as logic cells.
 
 9.2 Macros

@@ -69,8 +69,13 @@ DRC, routing, LVS                  clean               clean
 =================================  ==================  ==================
 
 The release run, ``signoff run signoff/fbc.toml --release --out
-build/signoff_release13``, ran on the same database with the figures of
-this run recorded in ``runs/signoff.csv``.
+build/signoff_release13`` on the same database, with this run's figures
+in ``runs/signoff.csv``, read SIGNOFF PASS in 17.5 minutes.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 4. Still open
 =============

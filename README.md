@@ -51,6 +51,11 @@ the ECO and everything after it (59 min). Sign-off figures come from
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | sign-off, run 13 |
 | `make signoff` time | 4.5 h (closure aim) | 2 h 17 min from a clean checkout and an empty build folder | run 12 |
 
+The release run, `signoff run signoff/fbc.toml --release --out
+build/signoff_release13` on the same database, read SIGNOFF PASS with 29
+checks passed and none open, the record check at 21 of 21 figures (frozen,
+antenna, rebuilt, levels and faults do not apply).
+
 ## Status
 
 Release 1.1 is declared by this README. It is the ECO database of run 13
@@ -64,11 +69,12 @@ is empty.
 
 Known weaknesses, each also in the run records or the design review:
 
-* Run 12's 2 h 17 min come from a faster machine than run 11's: the same
-  stages with the same figures took about 5 hours there. The detailed
-  route is still the longest stage (59 min at 29.8 GB), and its first
-  three iterations take most of it, on about 14,000 M2 violations after
-  iteration 0 that were not traced to cells or areas.
+* Run 12's stages ran 2.2 to 2.4 times faster than run 11's with the same
+  figures, on another machine and with less work beside them, so the
+  4.5-hour aim is met on this machine only; run 11 took about 5 hours. The
+  detailed route is still the longest stage (59 min at 29.8 GB), and its
+  first three iterations take most of it, on about 14,000 M2 violations
+  after iteration 0 that were not traced to cells or areas.
 * Port register skew is within the tree's 30 ps aim at TT and FF but not
   at SS (38.2 ps). The cause is the clock tree stage's placement estimate,
   which reads a clock gate driving a long wire up to 43 ps slower than
