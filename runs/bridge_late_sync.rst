@@ -88,17 +88,20 @@ error_read_data         the access completes with ``pslverr`` and
                         ``prdata`` is not zero
 ======================  ====================================================
 
-The tasks are in ``late_sync.sby``. The two that are decided run by ``make
--C tests/unit/control late_sync``, which CI does not call.
+The tasks are in ``late_sync.sby``. The tasks that are decided run by
+``make -C tests/unit/control late_sync``, which CI does not call.
 
 3. Results
 ==========
 
-The runs were made on one thread each while a detailed route used the same
-machine, so the times are long against an unloaded machine. Runs still
-open after 40 minutes (30 for the BMC) were stopped. The table gives every
-task of ``late_sync.sby``, with the figures of the rerun by the make target
-in parentheses.
+3.1 First runs
+--------------
+
+The first runs were made on one thread each while a detailed route used
+the same machine, so the times are long against an unloaded machine. Runs
+still open after 40 minutes (30 for the BMC) were stopped. The table gives
+the tasks of ``late_sync.sby`` at that time, with the figures of the rerun
+by the make target in parentheses.
 
 ==================  ==============  ==========  =========================  ==========
 Task                Synchronizers   Engine      Result                     Time
@@ -144,17 +147,150 @@ pclk edge after power-up, which the reproduction does not need.
 
 ports_late_replay adds ``held_start.sv``, which keeps the mark out of the
 power-up value of the held fields, so that a failure must perform fields
-that an access carried. It was undecided after 40 minutes, so no trace
-shows a completed access performed a second time. The extra access takes
-whatever the held fields hold, and after any access that the pclk side has
-taken they hold that access, so the same sequence after a completed write
-would write it again. That step rests on reading the RTL, not on a trace.
+that an access carried. It was undecided after 40 minutes. The extra
+access takes whatever the held fields hold, and after any access that the
+pclk side has taken they hold that access, so the same sequence after a
+completed write would write it again. That step rests on reading the RTL,
+not on a trace.
+
+3.2 Longer runs
+---------------
+
+The two undecided tasks were then given up to three hours each, and two
+changes of method were tried on the one-cycle model. Every run used one
+thread at ``nice -n 10``, with at most two solver processes at once, while
+a full-chip sign-off run used the same machine (15 CPUs). The load column
+gives the range of the one-minute load average during the run.
+
+=====================  =============  ==========  =======  ===========================  ===========  =========
+Task                   Synchronizers  pclk level  Engine   Result                       Time         Load
+=====================  =============  ==========  =======  ===========================  ===========  =========
+ports_late_replay      late           10 to 12    abc pdr  fails at step 431            30 min 16 s  0.7 to 22
+                                                           (error_performed)
+ports_exact_prove      one cycle      10 to 12    abc pdr  undecided, 4 of 8 checks     1 h 26 min,  0.7 to 22
+                                                           proved, frame 277            stopped
+ports_exact_fast_core  one cycle      1 or more   abc pdr  all 8 checks proved          2 h 51 min   2.5 to 22
+ports_exact_helper     one cycle      1 or more   abc pdr  fields_loaded proved         1 s          3.0 to 5.1
+ports_exact_assisted   one cycle      1 or more   abc pdr  undecided, 6 of 8 checks     1 h 46 min,  2.5 to 22
+                                                           proved                       stopped
+=====================  =============  ==========  =======  ===========================  ===========  =========
+
+ports_exact_prove was stopped after 1 h 26 min to free its process for
+the make target, once ports_exact_fast_core had proved seven of the eight
+checks. It had proved the same four checks as in the first run, and the
+proof of ports_exact_fast_core (section 3.4) decides it.
+
+The make target was run with the three late tasks, before the one-cycle
+tasks were added to it, and the three failed as expected. The table gives
+its figures.
+
+=================  ==============================================  ===========
+Task               Result                                          Time
+=================  ==============================================  ===========
+resync_late        fails at step 312                               21 s
+ports_late_prove   fails at step 414 (error_performed)             5 min 1 s
+ports_late_replay  fails at step 450 (error_performed)             14 min 18 s
+Total              ``make`` returns 0                              19 min 42 s
+=================  ==============================================  ===========
+
+The steps and the failing check change from run to run, because the
+anytime schedule of PDR gives each check a slice of time. The rerun of
+ports_late_prove shows the events of section 1 again. Its extra access
+performs power-up held fields that carry the mark while the marked access,
+which the pclk side never took, is answered with ``pslverr``. The rerun of
+ports_late_replay shows the events of section 3.3 at steps 337 to 450.
+
+3.3 Write performed with an error reply
+---------------------------------------
+
+PDR gave this trace for ports_late_replay.
+
+.. code-block:: text
+
+   summary: engine_0 (abc pdr) returned FAIL
+   summary:   failed assertion bridge_access_env.error_performed at access_env.sv:314.7-314.64 step 431
+   DONE (FAIL, rc=0)
+
+The marked write is performed while the register file is out of reset,
+and its APB reply carries ``pslverr``. The trace runs as follows.
+
+#. After an earlier core reset the pclk side leaves ``APB_CORE_RESET``
+   and raises the resync request (step 306). The core side answers from
+   ``CORE_UNALIGNED`` (step 312).
+#. A core reset of four core cycles starts at step 320 and reaches the
+   core logic at step 328. The reset clears the answer and sets the
+   core-in-reset flag. On the same step the pclk side sees the answer and
+   drops the resync request in ``APB_RESYNC_RELEASE``.
+#. The core side leaves reset at step 332 while its synchronized resync
+   request is still high. It passes ``CORE_ALIGN`` (step 334) into
+   ``CORE_RUN`` (step 336), with the flag still set because
+   ``flag_seen`` is low.
+#. At step 350 the pclk side sees the answer low, goes to ``APB_IDLE``
+   and leaves error mode. On the same edge the first stage of the
+   core-in-reset synchronizer resolves late, so the reset is not yet
+   seen.
+#. The pclk side takes the marked write (step 370) and toggles the request
+   (step 391). The core side starts the access from ``CORE_RUN``, and
+   ``reg_req`` rises with the marked fields at step 396. The acknowledge
+   toggles at step 402.
+#. At step 411 the pclk side sees the core reset, enters
+   ``APB_CORE_RESET`` and replies with ``pslverr``. The write completes
+   with the error at step 431.
+
+The late stage is needed in the fourth event. With synchronizers that
+resolve in one cycle, the answer and the flag change on one core_clk edge
+and reach the pclk side on the same pclk edge, where ``APB_CORE_RESET``
+has priority, so no access is taken. PDR stops at the first failing check,
+so replayed and lost were not decided for late synchronizers.
+
+3.4 Synchronizers that resolve in one cycle
+-------------------------------------------
+
+ports_exact_fast_core is ports_exact_prove with the pclk level free from
+one step up (``PCLK_HOLD_MIN`` 1, ``PCLK_HOLD_MAX`` 31, the saturated
+count, so a level may last any number of steps). This is the relaxation of
+the fast_core task of the resync proof. Every trace at the rated clocks is
+a trace of this task, so its proof holds at the rated clocks and decides
+ports_exact_prove. PDR proved seven checks within 45 minutes, and
+wrong_fields took the rest of the run.
+
+.. code-block:: text
+
+   engine_0: Proved output 6 in frame 2 (converged).
+   summary: engine_0 (abc pdr) returned PASS
+   DONE (PASS, rc=0)
+
+While wrong_fields was open, a helper assertion was tried to shorten it.
+That check compares every address, data and strobe bit, and the held
+fields have no reset, so each bit needs its own argument that a power-up
+value is never performed. ``fields_loaded.sv`` states the argument that
+they share: once the core side has been reset, it starts an access only
+after the pclk side has taken one. ports_exact_helper proves it with the
+port checks removed, and a copy that asserts the opposite failed at step
+66, so its condition is reachable. ports_exact_assisted takes the helper
+as an assumption, which is sound because the helper is proved without the
+port checks. It had proved six checks, with wrong_fields and
+wrong_read_data open, when ports_exact_fast_core passed, and it was then
+stopped.
+
+.. code-block:: text
+
+   ports_exact_helper
+   engine_0: Proved output 0 in frame 2 (converged).
+   summary: engine_0 (abc pdr) returned PASS
+   DONE (PASS, rc=0)
 
 4. Weakness
 ===========
 
 The bridge can perform a register access that no open APB access asks
-for. It needs two things together.
+for, and it can perform an access that it then answers with ``pslverr``.
+Both need a first synchronizer stage that resolves a cycle late.
+
+4.1 Access that no APB access asks for
+--------------------------------------
+
+It needs two things together.
 
 * Core resets in close succession, each held for the specified four
   cycles or longer, with less than one pclk cycle between them. The
@@ -174,20 +310,51 @@ When the access happens inside the last core reset, the reset clears its
 effect, but the trace shows it in a cycle in which the register file is
 out of reset.
 
-The specification does not exclude it. Both resets in the traces are held
-for at least four cycles, the power-up rule of section 3.2 is met, and no
-section sets a gap between two resets of one domain. Section 9.2 of the
-Ports and Registers document states that the APB side sees a core reset of
-any length, which these traces contradict for a burst of short resets.
-The RTL is frozen and was not changed.
+4.2 Access answered with an error
+---------------------------------
+
+It also needs two things together.
+
+* A core reset of four cycles or longer that starts after the core side
+  has answered a resync and ends while the resync request is still high
+  at the core side. The core side then passes ``CORE_ALIGN`` into
+  ``CORE_RUN`` with its core-in-reset flag set.
+* The reset clears the answer and sets the flag on one core_clk edge, and
+  the first pclk edge that samples the change resolves the flag late and
+  the answer on time.
+
+The pclk side then ends the resync and takes the next access one pclk
+cycle before it sees the reset. The core side performs the access, and
+the pclk side answers it with ``pslverr``. Section 9.2 of the Ports and
+Registers document states that an access pending when a core reset starts
+ends with ``pslverr`` and is not performed. Software that repeats a write
+after ``pslverr`` performs it twice. In both traces of this case the core
+reset follows the previous one by less than one pclk cycle (steps 300 to
+320 in the first), as in section 4.1.
+
+4.3 Specification
+-----------------
+
+The specification does not exclude either case. The resets in the traces
+are held for at least four cycles, the power-up rule of section 3.2 is
+met, and no section sets a gap between two resets of one domain or
+between a resync and a reset. Section 9.2 of the Ports and Registers
+document states that the APB side sees a core reset of any length, which
+the traces of section 4.1 contradict for a burst of short resets. The RTL
+is frozen and was not changed.
 
 5. Not checked
 ==============
 
-* A completed access performed twice, and an access completed without
-  ``pslverr`` but not performed, were not shown by a trace. Both tasks
-  that could show them with late synchronizers or rule them out with exact
-  ones (ports_late_replay, ports_exact_prove) were undecided.
+* For late synchronizers, a completed access performed twice (replayed)
+  and an access completed without ``pslverr`` but not performed (lost)
+  were neither shown by a trace nor ruled out. PDR stops at the first
+  failing check, and every run of ports_late_replay failed first on
+  error_performed.
+* ports_exact_fast_core was not run again through the make target, so
+  the time given for the target uses its own run (2 h 51 min, within its
+  timeout of 4 h). ports_exact_prove, ports_exact_assisted and
+  ports_exact_bmc stay undecided as runs and are not run by the target.
 * Address, write data, strobes and read data were narrowed to the mark bit
   and one read bit. A mix of fields from two accesses is seen only in the
   mark and ``pwrite``.
@@ -195,10 +362,9 @@ The RTL is frozen and was not changed.
   gating and clock stops are not modelled.
 * No completion bound was checked, so an access that never gets
   ``pready`` is not a failure of these tasks.
-* Only the rated clock ratio was run, with pclk levels of 10 to 12 core
-  half periods.
-* Only the two decided tasks were run again through the ``late_sync``
-  target as committed (10 min 33 s, both failing as expected, the second
-  trace with the same events at steps 388 to 393). The control unit tests
-  (``make -C tests/unit/control test``) pass in 1 min 42 s, the jitter
-  bench included.
+* The late model was run only at the rated clock ratio, with pclk levels
+  of 10 to 12 core half periods. The one-cycle proof covers every pclk
+  that is no faster than core_clk.
+* The control unit tests (``make -C tests/unit/control test``) were not
+  run again. Of the files that they use, only the ``late_sync`` target of
+  the Makefile changed.

@@ -69,12 +69,15 @@ resync_proof: resync.sby resync_check.sv resync_env.sv $(RTL_FILES)
 	sby -f --prefix $(BUILD)/resync resync.sby > $(BUILD)/resync.log
 	grep -E "DONE" $(BUILD)/resync.log
 
-# Late first synchronizer stage, outside CI (about 10 minutes on one thread).
-# Both tasks are expected to fail, and sby returns non-zero for any other
-# result. The other tasks of late_sync.sby ran out of time undecided.
-LATE_TASKS := resync_late ports_late_prove
+# Late first synchronizer stage and the one-cycle proofs, outside CI (about
+# 3 h 10 min on one thread, of which ports_exact_fast_core takes 2 h 50 min).
+# The three late tasks are expected to fail and the others to pass, and sby
+# returns non-zero for any other result. The other tasks of late_sync.sby ran
+# out of time undecided.
+LATE_TASKS := resync_late ports_late_prove ports_late_replay \
+              ports_exact_fast_core ports_exact_helper
 
-late_sync: late_sync.sby access_env.sv held_start.sv sync_jitter.sv resync_check.sv resync_env.sv $(RTL_FILES)
+late_sync: late_sync.sby access_env.sv held_start.sv fields_loaded.sv sync_jitter.sv resync_check.sv resync_env.sv $(RTL_FILES)
 	mkdir -p $(BUILD)
 	@for task in $(LATE_TASKS); do \
 	  sby -f --prefix $(BUILD)/late_sync late_sync.sby $$task > $(BUILD)/late_sync_$$task.log; \

@@ -84,12 +84,16 @@ Known weaknesses, each also in the run records or the design review:
   path into the tile former's skid buffer.
 * With synchronizers whose first stage may resolve a cycle late, the APB
   bridge can start a register access that no APB master made, after a burst
-  of core resets less than one pclk cycle apart (`runs/bridge_late_sync.rst`,
-  a solver trace at the rated clocks). The access carries the fields of
-  the last access that the pclk side took. Whether a completed access is
-  then performed twice was left undecided after 40 minutes. The
-  specification's reset rules do not exclude the case. The RTL is
-  unchanged.
+  of core resets less than one pclk cycle apart. The access carries the
+  fields of the last access that the pclk side took. In another trace of
+  such a burst, a core reset that ends while a resync is finishing lets the
+  bridge perform a write and then answer it with `pslverr`
+  (`runs/bridge_late_sync.rst`, solver traces at the rated clocks). Whether
+  a completed access can be performed twice or lost with such
+  synchronizers was not decided. With synchronizers that resolve in exactly
+  two cycles, a proof at the rated clocks shows every access performed
+  once and answered correctly. The specification's reset rules do not
+  exclude either case. The RTL is unchanged.
 * The four-state reset check passes on the synthesized netlist only with the
   power-up rule of the specification (the core reset outlasting four pclk
   cycles of `presetn`). A shorter power-up core reset lets the APB bridge's
