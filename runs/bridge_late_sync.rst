@@ -180,25 +180,37 @@ the make target, once ports_exact_fast_core had proved seven of the eight
 checks. It had proved the same four checks as in the first run, and the
 proof of ports_exact_fast_core (section 3.4) decides it.
 
-The make target was run with the three late tasks, before the one-cycle
-tasks were added to it, and the three failed as expected. The table gives
-its figures.
+The make target was run twice. The first run had the three late tasks,
+before the one-cycle tasks were added. The second had every task of
+``LATE_TASKS`` except ports_exact_fast_core, which was left out on the
+command line to fit the time left, so its own run above stands for it. Every
+task gave its expected result, and ``make`` returned 0 both times. The
+table gives the second run, with the first in parentheses.
 
-=================  ==============================================  ===========
-Task               Result                                          Time
-=================  ==============================================  ===========
-resync_late        fails at step 312                               21 s
-ports_late_prove   fails at step 414 (error_performed)             5 min 1 s
-ports_late_replay  fails at step 450 (error_performed)             14 min 18 s
-Total              ``make`` returns 0                              19 min 42 s
-=================  ==============================================  ===========
+==================  ==========================================  =============
+Task                Result                                      Time
+==================  ==========================================  =============
+resync_late         fails at step 315 (312)                     1 min 16 s
+                                                                (21 s)
+ports_late_prove    fails at step 415 on performed_unissued     4 min 37 s
+                    and wrong_fields (414, error_performed)     (5 min 1 s)
+ports_late_replay   fails at step 449 (450), error_performed    22 min 31 s
+                                                                (14 min 18 s)
+ports_exact_helper  fields_loaded proved (not in the first)     1 s
+Total                                                           28 min 28 s
+                                                                (19 min 42 s)
+==================  ==========================================  =============
+
+With ports_exact_fast_core the target takes about 3 h 20 min on one
+thread.
 
 The steps and the failing check change from run to run, because the
-anytime schedule of PDR gives each check a slice of time. The rerun of
-ports_late_prove shows the events of section 1 again. Its extra access
+anytime schedule of PDR gives each check a slice of time. The first rerun
+of ports_late_prove shows the events of section 1 again. Its extra access
 performs power-up held fields that carry the mark while the marked access,
-which the pclk side never took, is answered with ``pslverr``. The rerun of
-ports_late_replay shows the events of section 3.3 at steps 337 to 450.
+which the pclk side never took, is answered with ``pslverr``. Both reruns
+of ports_late_replay show the events of section 3.3 (steps 337 to 450 and
+346 to 449).
 
 3.3 Write performed with an error reply
 ---------------------------------------
@@ -353,7 +365,8 @@ is frozen and was not changed.
   error_performed.
 * ports_exact_fast_core was not run again through the make target, so
   the time given for the target uses its own run (2 h 51 min, within its
-  timeout of 4 h). ports_exact_prove, ports_exact_assisted and
+  timeout of 4 h). The load column of section 3.2 does not cover the
+  reruns, during which the load average ranged from 1.0 to 25. ports_exact_prove, ports_exact_assisted and
   ports_exact_bmc stay undecided as runs and are not run by the target.
 * Address, write data, strobes and read data were narrowed to the mark bit
   and one read bit. A mix of fields from two accesses is seen only in the

@@ -70,7 +70,7 @@ resync_proof: resync.sby resync_check.sv resync_env.sv $(RTL_FILES)
 	grep -E "DONE" $(BUILD)/resync.log
 
 # Late first synchronizer stage and the one-cycle proofs, outside CI (about
-# 3 h 10 min on one thread, of which ports_exact_fast_core takes 2 h 50 min).
+# 3 h 20 min on one thread, of which ports_exact_fast_core takes 2 h 51 min).
 # The three late tasks are expected to fail and the others to pass, and sby
 # returns non-zero for any other result. The other tasks of late_sync.sby ran
 # out of time undecided.
