@@ -92,11 +92,12 @@ Known weaknesses, each also in the run records or the design review:
   such a burst, a core reset that ends while a resync is finishing lets the
   bridge perform a write and then answer it with `pslverr`
   (`runs/bridge_late_sync.rst`, solver traces at the rated clocks). Whether
-  a completed access can be performed twice or lost with such
-  synchronizers was not decided. With synchronizers that resolve in exactly
-  two cycles, a proof at the rated clocks shows every access performed
-  once and answered correctly. The specification's reset rules do not
-  exclude either case. The RTL is unchanged.
+  a completed access can be performed twice or lost with such synchronizers
+  was not decided. With synchronizers that resolve in exactly two cycles, a
+  proof for every pclk no faster than core_clk, the rated clocks among
+  them, shows every access performed once and answered correctly. The
+  specification's reset rules do not exclude either case. The RTL is
+  unchanged.
 * The four-state reset check passes on the synthesized netlist only with the
   power-up rule of the specification (the core reset outlasting four pclk
   cycles of `presetn`). A shorter power-up core reset lets the APB bridge's
