@@ -1,0 +1,156 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# check_reset_x.sh    Four-state reset simulation of the ECO bridge
+# ------------------------------------------------------------------------------
+# eco/check_reset_x.sh [--power-up-rule=netlist|always|never] [SOURCE] [WORK]
+#   SOURCE is a patched RTL folder (default rtl) or a gate-level .v netlist
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+fail() {
+  echo "FAIL reset x: $*"
+  exit 1
+}
+
+power_up_rule=netlist
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --power-up-rule=*) power_up_rule="${1#*=}" ;;
+    -*) fail "unknown option $1" ;;
+    *) break ;;
+  esac
+  shift
+done
+case "$power_up_rule" in
+  netlist|always|never) ;;
+  *) fail "--power-up-rule takes netlist, always or never, not $power_up_rule" ;;
+esac
+
+source="${1:-rtl}"
+work="${2:-build/verif/reset_x_eco/$(basename "$source" .v)}"
+
+for tool in iverilog vvp yosys python3; do
+  command -v "$tool" > /dev/null || fail "$tool is not installed"
+done
+case "$work" in
+  build/*) ;;
+  *) fail "work folder $work is not under build/" ;;
+esac
+rm -rf "$work"
+mkdir -p "$work"
+models=(tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv)
+
+# ------------------------------------------------------------------------------
+# RTL
+# ------------------------------------------------------------------------------
+# Icarus 13 cannot elaborate indices that vary into multi-dimensional packed
+# arrays, which fbc_packer uses throughout. That module is simulated from the
+# Yosys translation of its own source (procedures only, no optimization), whose
+# muxes pass X at least as far as the RTL would.
+translated=(fbc_packer)
+
+if [ -d "$source" ]; then
+  netlist=0
+  mapfile -t files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]') \
+    || fail "design.json lists no files"
+  sources=()
+  for file in "${files[@]}"; do
+    file="$source/${file#rtl/}"
+    [ -f "$file" ] || fail "cannot read $file"
+    module=$(basename "$file" .sv)
+    if [[ " ${translated[*]} " == *" $module "* ]]; then
+      yosys -q -p "read_liberty -lib build/kit/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib; \
+        read_slang -D SYNTHESIS --ignore-assertions $source/fbc_pkg.sv $source/fbc_clock_gate.sv $file --top $module; \
+        proc; write_verilog -noattr $work/$module.v" > "$work/$module.log" 2>&1 \
+        || fail "no translation of $module, see $work/$module.log"
+      echo "note: $module is simulated from its Yosys translation"
+      file="$work/$module.v"
+    fi
+    sources+=("$file")
+  done
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+elif [ -f "$source" ]; then
+  netlist=1
+  yosys -q -p "read_liberty -ignore_miss_func -overwrite $(ls build/kit/lib/asap7sc7p5t_*_TT_*.lib | tr '\n' ' '); \
+    write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 \
+    || fail "Liberty models not written, see $work/cells.log"
+  sources=("$source" "$work/cells.v")
+else
+  fail "cannot read $source"
+fi
+
+# ------------------------------------------------------------------------------
+# Power-up rule
+# ------------------------------------------------------------------------------
+# With the rule, the core reset outlasts four pclk cycles of presetn, so the
+# bridge's core side never samples pclk flops that are not yet reset. Release
+# 1.1 applies it to netlists only.
+plusargs=()
+if [ "$power_up_rule" = always ] || { [ "$power_up_rule" = netlist ] && [ "$netlist" = 1 ]; }; then
+  plusargs=(+core_reset_cycles=48)
+  echo "note: power-up rule applied, core reset of 48 cycles"
+else
+  echo "note: no power-up rule, core reset of 4 cycles"
+fi
+
+# ------------------------------------------------------------------------------
+# Unreset bridge flops
+# ------------------------------------------------------------------------------
+# These flops have no reset by design and hold 0 or 1 in silicon. At gate
+# level an X in them never resolves, so each gets a random value once its
+# domain's logic is in reset. Every other flop starts as X. Synthesis names
+# the prdata_q flops after the apb_prdata output that they drive.
+pclk_flops=(request_q held_write_q held_addr_q held_wdata_q held_strb_q prdata_q:apb_prdata)
+core_flops=(acknowledge_q held_rdata_q reg_write reg_addr reg_wdata reg_strb)
+
+assignments() {
+  local entry rtl_name gate_name instances count
+  for entry in "$@"; do
+    rtl_name="${entry%%:*}"
+    gate_name="${entry##*:}"
+    if [ "$netlist" = 0 ]; then
+      echo "    check_reset_x_tb.dut.u_apb_bridge.$rtl_name = \$urandom;"
+      continue
+    fi
+    instances=$(grep -oE "^ *(DFF|SDF)\w+ +\\\\u_apb_bridge\.$gate_name(\[[0-9]+\])?(\\\$\S*)? " "$source" \
+      | awk '{print $2}')
+    count=$(echo "$instances" | grep -c .)
+    [ "$count" -gt 0 ] || { echo "missing $rtl_name"; return; }
+    echo "$instances" | while read -r instance; do
+      echo "    check_reset_x_tb.dut.$instance .IQN = \$urandom;"
+    done
+  done
+}
+
+pclk_lines=$(assignments "${pclk_flops[@]}")
+core_lines=$(assignments "${core_flops[@]}")
+missing=$(printf '%s\n%s\n' "$pclk_lines" "$core_lines" | sed -n 's/^missing //p' | tr '\n' ' ')
+[ -z "$missing" ] || fail "no flops u_apb_bridge.{${missing% }} in $source"
+echo "note: $(printf '%s\n%s\n' "$pclk_lines" "$core_lines" | grep -c urandom) bridge flops start random" \
+  "($((${#pclk_flops[@]} + ${#core_flops[@]})) registers)"
+
+cat > "$work/unreset.sv" <<SV
+module check_reset_x_unreset;
+  initial begin
+    @(check_reset_x_tb.core_logic_reset);
+$core_lines
+  end
+  initial begin
+    @(check_reset_x_tb.apb_logic_reset);
+$pclk_lines
+  end
+endmodule
+SV
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+iverilog -g2012 -o "$work/reset_x.vvp" -s check_reset_x_tb -s check_reset_x_unreset \
+  scripts/check_reset_x_tb.sv "$work/unreset.sv" "${models[@]}" "${sources[@]}" > "$work/compile.log" 2>&1 \
+  || { grep -m 5 -i "error" "$work/compile.log"; fail "$source does not compile, see $work/compile.log"; }
+vvp -n "$work/reset_x.vvp" "${plusargs[@]}" > "$work/run.log" 2>&1
+grep -E "^(ERROR|PASS|FAIL)" "$work/run.log"
+grep -q "^PASS reset x" "$work/run.log" || fail "$source, see $work/run.log"
