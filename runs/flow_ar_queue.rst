@@ -52,5 +52,5 @@ estimate, and the FF hold misses appeared once the real wire delays were in.
 The routed block has no slew, capacitance or fanout violation, 55.4%
 utilization with the repair buffers, 1.9% SLVT cells and a clock-pin slew
 of 43.8 ps at TT. The remaining misses are for the scripted ECO stage on the
-routed database (``make eco``), which was not run in this session because
-the machine's memory was taken by the whole sign-off run.
+routed database (``make eco``), which was not run on this database,
+because the whole sign-off run beside it held the machine's memory.

@@ -48,9 +48,10 @@ minutes, global route with its repairs 101 minutes.
 
 Detailed route: 0 violations after eight iterations (25,070, 4,119, 150 and
 18 after the first, second, fourth and fifth), fully routed, 189 minutes,
-30.8 GB peak; utilization 57.7%. The finishing stage (extraction, GDS) and
-the ECO were not run before the session ended, so run 10 has no extracted
-slack and no sign-off yet.
+30.8 GB peak; utilization 57.7%. Run 10 stopped after the detailed route.
+Its finishing stage (extraction, GDS), the ECO and the sign-off ran
+afterwards on the same build folder, and section "ECO and sign-off, first
+try" gives their figures.
 
 The ECO's Vt swap
 =================
@@ -158,10 +159,10 @@ Record                                 failed: ``die_aspect`` was not yet in
 =====================================  ==============================================
 
 The sign-off's routing and DRC checks did not report the router's 411
-markers. Which of the two readings holds was not settled in this session,
-so the markers stand as an open item of the ECO. The early register missed
-the bound because the ECO gave every early port register one buffer of
-about 19 ps whatever its offset: ``gather_q[234]`` went from -77.6 to
+markers. Which of the two readings holds was not settled, so the markers
+stand as an open item of the ECO. The early register missed the bound
+because the ECO gave every early port register one buffer of about 19 ps
+whatever its offset: ``gather_q[234]`` went from -77.6 to
 -58.5 ps. The ECO now strings one buffer per 15 ps beyond the tree's 30 ps
 aim.
 
@@ -178,4 +179,4 @@ Where they lay was not mapped. Pin access took 9 minutes. The router held 26 to
 stage took 101 minutes, most of it in the setup repair, which ran 1,200
 iterations over 1,221 endpoints under its 25 ps margin, and in the hold
 repair over 8,040 endpoints under 20 ps. Neither the fill ahead of routing
-nor the router's settings were changed in this session.
+nor the router's settings were changed for run 10.

@@ -7,11 +7,12 @@ Run 11: Hold at Its Cause, Late R Valid and Frozen Outline
 ==========================================================
 
 Run 11 takes the flow of commit f1677b0 from synthesis to global route on
-an empty build folder (``make grt NUM_CORES=8``). A later session ran its
-detailed route and finishing stage (``make finish NUM_CORES=8``) on the
-same build, whose stage keys matched the committed files, then the ECO of
-commit 33f0d6a and the whole sign-off. It carries five changes against
-run 10, each from a report of run 10:
+an empty build folder (``make grt NUM_CORES=8``), where it stopped. A
+second make run on the same build folder, ``make finish NUM_CORES=8``, ran
+its detailed route and finishing stage, whose stage keys matched the
+committed files, and the ECO of commit 33f0d6a and the whole sign-off
+followed. It carries five changes against run 10, each from a report of
+run 10:
 
 * The fetcher's R skid entries take ``m_ref_rdata`` in every cycle at the
   first free entry, and only the count moves on ``m_ref_rvalid``, which now
@@ -217,7 +218,8 @@ total                                  about 5 h
 =====================================  ==========  ==========
 
 The total is about 30 minutes over the 4.5 hours that the closure work
-aims at. The stages ran in two sessions, so no single ``make signoff`` was
+aims at. The stages ran in two make runs, ``make grt`` and then ``make
+finish`` with the ECO and the sign-off, so no single ``make signoff`` was
 timed from end to end.
 
 Not checked

@@ -82,10 +82,12 @@ total                                  about 5 h   2 h 17 min
 
 The figures are equal, so the work is the same, and the detailed route took
 the same seven iterations. The time fell on every stage by a factor of 2.2
-to 2.4, which is the machine and its load, not the flow: run 11's stages
-ran in two sessions beside helper runs, run 12 beside two copies of its own
-global route and two single-thread proof runs. The aim is met on this
-machine. On run 11's machine the same flow would take about 5 hours.
+to 2.4, which is the machine and its load, not the flow. Run 11 ran on
+another machine in two make runs (``make grt``, then ``make finish`` with
+the ECO and the sign-off), beside other jobs that its record does not
+list. Run 12 ran beside two copies of its own global-route stage (see the
+global-route repeatability record) and two single-thread proof runs. The aim is met
+on this machine. On run 11's machine the same flow would take about 5 hours.
 
 The detailed route's time is still mostly its first iterations (13, 20 and
 12 minutes for iterations 0 to 2 of 54). Iteration 0 leaves 22,281

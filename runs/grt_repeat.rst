@@ -60,9 +60,10 @@ dumps of the three finished databases were equal.
    f7f5473faf87df0432bc34612819450c  build/dump/grt_run12.nets
 
 The ``.odb`` files themselves differ from one another, because they hold
-session-dependent data beside the design. Run 11, built on another machine
-in an earlier session, gave the same stage summary as run 12 (69,893
-cells, setup +4.1 ps, TNS 0, hold +10.0 ps, no congested gcells).
+data of the OpenROAD process that wrote them beside the design. Run 11,
+built before run 12 on another machine, gave the same stage summary as
+run 12 (69,893 cells, setup +4.1 ps, TNS 0, hold +10.0 ps, no congested
+gcells).
 
 4. Conclusion
 =============

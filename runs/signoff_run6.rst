@@ -41,5 +41,4 @@ structure                          92 and 11       fixed AXI fields and unread I
 The timing misses are for the scripted ECO stage on the routed database.
 The shift-mode reset paths need the shift constraints to treat the reset
 ports as asynchronous inputs, since the reset is static during shift. The
-rtl item needs its points list read. None of these was done in this
-session.
+rtl item needs its points list read. None of these was done on run 6.

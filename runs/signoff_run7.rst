@@ -83,8 +83,8 @@ After the edits its timing estimate, with the extracted parasitics and no
 wire on the new nets, read setup +5.5 ps at SS and hold +6.0 ps at FF. The
 incremental global route passed. The detailed route, on 8 threads, swept
 the whole die in each iteration: 600 violations after the first (about 13
-minutes), 498 after the second, and it had not converged when the time for
-this work ran out, so the ECO's database was not signed off. The markers
+minutes), 498 after the second, where it was stopped before it had
+converged, so the ECO's database was not signed off. The markers
 were read afterwards: 483 of the 498 lay between the tree's root nets, which
 carry a non-default rule of double spacing, and their neighbours, on wires
 that the ECO never touched. With that rule taken off before the route, the
