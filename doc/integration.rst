@@ -229,20 +229,31 @@ The block has one supply, VDD at 0.7 V nominal, and ground VSS. Its supply
 pins are on M9 across the whole block, and M8 and M9 carry only power. The
 chip grid connects to the M9 pins from above.
 
-Static IR drop inside the block is held to 3% of the supply per rail,
-measured from the M9 pins to the cell rails, with each SRAM at 1.5 mW
-(21 mW for the fourteen). The chip's own grid drop to the block's M9 pins
-adds to this, so the chip must hold its own drop at the pins within the
-share of the chip budget that it leaves outside the block. The table gives
-the block's figures from the sign-off of run 13 after its ECO, on the
-workload at TT (71.0 mW, of which 51.5 mW in the macros).
+Static IR drop inside the block is limited to 3% of the supply per rail,
+measured from the M9 pins to the cell rails at TT. The chip's own grid drop
+to the block's M9 pins adds to this, so the chip must hold its own drop at
+the pins within the share of the chip budget that it leaves outside the
+block.
 
-==========  ==========  ==========  ================================
-Rail        Drop        Of 0.7 V    Left to the chip of a 3% budget
-==========  ==========  ==========  ================================
-VDD         10.5 mV     1.49%       1.51% (10.5 mV)
-VSS         9.0 mV      1.29%       1.71% (12.0 mV)
-==========  ==========  ==========  ================================
+Two analyses of run 13's database after its ECO give the drop, on
+different loads. The flow's power analysis (``make power``) takes each
+SRAM at 1.5 mW, as the specification states (21 mW for the fourteen), and
+the logic at the tool's default activity, 147 mW in all. The sign-off
+takes the activity of the workload and the SRAM view's own power, 71.0 mW
+in all, of which 51.5 mW in the fourteen macros. The sign-off's figure is
+the one judged against the limit, and the chip's share is taken from it.
+The table gives both.
+
+==========  ========================  ========================  ===============
+Rail        Flow, SRAM at 1.5 mW      Sign-off, workload        Left to the
+            (147 mW)                  (71.0 mW)                 chip of 3%
+==========  ========================  ========================  ===============
+VDD         22.7 mV (3.24%)           10.5 mV (1.49%)           10.5 mV (1.51%)
+VSS         18.5 mV (2.64%)           9.0 mV (1.29%)            12.0 mV (1.71%)
+==========  ========================  ========================  ===============
+
+The flow's VDD drop lies above 3% because the default activity puts about
+126 mW in the logic, against 19.5 mW on the workload.
 
 8. Hand-off views
 =================
