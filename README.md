@@ -51,6 +51,11 @@ the ECO and everything after it (59 min). Sign-off figures come from
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | sign-off, run 13 |
 | `make signoff` time | 4.5 h (closure aim) | 2 h 17 min from a clean checkout and an empty build folder | run 12 |
 
+The synthesized count is the flow's sum over the units, and the
+sign-off's `synth_cells` (63,594) counts the flattened netlist, in which
+118 of those cells (21 flip-flops) that drove only unit outputs no other
+unit reads are removed.
+
 The release run, `signoff run signoff/fbc.toml --release --out
 build/signoff_release13` on the same database, read SIGNOFF PASS with 29
 checks passed and none open, the record check at 21 of 21 figures (frozen,
