@@ -139,6 +139,7 @@ ci:
 	$(MAKE) check-strip-depth CHECK_DESIGN=$(BUILD)/4_gplace.odb
 	$(MAKE) check-scan-shift CHECK_DESIGN=$(BUILD)/4_gplace.odb
 	$(MAKE) test-checks CHECK_PLACED=$(BUILD)/4_gplace.odb
+	$(MAKE) bridge-ci
 
 # The whole sign-off: every stage from a clean checkout to GDS, the views and
 # the power analysis, then the sign-off command with the project's own checks
@@ -156,7 +157,11 @@ own-checks:
 	  $(MAKE) link-views || status=1; \
 	  exit $$status
 
-signoff: eco views power
+# Release 1.2 follows in the same run: the bridge proofs start first, on the
+# cores that the 8-thread flow leaves free, since they need only the patched
+# RTL; release 1.1 is signed off; then the bridge ECO is made on its database
+# and signed off with its own configuration.
+signoff-frozen: eco views power
 	@mkdir -p $(LOGS)
 	@status=0; \
 	  $(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & checks=$$!; \
@@ -166,6 +171,19 @@ signoff: eco views power
 	  grep -E '^(PASS|FAIL|check_floorplan|link)' $(LOGS)/own_checks.log; \
 	  exit $$status
 
+signoff:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	  eco/source.sh build/eco_src || exit 1; \
+	  $(MAKE) bridge-proofs > $(LOGS)/bridge_proofs.log 2>&1 & proofs=$$!; \
+	  $(MAKE) signoff-frozen || status=1; \
+	  $(MAKE) bridge-eco || status=1; \
+	  $(MAKE) signoff-eco12 || status=1; \
+	  wait $$proofs || status=1; \
+	  echo "Bridge proofs ($(LOGS)/bridge_proofs.log):"; \
+	  grep -E '^(PASS|FAIL|DONE|summary)' $(LOGS)/bridge_proofs.log; \
+	  exit $$status
+
 # The README's picture, from the newest database there is: the signed-off
 # one once the ECO has run
 PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_grt.odb $(BUILD)/6_final.odb $(SIGNED_DB)))
@@ -173,7 +191,8 @@ PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_grt.odb $(BUILD)/6_final.odb $(SI
 picture:
 	DB=$(PICTURE_DB) PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
-.PHONY: unit-tests bench ci signoff own-checks picture
+.PHONY: unit-tests bench ci signoff signoff-frozen own-checks picture
 
 -include flow/backend.mk
+-include flow/eco_bridge.mk
 include scripts/checks.mk

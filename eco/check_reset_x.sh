@@ -149,7 +149,7 @@ SV
 # Simulation
 # ------------------------------------------------------------------------------
 iverilog -g2012 -o "$work/reset_x.vvp" -s check_reset_x_tb -s check_reset_x_unreset \
-  scripts/check_reset_x_tb.sv "$work/unreset.sv" "${models[@]}" "${sources[@]}" > "$work/compile.log" 2>&1 \
+  eco/check_reset_x_tb.sv "$work/unreset.sv" "${models[@]}" "${sources[@]}" > "$work/compile.log" 2>&1 \
   || { grep -m 5 -i "error" "$work/compile.log"; fail "$source does not compile, see $work/compile.log"; }
 vvp -n "$work/reset_x.vvp" "${plusargs[@]}" > "$work/run.log" 2>&1
 grep -E "^(ERROR|PASS|FAIL)" "$work/run.log"

@@ -1,0 +1,309 @@
+.. ===========================================================================
+.. bridge_crossing_proofs.rst  Formal proofs of the release 1.2 bridge crossing
+.. ===========================================================================
+
+=======================================
+APB Bridge Crossing Proofs, Release 1.2
+=======================================
+
+1. Design
+=========
+
+The release 1.2 bridge carries two toggles and one echo across the clock
+domains. Towards core_clk go the request toggle ``request_q`` and the align
+toggle ``align_q``. Towards pclk go the acknowledge toggle
+``acknowledge_q``, the align echo ``echo_q`` and the live flag ``live_q``,
+the last two through one two-bit synchronizer. No toggle and no echo is
+reset. A core reset clears the live flag.
+
+The pclk side changes the align toggle only after the core has echoed its
+last change, in one of two cases: it sees the live flag low while it is
+idle or waits for an answer, or it sees the live flag low with the echo
+equal to the toggle while it realigns. An APB reset resumes the realignment
+without a toggle of its own. The core takes a new align toggle between
+accesses. It copies the request toggle into its acknowledge on two
+consecutive edges, raises the live flag on the first and takes the echo on
+the second, and it starts an access only while it is live, echoed and not
+copying. The pclk side leaves the realignment when it sees the live flag,
+the echo equal to its toggle and the acknowledge equal to its request. An
+access is answered with ``pslverr`` while the pclk side sees the core in
+reset or realigns after it, as the Rudderfish-FBC Ports and Registers
+document, section 9.2, states.
+
+2. Environment
+==============
+
+``crossing_env.sv`` drives the bridge through its own reset synchronizers
+from asynchronous ``core_rst_n`` and ``presetn`` inputs, with an APB4
+master that makes one access at a time and abandons it when ``presetn`` is
+seen low. One access, chosen by the solver, carries bit 31 of ``pwdata`` as
+a mark. The other address, data and strobe bits are zero and ``reg_rdata``
+has one free bit. Every synchronizer of the bridge is ``sync_jitter.sv``,
+whose first stage may resolve a changing input one cycle late, except in
+the two release 1.1 tasks marked exact. The table gives the assumptions.
+
+=====================  ======================================================
+Item                   Assumption
+=====================  ======================================================
+Flops at step 0        every flop of the bridge and of both reset
+                       synchronizers is free
+Reset pulses           each reset input, once asserted, is held for at least
+                       four edges of its own clock, and is asserted and
+                       released at any other time
+Judging                the master opens accesses only after a full
+                       ``presetn`` pulse, a perform counts only after a full
+                       ``core_rst_n`` pulse, and the mark waits for both
+Clocks                 a step is the shortest clock level, and each clock
+                       holds a level for its own range of steps
+Rated clocks           core_clk level of 1 step, pclk level of 10 to 12
+                       steps (909 ps against 10 ns, phase free)
+Any ratio              both levels from 1 step up, unbounded
+Slow core              core_clk level from 1 step up, pclk level of 1 step
+=====================  ======================================================
+
+The power-up rules of the tasks are listed in the next table. A rule holds
+only from power-up, and the resets are free after it.
+
+==================  =========================================================
+Rule                Reset inputs at power-up
+==================  =========================================================
+none                free
+core held           ``core_rst_n`` asserted until ``presetn`` has been seen
+                    low on one pclk edge
+release 1.1         both asserted until ``presetn`` has been seen low on four
+                    pclk edges (Rudderfish-FBC Integration Notes)
+both held           both asserted until ``presetn`` has been seen low on four
+                    pclk edges and ``core_rst_n`` on four core_clk edges
+==================  =========================================================
+
+3. Checks
+=========
+
+The eight port checks are those of the late-synchronizer record of release
+1.1. Three checks of ``crossing_check.sv`` are bound into the bridge and
+are judged from the first core reset. The table lists them.
+
+=========================  ====================================================
+Check                      Fails when
+=========================  ====================================================
+replayed                   the marked access is performed twice
+performed_unissued         the mark is performed before the access was issued
+performed_late             the marked access is performed after its reply
+wrong_fields               a marked perform carries other fields than the
+                           access
+lost                       the access completes without ``pslverr`` and was
+                           not performed exactly once
+wrong_read_data            a read completes without ``pslverr`` and ``prdata``
+                           is not the ``reg_rdata`` of the cycle after its
+                           perform
+error_performed            the access completes with ``pslverr`` and was
+                           performed since the last core reset
+error_read_data            the access completes with ``pslverr`` and ``prdata``
+                           is not zero
+acknowledge_source         the acknowledge changes other than by the answer to
+                           a performed access or by a copy
+copy_between_access        a copy is made during an access or before a
+                           performed access is answered
+align_during_access        the echo changes or the live flag rises during an
+                           access
+resync_between_accesses    the release 1.1 resync request reaches the core
+                           during an access (release 1.1 only)
+=========================  ====================================================
+
+4. Results
+==========
+
+Every task is in ``crossing.sby`` and runs by ``make -f crossing.mk TASK``
+from ``tests/unit/control``. The engine is ABC's PDR unless the table says
+otherwise. A task marked to fail passes when sby finds its failure. Times
+are wall clock on one thread each, with up to five tasks at once on a
+machine shared with other work.
+
+4.1 Release 1.1
+---------------
+
+Each task reads the bridge of commit 04a6322 and enables one check. The
+four weaknesses of the release 1.1 records are the resync order after a
+burst of core resets, the write performed and answered with ``pslverr``,
+the power-up order and the replays with core_clk slower than pclk.
+
+======================  ==========  =====  ===========  ======================  =========
+Task                    Syncs       Clock  Power-up     Result                  Time
+======================  ==========  =====  ===========  ======================  =========
+release_resync          late        rated  release 1.1  fails at step 389       3 min 45 s
+release_unissued        late        rated  release 1.1  fails at step 414       8 min 15 s
+release_wrong_fields    late        rated  release 1.1  fails at step 393       4 min 30 s
+release_error           late        rated  release 1.1  fails at step 442       7 min 40 s
+                                                        (error_performed)
+release_power_up        exact       rated  none         performed_unissued      38 s
+                                                        proved
+release_power_up_reach  exact       rated  none         marked perform reached  1 min 56 s
+                                                        at step 349
+release_slow_core       exact       slow   release 1.1  fails at step 88        43 s
+                                                        (replayed)
+======================  ==========  =====  ===========  ======================  =========
+
+The first four repeat the late-synchronizer record (steps 317 to 450 there).
+The power-up weakness was not shown. With exact synchronizers and no
+power-up rule, no marked access is performed before it was issued, once
+both domains have had a full reset pulse. The reach task asserts that no
+marked access is ever performed and fails at step 349, so the proof is not
+vacuous. The power-up rule of release 1.1 may still be needed for an access
+performed before the first full core reset, which these checks do not judge.
+
+4.2 Release 1.2
+---------------
+
+The first table gives the proofs of the patched bridge at commit e83e618.
+The task any_ratio ran all eleven checks at once and was stopped after
+38 minutes with five decided, after which each open port check got its own
+task with the same assumptions. The three bound checks are decided in every
+task. A timeout is a miss.
+
+=========================  =====  ==========  ==================================  ==========
+Task                       Clock  Power-up    Result                              Time
+=========================  =====  ==========  ==================================  ==========
+any_ratio                  any    both held   performed_unissued,                 38 min,
+                                              error_read_data and the three       stopped
+                                              bound checks proved, six open
+any_ratio_wrong_fields     any    both held   proved                              1 min 42 s
+any_ratio_error_performed  any    both held   proved                              5 min 37 s
+any_ratio_performed_late   any    both held   proved                              23 min 14 s
+any_ratio_replayed         any    both held   undecided (timeout)                 1 h 20 min
+any_ratio_lost             any    both held   undecided (timeout)                 1 h 20 min
+any_ratio_wrong_read_data  any    both held   undecided (timeout)                 1 h 20 min
+rated                      rated  core held   error_performed, error_read_data,   1 h 2 min,
+                                              performed_unissued and the three    stopped
+                                              bound checks proved, five open
+=========================  =====  ==========  ==================================  ==========
+
+.. code-block:: text
+
+   any_ratio_performed_late
+   engine_0: Proved output 2 in frame 2 (converged).
+   DONE (PASS, rc=0)
+   any_ratio_lost
+   Reached TIMEOUT (4800 seconds). Terminating all subprocesses.
+   DONE (TIMEOUT, rc=8)
+
+The next table gives the tasks that must fail.
+
+======================  =====  ============  ===============================  ========
+Task                    Clock  Power-up      Result                           Time
+======================  =====  ============  ===============================  ========
+rated_free_power_up     rated  none          fails at step 28                 3 s
+                                             (performed_unissued,
+                                             wrong_fields)
+any_ratio_release_rule  any    release 1.1   fails at step 51                 9 s
+                                             (error_performed)
+any_ratio_presetn_held  any    presetn held  fails at step 23                 6 s
+                                             (performed_unissued,
+                                             wrong_fields)
+planted_realign         any    both held     fails at step 47                 24 s
+                                             (align_during_access)
+planted_acknowledge     any    both held     fails at step 47                 1 min 1 s
+                                             (acknowledge_source)
+covers                  any    both held     read, write and error replies    1 min 6 s
+                                             reached (steps 46, 46, 17,
+                                             smtbmc)
+======================  =====  ============  ===============================  ========
+
+The planted faults are made by ``crossing.mk`` in copies of the bridge. In
+planted_realign the pclk side toggles the align request with every access
+and the core realigns in the middle of one. In planted_acknowledge the
+acknowledge toggles in every state of an access. The bounded run of the
+first fails on copy_between_access (step 31), so each bound check has been
+seen to fail. The presetn held rule asserts both inputs at power-up and
+holds ``presetn`` until ``core_rst_n`` has been seen low on four core_clk
+edges.
+
+4.3 Bounded check
+-----------------
+
+``make -f crossing.mk crossing_ci`` runs ABC's BMC on the same checks
+(rated clocks to 220 steps, any ratio to 44) and the three failing tasks to
+30 and 40 steps. Every task gave its expected result, in 1 min 48 s on one
+thread while four PDR tasks ran beside it.
+
+5. Draft Faults
+===============
+
+The drafted bridge (commit 248cb90) sent a Gray-coded core state (dead,
+seen, release, run) and a level align request. Short BMC runs of all checks
+failed, and the traces gave three causes.
+
+* At power-up the pclk side, not yet reset, lowered the align request on
+  the power-up value of its synchronizer on the edge at which the core
+  entered the seen state, so the core ran without a copy and performed the
+  power-up held fields (performed_unissued, step 23, rated clocks, no rule).
+* The pclk side took a seen or run state that the core had left before a
+  reset of either side for the answer to its current align request. The
+  core then performed an access that the pclk side had answered with
+  ``pslverr`` (performed_late or error_performed at steps 28 to 89, with
+  pclk levels of 1 to 3 steps against a core_clk level of 1). These traces
+  were taken with the copy of the first case already extended to the dead
+  and release states, which did not help.
+* The core left its dead state on an align request that it had seen high
+  before its own reset, after the pclk side had already taken it back.
+
+The level request could not tell one round from the next, so the bridge
+now toggles the align request only after the core has echoed its last
+change, and the live flag carries the core reset. The first redesign still
+failed in two ways. It toggled the align request on an APB reset, and with
+a one-bit toggle a second reset made the core's old echo look current. It
+also raised the live flag before the echo, so a live flag with the old echo
+looked aligned to a toggle made in between. An APB reset now resumes the
+realignment without a toggle, and the pclk side toggles only when the echo
+equals its toggle. The table compares the first short BMC runs with those
+of the final bridge.
+
+===================  ==========  ==============================  ================================
+Clock                Power-up    Draft (248cb90)                 Final (e83e618)
+===================  ==========  ==============================  ================================
+rated                none        fails at step 23                fails at step 28
+rated                core held   no failure to step 100          no failure to step 220
+any                  both held   not run                         no failure to step 44
+===================  ==========  ==============================  ================================
+
+6. Power-Up Rule and Clock Ratio
+================================
+
+The rule for which the checks were run at any clock ratio asserts both
+reset inputs from power-up until ``presetn`` has been seen low on four pclk
+edges and ``core_rst_n`` on four core_clk edges. Under it PDR proved five of
+the eight port checks and the three bound checks for any ratio of the two
+clocks, unbounded. replayed, lost and wrong_read_data are undecided after
+80 minutes each, so the rule and the ratio range are not yet proved for
+them. BMC found no failure of any check to step 44 at any ratio and to step
+220 at the rated clocks.
+
+Each half of the rule is needed. With only the release 1.1 rule, the pclk
+side leaves reset while the core still shows its power-up live flag. It
+takes that flag for an aligned core, issues the marked access, answers it
+with ``pslverr`` when the first core reset becomes visible, and the core
+performs it after its own realignment (any_ratio_release_rule, step 51).
+With ``presetn`` held but ``core_rst_n`` free, the pclk side, not yet reset,
+toggles the request from its power-up state after the core has left reset
+and copied, and the core performs the power-up held fields
+(any_ratio_presetn_held, step 23). With no rule the rated task fails in the
+same way at step 28. The weaker rated rule (``core_rst_n`` held until the
+first pclk edge of ``presetn``) is proved for three port checks only.
+
+7. Not Checked
+==============
+
+* Address, write data, strobes and read data were narrowed to the mark bit
+  and one read bit, as in release 1.1.
+* The reset synchronizers are modelled without a late stage, and clock
+  gating and clock stops are not modelled.
+* No completion bound was checked, so an access that never gets ``pready``
+  is not a failure. The bridge benches (``make -C tests/unit/control bridge
+  bridge_jitter``, seeds 1 to 8) pass on the final bridge.
+* Accesses performed before the first full core reset are not judged.
+* replayed, lost and wrong_read_data are undecided for the patched bridge
+  at any ratio, and five port checks are undecided at the rated clocks
+  under the weaker rule. They are the next proofs to run, with longer time
+  or with helper invariants.
+* The make target ``crossing`` was not run as a whole. Its tasks were run
+  one by one with the times above, about 6 h on one thread in all
+  with every PDR task at its timeout.
