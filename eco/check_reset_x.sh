@@ -103,8 +103,8 @@ fi
 # level an X in them never resolves, so each gets a random value once its
 # domain's logic is in reset. Every other flop starts as X. Synthesis names
 # the prdata_q flops after the apb_prdata output that they drive.
-pclk_flops=(request_q held_write_q held_addr_q held_wdata_q held_strb_q prdata_q:apb_prdata)
-core_flops=(acknowledge_q held_rdata_q reg_write reg_addr reg_wdata reg_strb)
+pclk_flops=(request_q align_q held_write_q held_addr_q held_wdata_q held_strb_q prdata_q:apb_prdata)
+core_flops=(acknowledge_q echo_q held_rdata_q reg_write reg_addr reg_wdata reg_strb)
 
 assignments() {
   local entry rtl_name gate_name instances count
