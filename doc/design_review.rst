@@ -14,8 +14,11 @@ work by working concrete cases through it and recomputing its budgets: area
 and pin counts against the floorplan, timing across boundaries and corners,
 the clock and power plans, and the design's own hazards. Each finding below
 comes with a failing case. Findings 1 to 22 are from that review, and
-findings 23 to 28 from a second reading of the plan. For each, the Fix
-column says how the specification handles it.
+findings 23 to 28 from a second reading of the plan. Findings 29 to 33 are
+from the review of the plan for release 1.2, the ECO that redesigns the APB
+bridge's crossing, and rows 34 to 37 give the four weaknesses of release
+1.1's bridge that the ECO addresses. For each, the Fix column says how the
+specification or the ECO handles it.
 
 2. Findings
 ===========
@@ -172,4 +175,60 @@ a minor one breaks a figure or a margin of the plan.
 | 28  | Fetching headers only one strip ahead      | serious  | Handled. The header ring is shared by      | +test=narrow                   |
 |     | misses the tile rate on narrow frames.     |          | strips and filled as many strips ahead as  |                                |
 |     |                                            |          | it holds (section 5.3).                    |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 29  | Copying the bridge from the resynthesized  | serious  | Handled in the ECO. Each new register      | Run 14: 15 registers in        |
+|     | netlist puts a new flop's clock pin on the |          | takes over the cell of a removed bridge    | removed cells, 0 clock pins    |
+|     | clock port's net, at the root of a tree    |          | register of its own clock, with its place  | moved; sign-off clocks         |
+|     | with 582 ps of insertion delay at SS, so   |          | and clock leaf, so no clock pin moves.     |                                |
+|     | the flop runs about 0.5 ns early and its   |          | Clock leaves that only lose a sink are     |                                |
+|     | paths into the register file need about    |          | rerouted with the default rule, which the  |                                |
+|     | 0.5 ns of hold buffering.                  |          | release's ECO already gave every clock     |                                |
+|     |                                            |          | net.                                       |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 30  | Synthesis gives plain flops. Stitching     | serious  | Handled in the ECO. New registers keep the | Run 14: floorplan check and    |
+|     | them into one or two chains near the       |          | scan cells and chain positions of removed  | scan shift on the ECO          |
+|     | bridge unbalances the core_clk chains (756 |          | ones. The core_clk chains are evened out   | database; crossings            |
+|     | and 755) or ends a chain on a              |          | by moving chain borders along the          |                                |
+|     | synchronizer's first stage.                |          | stitching order, and no chain ends on a    |                                |
+|     |                                            |          | first stage.                               |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 31  | The four-state reset check randomizes only | minor    | Handled. The ECO has its own copy of the   | Both checks in make signoff;   |
+|     | the old bridge's toggle flops, matches     |          | check with the new bridge's unreset flops, | each failed once on a planted  |
+|     | plain flops and hard-codes the power-up    |          | scan flops matched and the power-up rule   | input                          |
+|     | rule.                                      |          | as an option. Release 1.1's script is      |                                |
+|     |                                            |          | unchanged.                                 |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 32  | The dead-gate sweep removes repair and     | minor    | Handled. The except list is generated from | Run 14: sign-off frozen check  |
+|     | hold buffers on the bridge's nets outside  |          | the ECO's report of removed and moved      | of the ECO configuration       |
+|     | the bridge, so an except list of the       |          | cells, each with its reason.               |                                |
+|     | bridge alone fails the frozen placement    |          |                                            |                                |
+|     | item.                                      |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 33  | Proofs with late synchronizers, any ratio, | minor    | Handled. The proofs are a make target with | Crossing proof record; make    |
+|     | any reset order and any power-up state can |          | a time-out per task, started at the        | bridge-ci in CI                |
+|     | run for hours, and a check that release    |          | beginning of make signoff. On release 1.1  |                                |
+|     | 1.1 meets can never be shown to fail on    |          | only the checks that its weaknesses name   |                                |
+|     | it.                                        |          | are run, and others are shown non-vacuous  |                                |
+|     |                                            |          | by covers and planted faults. CI runs a    |                                |
+|     |                                            |          | bounded check.                             |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 34  | Release 1.1, late synchronizers: a burst   | serious  | Closed by the release 1.2 crossing (align  | Proofs any_ratio               |
+|     | of core resets less than one pclk cycle    |          | toggle, echo and live flag).               | performed_unissued and         |
+|     | apart makes the core perform an access     |          |                                            | wrong_fields proved;           |
+|     | that no master made.                       |          |                                            | release_unissued fails at step |
+|     |                                            |          |                                            | 414                            |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 35  | Release 1.1: a core reset that ends while  | serious  | Closed by the release 1.2 crossing.        | Proof                          |
+|     | a resync finishes lets the bridge perform  |          |                                            | any_ratio_error_performed      |
+|     | a write and answer it with pslverr.        |          |                                            | proved; release_error fails at |
+|     |                                            |          |                                            | step 442                       |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 36  | Release 1.1: at power-up the core reset    | minor    | Not closed. The rule stays for release     | Proofs rated_free_power_up and |
+|     | must outlast four pclk cycles of presetn.  |          | 1.2, because the crossing proof fails      | any_ratio_release_rule,        |
+|     |                                            |          | without it (steps 23 and 51).              | failing as expected            |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 37  | Release 1.1: with core_clk at 16 ns or     | serious  | Closed in the bench, open in the proof.    | Bridge bench, 64 of 64 runs;   |
+|     | slower against pclk at 10 ns, accesses are |          | The release 1.2 bridge passes the bench at | release_slow_core fails at     |
+|     | performed twice.                           |          | every ratio. The replay proof at any ratio | step 88                        |
+|     |                                            |          | is undecided after 1 h 20 min.             |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

@@ -301,3 +301,173 @@ antenna rules, so antennas were not judged. The DRC figures come from the
 flow's KLayout deck on a sample of windows (79 of 392 in run 13's
 sign-off), with the markers of the 17 rules that stock blocks also break
 left out.
+
+10. Changes since release 1.1
+=============================
+
+Release 1.2 is compared with release 1.1 view by view. A figure of 0.0 means
+that the two views agree.
+
+10.1 Ports and north-edge order
+-------------------------------
+
+The netlist declares 61 ports (950 bits) in release 1.2 against 61 (950
+bits) in release 1.1, and the north-edge order holds 826 pins against 826.
+The port list is identical line by line.
+The north-edge order is identical line by line.
+
+10.2 Port timing
+----------------
+
+The tables give, for each port group, the largest change of any value of the
+Liberty view's timing arcs at the corner, with the arc where it occurs. Arcs
+that exist in one release only are counted as added or removed.
+
+At SS:
+
+=========================  =====  ===========  ===============  ============  =====================================================
+Group                      Ports  Arcs         Added / removed  Largest (ps)  Arc
+=========================  =====  ===========  ===============  ============  =====================================================
+``s_axis_*``               136    544 / 544    0 / 0            -0.0          s_axis_tdest[1] core_clk setup_rising rise_constraint
+``m_ref_*``                328    1172 / 1172  0 / 0            +0.0          m_ref_rready core_clk rising_edge cell_fall
+``m_out_*``                362    1184 / 1184  0 / 0            +0.0          m_out_wvalid core_clk rising_edge cell_fall
+``apb_*``                  85     332 / 332    0 / 0            -59.3         apb_psel pclk setup_rising fall_constraint
+``scan_*``, ``test_mode``  34     128 / 128    0 / 0            +87.9         scan_out[6] core_clk rising_edge cell_rise
+clocks, resets, ``irq``    5      16 / 16      0 / 0            +29.0         irq pclk rising_edge cell_rise
+=========================  =====  ===========  ===============  ============  =====================================================
+
+At TT:
+
+=========================  =====  ===========  ===============  ============  ====================================================
+Group                      Ports  Arcs         Added / removed  Largest (ps)  Arc
+=========================  =====  ===========  ===============  ============  ====================================================
+``s_axis_*``               136    544 / 544    0 / 0            +0.0          s_axis_tdest[1] core_clk hold_rising rise_constraint
+``m_ref_*``                328    1172 / 1172  0 / 0            +0.0          m_ref_rready core_clk rising_edge cell_fall
+``m_out_*``                362    1184 / 1184  0 / 0            +0.0          m_out_bready core_clk rising_edge cell_fall
+``apb_*``                  85     332 / 332    0 / 0            -41.2         apb_psel pclk setup_rising fall_constraint
+``scan_*``, ``test_mode``  34     128 / 128    0 / 0            +56.0         scan_out[6] core_clk rising_edge cell_rise
+clocks, resets, ``irq``    5      16 / 16      0 / 0            +20.1         irq pclk rising_edge cell_rise
+=========================  =====  ===========  ===============  ============  ====================================================
+
+At FF:
+
+=========================  =====  ===========  ===============  ============  =====================================================
+Group                      Ports  Arcs         Added / removed  Largest (ps)  Arc
+=========================  =====  ===========  ===============  ============  =====================================================
+``s_axis_*``               136    544 / 544    0 / 0            -0.0          s_axis_tdest[1] core_clk setup_rising fall_constraint
+``m_ref_*``                328    1172 / 1172  0 / 0            +0.0          m_ref_rready core_clk rising_edge cell_fall
+``m_out_*``                362    1184 / 1184  0 / 0            +0.0          m_out_awvalid core_clk rising_edge cell_fall
+``apb_*``                  85     332 / 332    0 / 0            -32.5         apb_psel pclk setup_rising fall_constraint
+``scan_*``, ``test_mode``  34     128 / 128    0 / 0            +38.7         scan_out[6] core_clk rising_edge cell_rise
+clocks, resets, ``irq``    5      16 / 16      0 / 0            +15.5         irq pclk rising_edge cell_rise
+=========================  =====  ===========  ===============  ============  =====================================================
+
+10.3 Clock latency
+------------------
+
+The mean clock arrival is the figure against which the port budgets count.
+It was computed by OpenSTA from each release's netlist, SPEF and functional
+SDC, with mean_clock_arrival of the sign-off's SDC procedures, because the
+views do not carry it as a number. The Liberty views' clock tree paths give
+the arrival at the earliest and the latest register. The table gives both,
+in ps.
+
+========  ======  ========  ========  ======  ==============  ==============
+Clock     Corner  Mean 1.1  Mean 1.2  Change  Tree path 1.1   Tree path 1.2
+========  ======  ========  ========  ======  ==============  ==============
+core_clk  SS      582.3     582.3     +0.1    462.6 to 621.6  462.6 to 621.6
+core_clk  TT      432.3     432.4     +0.1    342.3 to 467.9  342.3 to 467.9
+core_clk  FF      348.8     348.9     +0.0    275.4 to 381.0  275.4 to 381.4
+pclk      SS      89.1      92.3      +3.3    60.8 to 79.5    63.8 to 84.8
+pclk      TT      66.2      68.4      +2.2    47.1 to 63.5    49.3 to 67.6
+pclk      FF      53.5      55.2      +1.7    39.4 to 54.5    41.1 to 58.2
+========  ======  ========  ========  ======  ==============  ==============
+
+10.4 Scan chains
+----------------
+
+Each chain is followed in the netlist from ``scan_in[i]`` through the SI
+pins of its scan flip-flops to ``scan_out[i]``. The table gives the lengths.
+
+=====  =========  =========  ======
+Chain  Flops 1.1  Flops 1.2  Change
+=====  =========  =========  ======
+0      756        756        +0
+1      756        756        +0
+2      756        756        +0
+3      756        756        +0
+4      756        756        +0
+5      756        756        +0
+6      756        755        -1
+7      756        755        -1
+8      756        755        -1
+9      756        756        +0
+10     756        756        +0
+11     755        755        +0
+12     755        755        +0
+13     755        755        +0
+14     755        755        +0
+15     103        98         -5
+=====  =========  =========  ======
+
+10.5 APB, reset and clock rules
+-------------------------------
+
+The table lists the rules of the APB slave, the resets and the clocks that
+the ECO changes or leaves open.
+
++--------+------------------------------+------------------------------+------------------------------+------------------------------+
+| Area   | Rule                         | Release 1.1                  | Release 1.2                  | Source                       |
++========+==============================+==============================+==============================+==============================+
+| APB    | Core reset seen by the APB   | A core-in-reset flag, set by | A core live flag, cleared by | APB bridge RTL of each       |
+|        | side                         | the reset and held until the | the reset and set again only | release (fbc_apb_bridge)     |
+|        |                              | APB side has seen it, ends a | after the core has copied    |                              |
+|        |                              | pending access with pslverr. | the request toggle for a new |                              |
+|        |                              |                              | align toggle, ends a pending |                              |
+|        |                              |                              | access with pslverr. Such an |                              |
+|        |                              |                              | access is never performed    |                              |
+|        |                              |                              | after the realignment.       |                              |
++--------+------------------------------+------------------------------+------------------------------+------------------------------+
+| APB    | Read data of an answered     | Taken two pclk cycles after  | Taken one pclk cycle after   | APB bridge RTL of each       |
+|        | access                       | the acknowledge last         | the acknowledge is seen,     | release (fbc_apb_bridge)     |
+|        |                              | changed, with the            | without a second check. The  |                              |
+|        |                              | acknowledge checked again in | held read data has no reset, |                              |
+|        |                              | the settle cycle.            | so a core reset in that      |                              |
+|        |                              |                              | cycle does not change it.    |                              |
++--------+------------------------------+------------------------------+------------------------------+------------------------------+
+| Resets | Power-up order               | core_rst_n stays asserted    | Unchanged. Both reset inputs | Run record of the crossing   |
+|        |                              | until presetn has been       | stay asserted from power-up  | proofs of the APB bridge     |
+|        |                              | asserted for at least four   | until presetn has been seen  |                              |
+|        |                              | pclk cycles.                 | on four pclk edges and       |                              |
+|        |                              |                              | core_rst_n on four core_clk  |                              |
+|        |                              |                              | edges. The crossing proof    |                              |
+|        |                              |                              | fails without either half.   |                              |
++--------+------------------------------+------------------------------+------------------------------+------------------------------+
+| Resets | Spacing of core resets       | At least four pclk cycles,   | Kept. The crossing proof     | Run record of the crossing   |
+|        |                              | from a trace of the          | covers any sequence of       | proofs of the APB bridge     |
+|        |                              | late-synchronizer proof of   | pulses of four core_clk      |                              |
+|        |                              | the 1.1 bridge.              | edges for five of the eight  |                              |
+|        |                              |                              | port checks, but replay,     |                              |
+|        |                              |                              | loss and read data are       |                              |
+|        |                              |                              | undecided, so the rule stays |                              |
+|        |                              |                              | until they are decided.      |                              |
++--------+------------------------------+------------------------------+------------------------------+------------------------------+
+| Clocks | Crossing registers           | pclk: request toggle, resync | pclk: request toggle and     | APB bridge RTL of each       |
+|        |                              | request and seen flag.       | align toggle. core_clk:      | release, and the crossing    |
+|        |                              | core_clk: acknowledge        | acknowledge toggle, align    | section of the block         |
+|        |                              | toggle, resync answer and    | echo and core live flag.     | constraints                  |
+|        |                              | core-in-reset flag.          | Every register path between  |                              |
+|        |                              |                              | the clocks keeps its 909 ps  |                              |
+|        |                              |                              | bound.                       |                              |
++--------+------------------------------+------------------------------+------------------------------+------------------------------+
+| Clocks | Clock ratio covered by the   | Every pclk no faster than    | Any ratio in either          | Run records of the crossing  |
+|        | bridge proof                 | core_clk, with synchronizers | direction, with late         | proofs and of the bridge     |
+|        |                              | that resolve in exactly two  | synchronizers, for the       | bench                        |
+|        |                              | cycles.                      | checks that were decided.    |                              |
+|        |                              |                              | The bridge bench passes at   |                              |
+|        |                              |                              | core_clk 909 ps, 16 ns and   |                              |
+|        |                              |                              | 40 ns against pclk 10 ns,    |                              |
+|        |                              |                              | and 909 ps against pclk 50   |                              |
+|        |                              |                              | ns.                          |                              |
++--------+------------------------------+------------------------------+------------------------------+------------------------------+
+

@@ -151,6 +151,30 @@ handshake, so a core reset of any length is seen. While the pclk side sees the f
 with ``pslverr``. The acknowledge toggle is not reset by the core reset, so a
 pending access cannot be taken as completed by a reset alone.
 
+3.3.1 Crossing of release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 changes the crossing, and not the APB behaviour, so that no
+decision depends on the order in which separately synchronized bits arrive.
+Towards core_clk the pclk side sends the request toggle and an align toggle.
+Towards pclk the core side sends the acknowledge toggle, an echo of the align
+toggle and a live flag. None of the toggles or the echo is reset, and each
+changes only once the other side has answered its last change. The live flag
+is cleared by a core reset.
+
+To align, the pclk side changes its align toggle and holds the request
+toggle still. The core, between accesses, copies the request toggle into its
+acknowledge on two edges, because the request can resolve a cycle after the
+align toggle that follows it. It then sets the live flag and echoes the align
+toggle, in that order. The pclk side takes new accesses once it sees the
+live flag, the echo equal to its align toggle and the acknowledge equal to
+its request. A core reset clears the live flag. The pclk side then ends a
+pending access with ``pslverr``, answers later accesses at once with
+``pslverr`` and changes its align toggle again once the core has echoed the
+last one. After an APB reset the pclk side resumes the alignment without a
+toggle of its own, because one made before the reset may still be on its way.
+The power-up rule of section 3.2 still applies.
+
 3.4 Modes
 ---------
 

@@ -9,10 +9,10 @@ section APB
   rule    Core reset seen by the APB side
   before  A core-in-reset flag, set by the reset and held until the APB
           side has seen it, ends a pending access with pslverr.
-  after   The reset puts the core state in DEAD, and the APB side ends a
-          pending access with pslverr whenever its synchronized copy of
-          the state is not RUN. The access is not performed after the
-          realignment.
+  after   A core live flag, cleared by the reset and set again only after
+          the core has copied the request toggle for a new align toggle,
+          ends a pending access with pslverr. Such an access is never
+          performed after the realignment.
   source  APB bridge RTL of each release (fbc_apb_bridge)
 
   rule    Read data of an answered access
@@ -27,31 +27,35 @@ section Resets
   rule    Power-up order
   before  core_rst_n stays asserted until presetn has been asserted for
           at least four pclk cycles.
-  after   Still needed. Without it the four-state reset check leaves
-          m_ref_arvalid unknown from 14.6 ns on a synthesized netlist of
-          the ECO RTL, because the core side samples the align request
-          before presetn has reset it.
-  source  Integration Notes, section 3, and eco/check_reset_x.sh
-          --power-up-rule=never
+  after   Unchanged. Both reset inputs stay asserted from power-up until
+          presetn has been seen on four pclk edges and core_rst_n on four
+          core_clk edges. The crossing proof fails without either half.
+  source  Run record of the crossing proofs of the APB bridge
 
   rule    Spacing of core resets
   before  At least four pclk cycles, from a trace of the late-synchronizer
           proof of the 1.1 bridge.
-  after   Not checked: the ECO bridge has no late-synchronizer proof yet.
-  source  Integration Notes, section 3
+  after   Kept. The crossing proof covers any sequence of pulses of four
+          core_clk edges for five of the eight port checks, but replay,
+          loss and read data are undecided, so the rule stays until they
+          are decided.
+  source  Run record of the crossing proofs of the APB bridge
 
 section Clocks
   rule    Crossing registers
   before  pclk: request toggle, resync request and seen flag. core_clk:
           acknowledge toggle, resync answer and core-in-reset flag.
-  after   pclk: request toggle and align request. core_clk: acknowledge
-          toggle and the Gray-coded core state (DEAD, SEEN, RELEASE, RUN).
-          Every register path between the clocks keeps its 909 ps bound.
+  after   pclk: request toggle and align toggle. core_clk: acknowledge
+          toggle, align echo and core live flag. Every register path
+          between the clocks keeps its 909 ps bound.
   source  APB bridge RTL of each release, and the crossing section of the
           block constraints
 
   rule    Clock ratio covered by the bridge proof
   before  Every pclk no faster than core_clk, with synchronizers that
           resolve in exactly two cycles.
-  after   Not proved for the ECO bridge yet.
-  source  Run record of the late-synchronizer proofs of the APB bridge
+  after   Any ratio in either direction, with late synchronizers, for the
+          checks that were decided. The bridge bench passes at core_clk
+          909 ps, 16 ns and 40 ns against pclk 10 ns, and 909 ps against
+          pclk 50 ns.
+  source  Run records of the crossing proofs and of the bridge bench

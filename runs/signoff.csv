@@ -18,3 +18,22 @@ fbc,synth_cells,63594
 fbc,tile_rate_ratio,0.997873
 fbc,timed_endpoints,48679
 fbc,wire_length_um,585041
+fbc_eco12,bench_cycles_per_tile,10.9766
+fbc_eco12,bench_ingest_latency_max,9
+fbc_eco12,bench_lanes,4
+fbc_eco12,bench_narrow_cycles_per_tile,10.85
+fbc_eco12,cell_area_um2,10326.8
+fbc_eco12,core_area_um2,36739.9
+fbc_eco12,die_area_um2,38519.8
+fbc_eco12,die_aspect,2
+fbc_eco12,excepted_endpoints,3184
+fbc_eco12,exceptions,11
+fbc_eco12,hold_slack_ns,0.002097
+fbc_eco12,max_delays_ns,10.909
+fbc_eco12,period_ns,0.909
+fbc_eco12,power_mw,71.0577
+fbc_eco12,setup_slack_ns,0.008641
+fbc_eco12,synth_cells,64006
+fbc_eco12,tile_rate_ratio,0.997873
+fbc_eco12,timed_endpoints,48647
+fbc_eco12,wire_length_um,589718

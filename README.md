@@ -135,6 +135,42 @@ change needs a reason from a report, a review finding or a failing test.
 The one change since is the fetcher's R skid buffer (commit 265e2c7), for
 the setup misses of runs 8 and 10.
 
+## Release 1.2: the bridge crossing ECO
+
+Release 1.2 redesigns the APB bridge's crossing as an ECO on release 1.1's
+database, so that no decision of either side depends on the order in which
+separately synchronized bits arrive (specification, section 3.3.1). Release
+1.1's RTL and scripts are unchanged, and make rebuilds its database exactly.
+The ECO's RTL and test changes are `eco/bridge_crossing.patch`, which make
+applies to a copy in `build/eco_src`. `flow/eco_bridge.tcl` copies the
+patched bridge into release 1.1's routed database, and release 1.1's timing
+ECO follows it. `signoff/fbc_eco12.toml` signs it off with the same limits,
+a frozen table against release 1.1 and its own goals on the size of the
+change. `make signoff` starts the bridge proofs, signs off release 1.1, then
+makes and signs off the ECO.
+
+Run 14 (`runs/flow_run14.rst`) made the ECO from a copy of run 13's build
+folder in 56 min, and `signoff run signoff/fbc_eco12.toml --record` read
+SIGNOFF PASS with 29 checks passed. The table compares it with release 1.1.
+
+| Item | Release 1.1 | Run 14 |
+|---|---|---|
+| Setup at SS | +8.7 ps | +8.6 ps |
+| Hold, func / shift, at FF | +3.6 / +1.6 ps | +4.1 / +2.1 ps |
+| Port register skew at SS | 38.2 ps | 38.1 ps |
+| Clock-pin slew at TT | 46.0 ps | 52.5 ps |
+| Static IR drop, VDD | 1.49% | 1.50% |
+| Cells added / removed / moved | | 618 / 624 / 0 |
+
+Release 1.2 is not declared yet: the clean-checkout `make signoff` of both
+releases, which gives its time, has not run. Of release 1.1's four bridge
+weaknesses, the proofs of the crossing (`runs/bridge_crossing_proofs.rst`)
+close the access that no master made and the write answered with `pslverr`.
+Replay at slow core clocks passes the bridge bench at every ratio
+(`runs/bridge_bench_eco.rst`), but its proof is undecided, as are loss and
+read data, so the core-reset spacing rule stays. The power-up rule stays,
+because the proof fails without it.
+
 ## Building and testing
 
 The test command, which CI runs, is
