@@ -137,6 +137,10 @@ link at SS, TT and FF (70,101 instances).
 5. Not run or open
 ==================
 
+The picture ``runs/layout_run14.png`` was written by ``flow/picture.tcl`` from
+run 14's database (``DB=build/fbc_eco12/6_final.odb``).
+
+
 * The clean-checkout ``make signoff`` of both releases, with its time, has
   not run, so release 1.2 is not declared.
 * The full crossing proof set was not run as one make target. Its tasks ran
