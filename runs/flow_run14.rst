@@ -147,4 +147,7 @@ run 14's database (``DB=build/fbc_eco12/6_final.odb``).
   one at a time, and three any-ratio checks (replayed, lost,
   wrong_read_data) are undecided after 1 h 20 min each (crossing proof
   record).
-* ``signoff run --release`` on the ECO's configuration has not run.
+* ``signoff run signoff/fbc_eco12.toml --release --out
+  build/signoff_release14`` on run 14's database read SIGNOFF PASS with 30
+  checks passed and the record check at 21 of 21. It does not replace the
+  clean-checkout run above.

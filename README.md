@@ -151,7 +151,10 @@ makes and signs off the ECO.
 
 Run 14 (`runs/flow_run14.rst`) made the ECO from a copy of run 13's build
 folder in 56 min, and `signoff run signoff/fbc_eco12.toml --record` read
-SIGNOFF PASS with 29 checks passed. The table compares it with release 1.1.
+SIGNOFF PASS with 29 checks passed. The release run on the same database,
+`signoff run signoff/fbc_eco12.toml --release --out build/signoff_release14`,
+read SIGNOFF PASS with 30 checks passed and the record check at 21 of 21.
+The table compares run 14 with release 1.1.
 
 | Item | Release 1.1 | Run 14 |
 |---|---|---|
