@@ -32,18 +32,18 @@ except ``arready``, ``awready`` and ``wready``, which advance their channel's
 output register in the same cycle because AXI forbids withdrawing a valid.
 The table lists the interfaces.
 
-=========================  ============  =========  ======  ==============
-Interface                  Prefix        Clock      Edge    Signal pins
-=========================  ============  =========  ======  ==============
-Reference read (AR, R)     ``m_ref_``    core_clk   north   328
-Pixel stream, slave        ``s_axis_``   core_clk   north   136
-Output write (AW, W, B)    ``m_out_``    core_clk   north   362
-APB slave                  ``apb_``      pclk       west    85
-Interrupt                  ``irq``       pclk       west    1
-Clocks and resets                                   west    4
-Scan                       ``scan_*``,              west    34
+=========================  =============  =========  ======  ==============
+Interface                  Prefix         Clock      Edge    Signal pins
+=========================  =============  =========  ======  ==============
+Reference read (AR, R)     ``m_ref_``     core_clk   north   328
+Pixel stream, slave        ``s_axis_``    core_clk   north   136
+Output write (AW, W, B)    ``m_out_``     core_clk   north   362
+APB slave                  ``apb_``       pclk       west    85
+Interrupt                  ``irq``        pclk       west    1
+Clocks and resets                                    west    4
+Scan                       ``scan_*``,               west    34
                            ``test_mode``
-=========================  ============  =========  ======  ==============
+=========================  =============  =========  ======  ==============
 
 The stream carries ``tdata[127:0]``, ``tvalid``, ``tready``, ``tlast`` (end
 of line), ``tuser`` (start of frame) and ``tdest[3:0]`` (camera). Both AXI4
@@ -536,26 +536,26 @@ stop                   1      regs       CTRL.STOP
 A job is offered while a delta descriptor is armed whose camera has a valid
 reference of the same size, once for each arming.
 
-=====================  =====  =========  =====================================
-Signal                 Width  Direction  Meaning
-=====================  =====  =========  =====================================
-job_valid, job_ready   1      regs/fetch handshake
-job_id                 2      regs       increments with every job offered
+=====================  =====  ==========  =====================================
+Signal                 Width  Direction   Meaning
+=====================  =====  ==========  =====================================
+job_valid, job_ready   1      regs/fetch  handshake
+job_id                 2      regs        increments with every job offered
 job_camera             4      regs
-job_tag                4      regs       the camera entry's key tag
-job_hdr_base           32     regs       reference header base
-job_pay_base           32     regs       reference payload base
-job_width_tiles        9      regs       T
-job_strips             10     regs       S
-job_abort              1      regs       one-cycle pulse: drop job job_abort_id
+job_tag                4      regs        the camera entry's key tag
+job_hdr_base           32     regs        reference header base
+job_pay_base           32     regs        reference payload base
+job_width_tiles        9      regs        T
+job_strips             10     regs        S
+job_abort              1      regs        one-cycle pulse: drop job job_abort_id
 job_abort_id           2      regs
-cam_select             4      fetch      camera whose entry is shown
-cam_valid              1      regs       registered view of that entry
+cam_select             4      fetch       camera whose entry is shown
+cam_valid              1      regs        registered view of that entry
 cam_tag                4      regs
 cam_count              10     regs
-fetch_idle             1      fetch      no job, no read outstanding
-read_error             1      fetch      pulse: an R beat with an error
-=====================  =====  =========  =====================================
+fetch_idle             1      fetch       no job, no read outstanding
+read_error             1      fetch       pulse: an R beat with an error
+=====================  =====  ==========  =====================================
 
 The register file aborts a job when its frame falls back to a key frame at
 ``tuser`` and when a delta frame ends with an error.
@@ -563,15 +563,15 @@ The register file aborts a job when its frame falls back to a key frame at
 8.5 Rows (tile former to residual)
 ----------------------------------
 
-=====================  =====  =========  =====================================
-Signal                 Width  Direction  Meaning
-=====================  =====  =========  =====================================
-row_valid, row_ready   1      former/res handshake
-row_data               128    former     one beat (a tile row)
-row_index              2      former     0 to 3, in order for each tile
-row_ctx                17     former     tile context, the same on all rows;
-                                         an abort marker is one transfer
-=====================  =====  =========  =====================================
+=====================  =====  ==========  =====================================
+Signal                 Width  Direction   Meaning
+=====================  =====  ==========  =====================================
+row_valid, row_ready   1      former/res  handshake
+row_data               128    former      one beat (a tile row)
+row_index              2      former      0 to 3, in order for each tile
+row_ctx                17     former      tile context, the same on all rows;
+                                          an abort marker is one transfer
+=====================  =====  ==========  =====================================
 
 8.6 Reference tiles (decoder to residual)
 -----------------------------------------
@@ -732,8 +732,8 @@ estimated on M5 because the clock routes on M4 to M7. The SRAM clock pins are
 taken off their nets before the tree is built and hung on buffers placed at
 each macro, which the tree builder balances with the registers, so an SRAM
 is not clocked far ahead of its interface registers. The registers that
-drive or sample s_axis_, m_ref_ and m_out_ ports form their own branch of
-each clock net, and delay buffers align that branch's mean to within 8 ps
+drive or sample ``s_axis_``, ``m_ref_`` and ``m_out_`` ports form their own
+branch of each clock net, and delay buffers align that branch's mean to within 8 ps
 of the mean arrival of all registers, with its earliest register within
 30 ps, since every port budget counts from the mean arrival. After
 the tree is built, the constraints are read again so the port budgets follow

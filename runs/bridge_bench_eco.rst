@@ -123,10 +123,10 @@ The table gives the counts of seed 1 of ``bridge_jitter`` on the ECO
 bridge at each ratio (core_clk over pclk, in ns). Seed 1 releases the core
 reset first. The access time applies only at the 909 ps core_clk.
 
-==============================================  ======  ======  ======  ======
+==============================================   ======  ======  ======  ======
 Case class                                       0.909   16      40      0.909
                                                  / 10    / 10    / 10    / 50
-==============================================  ======  ======  ======  ======
+==============================================   ======  ======  ======  ======
 core resets                                       5,216   2,601   1,489   5,383
 APB resets                                        2,699   2,399   2,091   2,683
 core resets under a pclk cycle apart              2,800     441     209   2,897
@@ -147,10 +147,10 @@ error replies without a wait state                2,515   7,702   9,380   2,360
 performed, then reset, error reply                   95     104      95     135
 abandoned accesses performed                        168     193     140     177
 accesses                                         10,621  10,710  10,880  10,623
-accesses held to the access time                  3,762               3,931
-longest of those, pclk cycles                         8                   7
+accesses held to the access time                  3,762                   3,931
+longest of those, pclk cycles                         8                       7
 latest error after a core reset, pclk cycles         11      34      43      11
-==============================================  ======  ======  ======  ======
+==============================================   ======  ======  ======  ======
 
 4. Results
 ==========

@@ -131,13 +131,13 @@ alignment had added (``port_clock_delay_5``, 33 ps) and reads 8.9 to
 41.6 ps late in the ECO's first reading. The table gives the port branches relative to the mean at each
 source.
 
-========================  =========  ============  ============  ============
+========================  =========  ============  ============= ============
 Branch                    Registers  Placement     Global route  Extracted
-========================  =========  ============  ============  ============
+========================  =========  ============  ============= ============
 port_clock_branch_0       819        -5.5 / +22.3  -11.1 / +13.9 -48.4 / -25.1
 port_clock_branch_2       549        -2.5 / +16.0  -7.1 / +9.7   -4.2 / +10.0
 tile former's gate        622        n/a           n/a           +8.9 / +41.6
-========================  =========  ============  ============  ============
+========================  =========  ============  ============= ============
 
 The ECO of runs 11 and 12 delays only early groups, so the tile former's
 group stays late. Run 13 takes the tile former's delay buffer out in the

@@ -119,10 +119,29 @@ Figures that are worse, with their causes:
   rerouted with the default rule, as the release's ECO had left every clock
   net. The limit is 60 ps.
 * Hold in func mode at SS and TT and in shift mode at SS and TT is 1.3 to
-  1.4 ps smaller. The TT paths start at ``scan_in[13]`` and the SS path at
-  ``m_out_bresp[0]``, whose cells are unchanged. The router also rerouted
-  about 550 nets beside the edited ones (1,439 by sign-off's count against
-  the edit's 882), and these paths were not traced further.
+  1.4 ps smaller, on input paths whose cells and wires are unchanged. The
+  input delays count from the port register nearest the mean clock arrival
+  (the sign-off's ``at_mean_arrival``). The mean moved by 0.1 ps at SS and
+  TT, so another register became the reference at each corner, and its
+  early arrival differs from the old one's. The table gives the reference
+  registers from the sign-off's ``timing/func/CORNER/sta.tsv`` and their
+  early arrivals from its ``hold.rpt``. ``m_out_bresp[0]`` into
+  ``u_writer.b_spare_resp_q[0]`` went from +25.2 to +22.9 ps at SS, the
+  same 2.3 ps.
+
+  ======  ==============================================  ==============================================  =======
+  Corner  Release 1.1 reference, early arrival            Run 14 reference, early arrival                 Change
+  ======  ==============================================  ==============================================  =======
+  SS      ``u_tile_former.head_data[67]``, 544.2 ps       ``u_ref_decoder.build_tile[322]``, 541.9 ps     -2.3 ps
+  TT      ``u_ref_decoder.stage_residual_q[11][3]``,      ``u_tile_former.strip_row_q[103]``, 403.0 ps    -1.4 ps
+          404.4 ps
+  FF      ``u_ref_decoder.stage_residual_q[14][3]``,      ``u_tile_former._10675_``, 326.8 ps             +0.5 ps
+          326.3 ps
+  ======  ==============================================  ==============================================  =======
+
+  The router also rerouted about 550 nets beside the edited ones (1,439 by
+  sign-off's count against the edit's 882). Those nets were not traced one
+  by one.
 * Setup at SS is 0.015 ps smaller on the same path, and IR drop 0.002 points
   higher, with 16 hold buffers and the new bridge cells.
 

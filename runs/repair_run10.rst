@@ -18,15 +18,15 @@ The cells are told apart by their names, and the stage that added a cell by
 the earlier databases of the same build. Nearly all of the growth is hold
 buffers, 9,550 from the clock tree stage and 7,511 from the global route:
 
-============  ==========================================  =========  ==========  ============
+============  =========================================== =========  ==========  ============
 Kind          Names                                       Placement  Clock tree  Global route
-============  ==========================================  =========  ==========  ============
+============  =========================================== =========  ==========  ============
 hold          ``hold<N>``                                 0          9,550       7,511
 setup         ``rebuffer<N>``, ``split<N>``, ``clone<N>``  1          11          8
 electrical    ``wire<N>``, ``load_slew<N>``, ``place<N>``  5,041      1           32
 clock         ``clkbuf_*``, ``clkload*``, ``delaybuf_*``,  0          2,386       0
               and the stage's own clock buffers
-============  ==========================================  =========  ==========  ============
+============  =========================================== =========  ==========  ============
 
 The table below gives the cells added at global route, measured on that
 stage's own parasitics. Skew is the capture minus the launch clock arrival
