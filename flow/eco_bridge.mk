@@ -20,7 +20,7 @@ BRIDGE_VIEW_FILES := $(CORNERS:%=$(BRIDGE_VIEWS)/fbc_%.lib) $(MODES:%=$(BRIDGE_V
                      $(BRIDGE_VIEWS)/fbc_north_pins.txt $(BRIDGE_VIEWS)/kit_setup.sh
 
 .PHONY: eco-src bridge-eco bridge-eco-stages bridge-views bridge-power bridge-proofs \
-        bridge-own-checks signoff-eco12 handoff-delta bridge-ci
+        bridge-own-checks signoff-eco12 handoff-delta bridge-ci rerouted-nets
 
 # The patched copy is remade on every call; unchanged files keep their dates
 eco-src:
@@ -185,6 +185,12 @@ signoff-eco12:
 	  echo "Project checks on release 1.2 ($(BRIDGE)/logs/own_checks.log):"; \
 	  grep -E '^(PASS|FAIL|check_floorplan|link)' $(BRIDGE)/logs/own_checks.log; \
 	  exit $$status
+
+# Nets that the ECO and its repair added, removed and rerouted, from the
+# sign-off's frozen dumps
+rerouted-nets:
+	python3 scripts/report_rerouted_nets.py build/signoff/fbc_eco12/frozen/start.def \
+	  build/signoff/fbc_eco12/frozen/final.def --edited $(BRIDGE)/edit/reports/7_bridge_changes.tsv
 
 # Sections for the integration notes, from release 1.1's and 1.2's views
 handoff-delta: bridge-views views

@@ -139,11 +139,26 @@ Figures that are worse, with their causes:
           326.3 ps
   ======  ==============================================  ==============================================  =======
 
-  The router also rerouted about 550 nets beside the edited ones (1,439 by
-  sign-off's count against the edit's 882). Those nets were not traced one
-  by one.
 * Setup at SS is 0.015 ps smaller on the same path, and IR drop 0.002 points
   higher, with 16 hold buffers and the new bridge cells.
+
+The sign-off's 1,439 rerouted nets are the nets added, removed and rerouted
+together, from its frozen dumps (``make rerouted-nets``, which runs
+``scripts/report_rerouted_nets.py``). The edit rerouted 882 of them, and the
+repair's 16 hold buffers added 16 nets and changed the pins of four. The
+router rerouted 11 further nets whose pins are unchanged, ``clknet_0_pclk``
+and ``irq_core`` among them.
+
+.. code-block:: text
+
+   nets added              520
+   nets removed            526
+   nets rerouted           393
+     pins unchanged         11
+   all three              1439
+   edited                  882
+     added                 504
+     rerouted              378
 
 The bridge's own checks: the patched RTL passes the sign-off's bench (15
 runs), coverage and mutants (one survivor, in the mode select, as in
