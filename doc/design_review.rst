@@ -223,12 +223,15 @@ a minor one breaks a figure or a margin of the plan.
 |     | a write and answer it with pslverr.        |          |                                            | proved; release_error fails at |
 |     |                                            |          |                                            | step 442                       |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 36  | Release 1.1: at power-up the core reset    | minor    | Not closed. The rule stays for release     | Proofs rated_free_power_up and |
-|     | must outlast four pclk cycles of presetn.  |          | 1.2, because the crossing proof fails      | any_ratio_release_rule,        |
-|     |                                            |          | without it (steps 23 and 51).              | failing as expected            |
+| 36  | Release 1.1: at power-up the core reset    | minor    | Closed. Both resets asserted from          | Proof any_ratio (induction)    |
+|     | must outlast four pclk cycles of presetn.  |          | power-up, each for four edges of its own   | proved; any_ratio_presetn_held |
+|     |                                            |          | clock, released in either order, is proved | and rated_free_power_up fail   |
+|     |                                            |          | for every check at any ratio. The ECO      | as expected                    |
+|     |                                            |          | four-state check keeps the order at gate   |                                |
+|     |                                            |          | level, where the pclk flops read X.        |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 37  | Release 1.1: with core_clk at 16 ns or     | serious  | Closed in the bench, open in the proof.    | Bridge bench, 64 of 64 runs;   |
-|     | slower against pclk at 10 ns, accesses are |          | The release 1.2 bridge passes the bench at | release_slow_core fails at     |
-|     | performed twice.                           |          | every ratio. The replay proof at any ratio | step 88                        |
-|     |                                            |          | is undecided after 1 h 20 min.             |                                |
+| 37  | Release 1.1: with core_clk at 16 ns or     | serious  | Closed. The release 1.2 bridge passes the  | Proof any_ratio_replayed       |
+|     | slower against pclk at 10 ns, accesses are |          | bench at every ratio, and the replay check | proved; bridge bench, 64 of 64 |
+|     | performed twice.                           |          | is proved at any ratio.                    | runs; release_slow_core fails  |
+|     |                                            |          |                                            | at step 88                     |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

@@ -67,11 +67,11 @@ core_rst_n    core_clk      4 core_clk cycles (3.64 ns)
 presetn       pclk          4 pclk cycles (40 ns)
 ============  ============  ================================
 
-At power-up both domains start in an unknown state, and ``core_rst_n``
-must then stay asserted until ``presetn`` has been asserted for at least
-four pclk cycles. The core side of the APB bridge would otherwise sample
-pclk flip-flops that are not yet reset, and could perform a register access
-that no master made. A power-on reset that holds both for 1 us meets this.
+At power-up both domains start in an unknown state, so both reset inputs
+must be asserted from power-up, each until four edges of its own clock have
+passed. Either may then be released first, and no order between them is
+needed. Release 1.1 required ``core_rst_n`` to outlast four pclk cycles of
+``presetn``. A power-on reset that holds both for 1 us meets either rule.
 
 A core reset abandons the AXI bursts that are outstanding on ``m_ref_`` and
 ``m_out_``, because the block drops its valid and ready outputs without the
@@ -86,12 +86,11 @@ An APB reset alone leaves the core running. A core reset alone is seen by the
 APB side whatever its length. After either reset the bridge resynchronizes,
 and APB accesses during a core reset end with ``pslverr``.
 
-Core resets should be spaced by at least four pclk cycles. A formal run of
-the bridge at the rated clocks, with synchronizers whose first stage may
-resolve a cycle late, found that a burst of core resets less than one pclk
-cycle apart can start a register access that no APB master made, with the
-fields of the last access that the pclk side took. Spacing the resets
-avoids the traced sequence, but no proof covers that rule.
+Core resets need no spacing. The crossing proofs of release 1.2 cover every
+sequence of core and APB resets whose pulses meet the table above, at any
+ratio of core_clk to pclk, with synchronizers whose first stage may resolve
+a cycle late. Release 1.1 required core resets to be spaced by four pclk
+cycles.
 
 4. Pins
 =======
@@ -435,22 +434,24 @@ the ECO changes or leaves open.
 |        |                              | the settle cycle.            | so a core reset in that      |                              |
 |        |                              |                              | cycle does not change it.    |                              |
 +--------+------------------------------+------------------------------+------------------------------+------------------------------+
-| Resets | Power-up order               | core_rst_n stays asserted    | Unchanged. Both reset inputs | Run record of the crossing   |
-|        |                              | until presetn has been       | stay asserted from power-up  | proofs of the APB bridge     |
-|        |                              | asserted for at least four   | until presetn has been seen  |                              |
-|        |                              | pclk cycles.                 | on four pclk edges and       |                              |
-|        |                              |                              | core_rst_n on four core_clk  |                              |
-|        |                              |                              | edges. The crossing proof    |                              |
-|        |                              |                              | fails without either half.   |                              |
+| Resets | Power-up order               | core_rst_n stays asserted    | No order. Both reset inputs  | Run record of the crossing   |
+|        |                              | until presetn has been       | are asserted from power-up,  | proofs of the APB bridge     |
+|        |                              | asserted for at least four   | each until four edges of its |                              |
+|        |                              | pclk cycles.                 | own clock have passed, and   |                              |
+|        |                              |                              | either may be released       |                              |
+|        |                              |                              | first. The crossing proof    |                              |
+|        |                              |                              | covers every check under     |                              |
+|        |                              |                              | this rule and fails when     |                              |
+|        |                              |                              | presetn is not asserted from |                              |
+|        |                              |                              | power-up.                    |                              |
 +--------+------------------------------+------------------------------+------------------------------+------------------------------+
-| Resets | Spacing of core resets       | At least four pclk cycles,   | Kept. The crossing proof     | Run record of the crossing   |
-|        |                              | from a trace of the          | covers any sequence of       | proofs of the APB bridge     |
-|        |                              | late-synchronizer proof of   | pulses of four core_clk      |                              |
-|        |                              | the 1.1 bridge.              | edges for five of the eight  |                              |
-|        |                              |                              | port checks, but replay,     |                              |
-|        |                              |                              | loss and read data are       |                              |
-|        |                              |                              | undecided, so the rule stays |                              |
-|        |                              |                              | until they are decided.      |                              |
+| Resets | Spacing of core resets       | At least four pclk cycles,   | None. The crossing proof     | Run record of the crossing   |
+|        |                              | from a trace of the          | covers every sequence of     | proofs of the APB bridge     |
+|        |                              | late-synchronizer proof of   | core and APB resets of at    |                              |
+|        |                              | the 1.1 bridge.              | least four edges of their    |                              |
+|        |                              |                              | own clock, for all eight     |                              |
+|        |                              |                              | port checks and the three    |                              |
+|        |                              |                              | bound checks.                |                              |
 +--------+------------------------------+------------------------------+------------------------------+------------------------------+
 | Clocks | Crossing registers           | pclk: request toggle, resync | pclk: request toggle and     | APB bridge RTL of each       |
 |        |                              | request and seen flag.       | align toggle. core_clk:      | release, and the crossing    |
@@ -462,12 +463,12 @@ the ECO changes or leaves open.
 +--------+------------------------------+------------------------------+------------------------------+------------------------------+
 | Clocks | Clock ratio covered by the   | Every pclk no faster than    | Any ratio in either          | Run records of the crossing  |
 |        | bridge proof                 | core_clk, with synchronizers | direction, with late         | proofs and of the bridge     |
-|        |                              | that resolve in exactly two  | synchronizers, for the       | bench                        |
-|        |                              | cycles.                      | checks that were decided.    |                              |
-|        |                              |                              | The bridge bench passes at   |                              |
-|        |                              |                              | core_clk 909 ps, 16 ns and   |                              |
-|        |                              |                              | 40 ns against pclk 10 ns,    |                              |
-|        |                              |                              | and 909 ps against pclk 50   |                              |
-|        |                              |                              | ns.                          |                              |
+|        |                              | that resolve in exactly two  | synchronizers, for all eight | bench                        |
+|        |                              | cycles.                      | port checks and the three    |                              |
+|        |                              |                              | bound checks. The bridge     |                              |
+|        |                              |                              | bench passes at core_clk 909 |                              |
+|        |                              |                              | ps, 16 ns and 40 ns against  |                              |
+|        |                              |                              | pclk 10 ns, and 909 ps       |                              |
+|        |                              |                              | against pclk 50 ns.          |                              |
 +--------+------------------------------+------------------------------+------------------------------+------------------------------+
 

@@ -173,7 +173,11 @@ pending access with ``pslverr``, answers later accesses at once with
 ``pslverr`` and changes its align toggle again once the core has echoed the
 last one. After an APB reset the pclk side resumes the alignment without a
 toggle of its own, because one made before the reset may still be on its way.
-The power-up rule of section 3.2 still applies.
+
+With this crossing the power-up order of section 3.2 is not needed. Both
+resets must be asserted from power-up, each for at least four cycles of its
+own clock, and either may be released first. Core resets need no spacing,
+and the two clocks may run at any ratio.
 
 3.4 Modes
 ---------

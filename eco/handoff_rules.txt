@@ -27,18 +27,18 @@ section Resets
   rule    Power-up order
   before  core_rst_n stays asserted until presetn has been asserted for
           at least four pclk cycles.
-  after   Unchanged. Both reset inputs stay asserted from power-up until
-          presetn has been seen on four pclk edges and core_rst_n on four
-          core_clk edges. The crossing proof fails without either half.
+  after   No order. Both reset inputs are asserted from power-up, each
+          until four edges of its own clock have passed, and either may
+          be released first. The crossing proof covers every check under
+          this rule and fails when presetn is not asserted from power-up.
   source  Run record of the crossing proofs of the APB bridge
 
   rule    Spacing of core resets
   before  At least four pclk cycles, from a trace of the late-synchronizer
           proof of the 1.1 bridge.
-  after   Kept. The crossing proof covers any sequence of pulses of four
-          core_clk edges for five of the eight port checks, but replay,
-          loss and read data are undecided, so the rule stays until they
-          are decided.
+  after   None. The crossing proof covers every sequence of core and APB
+          resets of at least four edges of their own clock, for all eight
+          port checks and the three bound checks.
   source  Run record of the crossing proofs of the APB bridge
 
 section Clocks
@@ -54,8 +54,8 @@ section Clocks
   rule    Clock ratio covered by the bridge proof
   before  Every pclk no faster than core_clk, with synchronizers that
           resolve in exactly two cycles.
-  after   Any ratio in either direction, with late synchronizers, for the
-          checks that were decided. The bridge bench passes at core_clk
+  after   Any ratio in either direction, with late synchronizers, for all
+          eight port checks and the three bound checks. The bridge bench passes at core_clk
           909 ps, 16 ns and 40 ns against pclk 10 ns, and 909 ps against
           pclk 50 ns.
   source  Run records of the crossing proofs and of the bridge bench

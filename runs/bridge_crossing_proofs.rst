@@ -154,11 +154,12 @@ performed before the first full core reset, which these checks do not judge.
 4.2 Release 1.2
 ---------------
 
-The first table gives the proofs of the patched bridge at commit e83e618.
+The first table gives the PDR runs of the patched bridge at commit e83e618.
 The task any_ratio ran all eleven checks at once and was stopped after
 38 minutes with five decided, after which each open port check got its own
 task with the same assumptions. The three bound checks are decided in every
-task. A timeout is a miss.
+task. A timeout is a miss. Section 4.4 decides the three open port checks
+and any_ratio by induction.
 
 =========================  =====  ==========  ==================================  ==========
 Task                       Clock  Power-up    Result                              Time
@@ -221,9 +222,81 @@ edges.
 -----------------
 
 ``make -f crossing.mk crossing_ci`` runs ABC's BMC on the same checks
-(rated clocks to 220 steps, any ratio to 44) and the three failing tasks to
-30 and 40 steps. Every task gave its expected result, in 1 min 48 s on one
-thread while four PDR tasks ran beside it.
+(rated clocks to 220 steps, any ratio to 44), the three failing tasks to
+30 and 40 steps, and the four induction tasks of section 4.4 (any_ratio,
+any_ratio_replayed, any_ratio_lost and any_ratio_wrong_read_data). CI runs
+it through ``make bridge-ci``. Every task gave its expected result, in
+2 min 40 s on one thread on the patched copy of the present patch, beside
+the 8-thread flow of run 15.
+
+4.4 Induction with Invariants
+-----------------------------
+
+``crossing_proof.sv`` holds about 120 invariants of the bridge, its
+synchronizers and the checker's own state, among them the edge counts of
+each domain after the other's power-up reset and the crossing values held
+while each side waits. ``read_verilog`` ignores ``bind``, so the tasks marked
+``invariants`` flatten the environment, expose its wires as ports and wrap
+it in ``crossing_proof.sv``, which adds no assumption. Each task proves its
+checks together with every invariant by k-induction (smtbmc with yices,
+depth 3), so nothing is assumed that another task has to prove. PDR with
+``scorr`` or ``dc2`` first, ``pdr -c``, and all invariants in one PDR
+property were each stopped after 10 to 20 minutes without converging.
+
+Every run was ``make -f crossing.mk BUILD/TASK.done`` in
+``tests/unit/control`` of the patched copy, on one thread beside the flow.
+
+=========================  =====  ==========  ==================================  ==========
+Task                       Clock  Power-up    Result                              Time
+=========================  =====  ==========  ==================================  ==========
+any_ratio                  any    both held   all eleven checks proved            about 1 s
+any_ratio_replayed         any    both held   proved                              about 2 s
+any_ratio_lost             any    both held   proved                              about 2 s
+any_ratio_wrong_read_data  any    both held   proved                              about 2 s
+invariant_covers           any    both held   marked read with read data 1 and    1 min 19 s
+                                              marked write reached (step 46)
+=========================  =====  ==========  ==================================  ==========
+
+Four copies of the bridge, each with one planted fault, were run against
+the invariants in scratch runs that are not part of the make target. Each
+made the induction fail, and the original tasks gave a counterexample for
+each, so the checks named in the table are not vacuous under the
+invariants.
+
+======================================================  ===============  ==========================
+Planted fault                                           Check            Counterexample
+======================================================  ===============  ==========================
+acknowledge never toggles on an answer                  replayed         PDR, step 50
+reply sent without waiting for the acknowledge          lost             PDR, step 38
+read data taken one cycle early                         wrong_read_data  BMC, step 46
+one copy edge instead of two                            error_performed  PDR, step 60
+======================================================  ===============  ==========================
+
+The one-copy fault passes the three single-check induction tasks and fails
+any_ratio, which shows that the second copy edge is needed. The planted
+bridges of section 4.2 also fail any_ratio. The rated task, under the
+weaker rated rule, was not rerun, and its five port checks stay undecided.
+
+4.5 Whole Target
+----------------
+
+Run 15 (``runs/flow_run15.rst``) ran ``make bridge-proofs`` at the start of
+``make signoff`` from a clean checkout of commit 87235a4, on five jobs
+beside the 8-thread flow, before the induction tasks existed. The target
+took 1 h 24 min (15:47 to 17:11). Every task gave its expected result
+except the four PDR tasks that timed out at 80 minutes: any_ratio_replayed,
+any_ratio_lost, any_ratio_wrong_read_data and rated. The first three are
+now induction tasks, so rated alone sets the target's time.
+
+.. code-block:: text
+
+   any_ratio_wrong_fields     DONE (PASS, rc=0)     2 min 55 s
+   any_ratio_error_performed  DONE (PASS, rc=0)     4 min 4 s
+   any_ratio_performed_late   DONE (PASS, rc=0)     17 min 23 s
+   any_ratio_lost             DONE (TIMEOUT, rc=8)  1 h 20 min
+   any_ratio_replayed         DONE (TIMEOUT, rc=8)  1 h 20 min
+   any_ratio_wrong_read_data  DONE (TIMEOUT, rc=8)  1 h 20 min
+   rated                      DONE (TIMEOUT, rc=8)  1 h 20 min
 
 5. Draft Faults
 ===============
@@ -270,12 +343,12 @@ any                  both held   not run                         no failure to s
 
 The rule for which the checks were run at any clock ratio asserts both
 reset inputs from power-up until ``presetn`` has been seen low on four pclk
-edges and ``core_rst_n`` on four core_clk edges. Under it PDR proved five of
-the eight port checks and the three bound checks for any ratio of the two
-clocks, unbounded. replayed, lost and wrong_read_data are undecided after
-80 minutes each, so the rule and the ratio range are not yet proved for
-them. BMC found no failure of any check to step 44 at any ratio and to step
-220 at the rated clocks.
+edges and ``core_rst_n`` on four core_clk edges. Either may then be released
+first. Under it the eight port checks and the three bound checks are proved
+for any ratio of the two clocks, unbounded: five by PDR (section 4.2) and
+all eleven by induction in any_ratio (section 4.4). Release 1.1's order, in
+which the core reset outlasts four pclk cycles of ``presetn``, is therefore
+not needed, and no spacing of core resets is needed.
 
 Each half of the rule is needed. With only the release 1.1 rule, the pclk
 side leaves reset while the core still shows its power-up live flag. It
@@ -300,10 +373,26 @@ first pclk edge of ``presetn``) is proved for three port checks only.
   is not a failure. The bridge benches (``make -C tests/unit/control bridge
   bridge_jitter``, seeds 1 to 8) pass on the final bridge.
 * Accesses performed before the first full core reset are not judged.
-* replayed, lost and wrong_read_data are undecided for the patched bridge
-  at any ratio, and five port checks are undecided at the rated clocks
-  under the weaker rule. They are the next proofs to run, with longer time
-  or with helper invariants.
-* The make target ``crossing`` was not run as a whole. Its tasks were run
-  one by one with the times above, about 6 h on one thread in all
-  with every PDR task at its timeout.
+* Five port checks are undecided at the rated clocks under the weaker
+  rated rule (task rated). The invariants of section 4.4 assume the
+  both-held rule, and were not carried over to it.
+* ``ci_any_ratio`` (BMC to step 44) cannot reach a failure of lost or
+  wrong_read_data, because the first completed marked access comes at
+  step 46. The induction tasks in ``crossing_ci`` cover those checks.
+* When a reset input is asserted on the same step as a clock edge,
+  ``crossing_env.sv`` counts that edge while the reset synchronizer still
+  samples the old level, so after power-up ``core_judged`` and
+  ``apb_judged`` can be set one edge before the logic is reset. Under the
+  both-held rule both resets are low from step 0, and the invariants allow
+  for the offset. The environment is unchanged.
+* The live flag and the echo can resolve a cycle apart, so the pclk side
+  can see the new echo with an old, low live flag and change its align
+  toggle once more than the bridge's comment says. The proofs cover this
+  extra round.
+* The ECO's four-state reset check still applies release 1.1's power-up
+  order to netlists. Without it (``eco/check_reset_x.sh
+  --power-up-rule=never`` on run 14's synthesized netlist) the core
+  outputs read X from 13.65 ns, because gate-level simulation holds the
+  pclk side's flops at X until ``presetn`` has passed its synchronizer,
+  and the core side samples them. The proofs start from any value of
+  those flops.

@@ -212,7 +212,7 @@ of memory on 8 threads. `make clock-path` compares the stages of named
 clock paths between the placement estimate and extraction. `LANES` defaults to the top's parameter (4).
 
 Tools: the installed `signoff` command (the project's sign-off, required),
-Yosys with read_slang, SymbiYosys, OpenROAD, OpenSTA, Verilator, Icarus
+Yosys with read_slang, SymbiYosys with the Yices solver, OpenROAD, OpenSTA, Verilator, Icarus
 Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The kit
 set-up script `flow/kit_setup.sh` builds the macro set under `build/kit`
 without `fakeram_256x128`, which the SRAM release withdraws.
