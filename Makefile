@@ -181,7 +181,7 @@ signoff:
 	  $(MAKE) signoff-eco12 || status=1; \
 	  wait $$proofs || status=1; \
 	  echo "Bridge proofs ($(LOGS)/bridge_proofs.log):"; \
-	  grep -E '^(PASS|FAIL|DONE|summary)' $(LOGS)/bridge_proofs.log; \
+	  grep -E '\] DONE \(' $(LOGS)/bridge_proofs.log; \
 	  exit $$status
 
 # The README's picture, from the newest database there is: the signed-off

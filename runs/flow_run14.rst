@@ -161,8 +161,9 @@ and ``irq_core`` among them.
      rerouted              378
 
 The bridge's own checks: the patched RTL passes the sign-off's bench (15
-runs), coverage and mutants (one survivor, in the mode select, as in
-release 1.1). The project's own checks on the ECO database passed: floorplan
+runs), coverage and mutants. The mutants check passed at 28 of 30 caught,
+and both survivors lie in the new bridge, which the sign-off's bench does
+not reach (section 6). The project's own checks on the ECO database passed: floorplan
 and scan (chains 756 to 755 and 98 on pclk), scan shift of 16 chains,
 strip read depth, Vt mix (2.41%), the ECO's four-state reset check on the
 patched RTL, its synthesized netlist and the routed netlist, and the view
@@ -185,3 +186,36 @@ run 14's database (``DB=build/fbc_eco12/6_final.odb``).
   build/signoff_release14`` on run 14's database read SIGNOFF PASS with 30
   checks passed and the record check at 21 of 21. It does not replace the
   clean-checkout run above.
+
+6. Surviving Mutants of the New Bridge
+======================================
+
+The sign-off's draw (``--record`` run and run 15 alike) leaves two mutants
+of the new bridge alive. Each was applied by hand to a copy of the patched
+RTL and run against the crossing proofs and the bridge bench
+(``make bridge_jitter SEEDS="1 2"`` and ``make bridge SEEDS="1 2"`` in
+``tests/unit/control``).
+
+=====================================  ==================================  ==================================
+Mutant                                 Crossing proofs                     Bridge bench
+=====================================  ==================================  ==================================
+0: ``copy_again_q`` inverted in        ci_any_ratio fails at step 31       fails at core_clk 16 ns (90 and
+``realign | copy_again_q``             (copy_between_access)               104 errors, seeds 1 and 2)
+28: ``align_q`` inverted where a       any_ratio proves every check        passes at every ratio
+core reset ends a pending access
+=====================================  ==================================  ==================================
+
+Mutant 0 is caught by the bounded crossing check that CI runs and by the
+bridge bench. The sign-off's top-level bench has no core reset during an
+APB access with a slow core clock, so it does not reach it.
+
+Mutant 28 drops the align toggle when a core reset ends a pending access.
+The pclk side then realigns one round later, when it sees the live flag
+low with the echo equal to its toggle, so no port check fails. The bridge
+bench shows the delay: at 909 ps against 10 ns, seed 1 gave 3,577 error
+replies against 3,393, and at 16 ns the latest error after a core reset
+came 38 pclk cycles after it against 34. No test bounds the time from a
+core reset to the first OKAY reply, so this mutant survives every test of
+the project. It stays a listed miss until such a bound is added to the
+bridge bench.
+

@@ -68,4 +68,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 13     ed77dee     sign-off     +8.7       0.0        +1.6      n/a       0      70,093      flow_run13.rst
 14     55e3697     bridge ECO   +8.6       0.0        +10.0     n/a       0      70,087      flow_run14.rst
 14     55e3697     sign-off     +8.6       0.0        +2.1      n/a       0      70,087      flow_run14.rst
+15     87235a4     sign-off     +8.7       0.0        +1.6      n/a       0      70,093      flow_run15.rst
+15     87235a4     bridge ECO,  +8.6       0.0        +2.1      n/a       0      70,087      flow_run15.rst
+                   sign-off
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

@@ -9,10 +9,11 @@ AXI4 master), intra or raw, and writes payload and per-tile headers over a
 the camera table. The block is one flat level, `fbc`, on ASAP7 at 1.1 GHz,
 with fourteen `fakeram_256x64` macros and full scan.
 
-![Run 13 after its ECO: placement density, macros, M4 and M5 wiring and north pins](runs/layout.png)
+![Release 1.2, run 14's bridge ECO database: placement density, macros, M4 and M5 wiring and north pins](runs/layout_run14.png)
 
-The picture is written by `make picture` (flow/picture.tcl), here from run
-13's database after its ECO, the released layout.
+The picture is written by flow/picture.tcl (`make picture` for the flow's
+own databases), here from run 14's bridge ECO database, which run 15
+rebuilt exactly: the released layout of release 1.2.
 
 ## Targets and results
 
@@ -49,7 +50,7 @@ the ECO and everything after it (59 min). Sign-off figures come from
 | Coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage, run 13 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20, one more in each draw proved equivalent by the sign-off | sign-off mutants, run 13 |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | sign-off, run 13 |
-| `make signoff` time | 4.5 h (closure aim) | 2 h 17 min from a clean checkout and an empty build folder | run 12 |
+| `make signoff` time | 4.5 h (closure aim) | 4 h 11 min for both releases and the bridge proofs, from a clean checkout and an empty build folder (release 1.1 alone: 2 h 17 min, run 12) | run 15 |
 
 The synthesized count is the flow's sum over the units, and the
 sign-off's `synth_cells` (63,594) counts the flattened netlist, in which
@@ -63,14 +64,20 @@ antenna, rebuilt, levels and faults do not apply).
 
 ## Status
 
-Release 1.1 is declared by this README. It is the ECO database of run 13
-(`build/fbc_eco/6_final.odb` and its GDS), signed off by the release run
-above. Release 1.0 was run 11's database, and run 12 rebuilt it exactly
-from a clean checkout: every stage gave the same figures and the
-sign-off the same 19 recorded figures. `make views` builds the hand-off
-views from the released database, and `make link-views` linked them at
-SS, TT and FF within run 13 (70,107 instances, 950 ports). signoff/pending
-is empty.
+Release 1.2 is declared by this README. It is the bridge ECO database of
+run 15 (`build/fbc_eco12/6_final.odb` and its GDS), made from a clean
+checkout of commit 87235a4 in 4 h 11 min and signed off by the release run
+above, and equal in every recorded figure to run 14's. `make bridge-eco`
+builds it from release 1.1's database, and its hand-off views are in
+`build/fbc_eco12/views`, linked at SS, TT and FF within run 15 (70,101
+instances, 950 ports). The integration notes, section 10, list the changes
+since release 1.1 (`make handoff-delta`).
+
+Release 1.1 stays buildable from the same checkout: run 15 rebuilt it
+exactly on the way, with SIGNOFF PASS and every recorded figure equal. It
+is the ECO database of run 13 (`build/fbc_eco/6_final.odb`). Release 1.0
+was run 11's database, and run 12 rebuilt it exactly from a clean
+checkout. signoff/pending is empty.
 
 Known weaknesses, each also in the run records or the design review:
 
@@ -79,46 +86,36 @@ Known weaknesses, each also in the run records or the design review:
   4.5-hour aim is met on this machine only; run 11 took about 5 hours. The
   detailed route is still the longest stage (59 min at 29.8 GB), and its
   first three iterations take most of it, on about 14,000 M2 violations
-  after iteration 0 that were not traced to cells or areas.
+  after iteration 0 that were not traced to cells or areas. Run 15, both
+  releases beside five proof jobs, took 4 h 11 min, 19 minutes inside the
+  aim, with a detailed route of 73 min.
 * Port register skew is within the tree's 30 ps aim at TT and FF but not
-  at SS (38.2 ps). The cause is the clock tree stage's placement estimate,
+  at SS (38.1 ps in release 1.2, 38.2 ps in 1.1). The cause is the clock tree stage's placement estimate,
   which reads a clock gate driving a long wire up to 43 ps slower than
   extraction (the writer's gate, `runs/flow_run12.rst`). The ECO delays
   early groups and takes tree delay buffers out above late ones, but it
   strings buffers only on single registers beyond 44 ps, so the last flop
-  of scan chain 11 stays 38.2 ps early.
-* Hold is met by 1.6 ps in shift mode at FF, on a `scan_in[13]` input
-  path, which sign-off reads at least 8.4 ps worse than the ECO's own
+  of scan chain 11 stays 38.1 ps early.
+* Hold is met by 2.1 ps in shift mode at FF (1.6 ps in release 1.1), on a
+  `scan_in[13]` input path, which sign-off reads at least 8.4 ps worse than the ECO's own
   estimate. That gap was not traced.
-* With synchronizers whose first stage may resolve a cycle late, the APB
-  bridge can start a register access that no APB master made, after a burst
-  of core resets less than one pclk cycle apart. The access carries the
-  fields of the last access that the pclk side took. In another trace of
-  such a burst, a core reset that ends while a resync is finishing lets the
-  bridge perform a write and then answer it with `pslverr`
-  (`runs/bridge_late_sync.rst`, solver traces at the rated clocks). Whether
-  a completed access can be performed twice or lost with such synchronizers
-  was not decided. With synchronizers that resolve in exactly two cycles, a
-  proof for every pclk no faster than core_clk, the rated clocks among
-  them, shows every access performed once and answered correctly. The
-  specification's reset rules do not exclude either case. The RTL is
-  unchanged.
-* The four-state reset check passes on the synthesized netlist only with the
-  power-up rule of the specification (the core reset outlasting four pclk
-  cycles of `presetn`). A shorter power-up core reset lets the APB bridge's
-  core side sample unreset pclk flip-flops.
-* Two mutants survive the sign-off, one in each draw, and the
-  project's own reasoning holds both equivalent. `rs_delta_sum[2]` inverted
-  against 31 in the mode select is equivalent by reasoning, as in run 7.
-  `core_state_q == CORE_RUN` stuck at 1 in the APB bridge's acknowledge
-  load condition is shown equivalent at the ports by the resync proof of
-  the control unit tests while core_clk runs at least as fast as pclk
-  (`runs/mutant_bridge_ack.rst`); a bench of the bridge alone performed
-  accesses twice with core_clk at 16 ns or slower against pclk at 10 ns.
-  The sign-off's own proof decided `held_load` stuck at 0 in the tile
-  former as equivalent, which the held proof of the port unit tests
-  confirms (`runs/mutant_held_load.rst`). That proof also shows that the
-  tile former's held path never acts in the block.
+* Release 1.2's bridge: the rated task (rated clocks under a weaker
+  power-up rule than the integration notes give) leaves five port checks
+  undecided at 80 minutes. The ECO's four-state reset check still applies
+  release 1.1's power-up order to netlists, because gate-level simulation
+  holds the pclk flops at X until `presetn` has passed its synchronizer;
+  without the order it reads X on core outputs from 13.65 ns. The proofs
+  start from any value of those flops (`runs/bridge_crossing_proofs.rst`,
+  section 7).
+* Two mutants of the new bridge survive the sign-off's draw (28 of 30
+  caught). `copy_again_q` inverted in the copy condition is caught by the
+  bounded crossing check in CI and by the bridge bench at 16 ns. `align_q`
+  inverted where a core reset ends a pending access survives every test:
+  it only delays the realignment by one round, and no test bounds the time
+  from a core reset to the first OKAY reply (`runs/flow_run14.rst`,
+  section 6). The mode select's `rs_delta_sum[2]` mutant and the tile
+  former's `held_load` mutant are proved equivalent by the sign-off, as in
+  release 1.1 (`runs/mutant_held_load.rst`).
 * The ECO takes the tree's non-default spacing rule off the clock nets
   before its route; a clock net that it reroutes gets the default rule.
 * The flow repairs hold at FF alone, and the ECO mends SS and TT on the
@@ -126,7 +123,7 @@ Known weaknesses, each also in the run records or the design review:
   ECO). The flow's hold margins at global route (17 ps on data pins, 10 ps
   on scan-in hops) cover the 1st percentile of run 12's estimate gap (12.8
   and 6.4 ps, `runs/estimate_gap_run12.txt`).
-* The cell count is 70,093 routed against the plan's first estimate of
+* The cell count is 70,087 routed (70,093 in release 1.1) against the plan's first estimate of
   about 50,000 at four lanes, the fewest that the block allows
   (`runs/lanes.rst`); the specification now plans 70,000.
 
@@ -149,30 +146,56 @@ a frozen table against release 1.1 and its own goals on the size of the
 change. `make signoff` starts the bridge proofs, signs off release 1.1, then
 makes and signs off the ECO.
 
-Run 14 (`runs/flow_run14.rst`) made the ECO from a copy of run 13's build
-folder in 56 min, and `signoff run signoff/fbc_eco12.toml --record` read
-SIGNOFF PASS with 29 checks passed. The release run on the same database,
-`signoff run signoff/fbc_eco12.toml --release --out build/signoff_release14`,
-read SIGNOFF PASS with 30 checks passed and the record check at 21 of 21.
-The table compares run 14 with release 1.1.
+Run 15 (`runs/flow_run15.rst`) was one `make signoff SIGNOFF_ARGS=--record
+NUM_CORES=8` from a clean checkout of commit 87235a4 into an empty build
+folder. It signed off both releases in 4 h 11 min with a peak of 34.5 GB:
+SIGNOFF PASS with 28 checks passed on `signoff/fbc.toml` and with 29 on
+`signoff/fbc_eco12.toml`, and every recorded figure equal to
+`runs/signoff.csv`. Every stage gave the figures of run 13 for release 1.1
+and of run 14 (`runs/flow_run14.rst`), which made the ECO from a copy of run
+13's build folder, for release 1.2. The release run on that database in the same checkout, `signoff run
+signoff/fbc_eco12.toml --release --out build/signoff_release15`, read
+SIGNOFF PASS with 30 checks passed and the record check at 21 of 21
+figures, in 17 min. `make` itself ended with status 2, because four PDR
+tasks of the bridge proofs timed out at 80 minutes in that run. Three of
+them are now proved by induction, and the fourth (rated, under a weaker
+power-up rule that the integration notes do not use) stays undecided. The
+table compares release 1.2 with release 1.1.
 
-| Item | Release 1.1 | Run 14 |
+| Item | Release 1.1 | Release 1.2 (runs 14 and 15) |
 |---|---|---|
 | Setup at SS | +8.7 ps | +8.6 ps |
-| Hold, func / shift, at FF | +3.6 / +1.6 ps | +4.1 / +2.1 ps |
+| Hold, func, SS / TT / FF | +24.3 / +13.9 / +3.6 ps | +22.9 / +12.6 / +4.1 ps |
+| Hold, shift, SS / TT / FF | +22.3 / +11.9 / +1.6 ps | +20.9 / +10.6 / +2.1 ps |
 | Port register skew at SS | 38.2 ps | 38.1 ps |
 | Clock-pin slew at TT | 46.0 ps | 52.5 ps |
 | Static IR drop, VDD | 1.49% | 1.50% |
+| DRC, routing, LVS | clean | clean |
+| SLVT share | 2.41% | 2.41% |
 | Cells added / removed / moved | | 618 / 624 / 0 |
 
-Release 1.2 is not declared yet: the clean-checkout `make signoff` of both
-releases, which gives its time, has not run. Of release 1.1's four bridge
-weaknesses, the proofs of the crossing (`runs/bridge_crossing_proofs.rst`)
-close the access that no master made and the write answered with `pslverr`.
-Replay at slow core clocks passes the bridge bench at every ratio
-(`runs/bridge_bench_eco.rst`), but its proof is undecided, as are loss and
-read data, so the core-reset spacing rule stays. The power-up rule stays,
-because the proof fails without it.
+Hold at SS and TT is 1.3 to 1.4 ps smaller because the port budget's
+reference register moved with a 0.1 ps change of the mean clock arrival,
+on input paths whose cells and wires are unchanged. The clock-pin slew is
+worst on a pclk leaf that lost bridge registers and was rerouted with the
+default rule (run 14's record, section 4).
+
+Release 1.1's four bridge weaknesses are closed by the crossing proofs
+(`runs/bridge_crossing_proofs.rst`), at any ratio of core_clk to pclk, with
+synchronizers whose first stage may resolve a cycle late:
+
+| Weakness of release 1.1 | Closed by |
+|---|---|
+| A burst of core resets starts an access that no master made | performed_unissued and wrong_fields proved (tasks any_ratio and any_ratio_wrong_fields) |
+| A write performed and answered with `pslverr` | any_ratio_error_performed proved |
+| The power-up order of the two resets | any_ratio proves every check with both resets asserted from power-up and either released first |
+| Replay with a slow core clock | any_ratio_replayed proved, bridge bench at every ratio |
+
+The integration notes therefore drop the core-reset spacing rule and the
+power-up order. Both resets must still be asserted from power-up, and the
+proof fails without that. The induction proofs came after run 15's commit
+(commit abe81cb). Their patch changes only the proof files, so run 15's
+ECO, sign-off inputs and figures stand for them too.
 
 ## Building and testing
 
