@@ -235,3 +235,9 @@ a minor one breaks a figure or a margin of the plan.
 |     | performed twice.                           |          | is proved at any ratio.                    | runs; release_slow_core fails  |
 |     |                                            |          |                                            | at step 88                     |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 38  | Release 1.2: mutant align_q inverted where | minor    | Open. No test bounds the time from a core  | Run 14 record, section 6;      |
+|     | a core reset ends a pending access         |          | reset to the first OKAY reply. Such a      | bridge bench counts with the   |
+|     | survives the sign-off, the proofs and the  |          | bound in the bridge bench is the test to   | mutant                         |
+|     | bridge bench. It delays the realignment by |          | add.                                       |                                |
+|     | one round.                                 |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
