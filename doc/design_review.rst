@@ -235,9 +235,12 @@ a minor one breaks a figure or a margin of the plan.
 |     | performed twice.                           |          | is proved at any ratio.                    | runs; release_slow_core fails  |
 |     |                                            |          |                                            | at step 88                     |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 38  | Release 1.2: mutant align_q inverted where | minor    | Open. No test bounds the time from a core  | Run 14 record, section 6;      |
-|     | a core reset ends a pending access         |          | reset to the first OKAY reply. Such a      | bridge bench counts with the   |
-|     | survives the sign-off, the proofs and the  |          | bound in the bridge bench is the test to   | mutant                         |
-|     | bridge bench. It delays the realignment by |          | add.                                       |                                |
-|     | one round.                                 |          |                                            |                                |
+| 38  | Release 1.2: mutant align_q inverted where | minor    | Closed. The specification (section 3.3.1)  | Run 14 record, section 6: with |
+|     | a core reset ends a pending access         |          | now states that the align toggle changes   | the mutant both bridge benches |
+|     | survives the sign-off, the proofs and the  |          | at the edge at which a pending access ends | fail every run and             |
+|     | bridge bench. It delays the realignment by |          | with pslverr. realign_check.sv checks that | ci_any_ratio fails at step 28; |
+|     | one pclk cycle.                            |          | in both bridge benches and in every        | any_ratio proves the check     |
+|     |                                            |          | crossing proof task. The sign-off's draw   |                                |
+|     |                                            |          | still lists the mutant, since its          |                                |
+|     |                                            |          | top-level bench does not bind the check.   |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

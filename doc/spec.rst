@@ -162,17 +162,21 @@ toggle and a live flag. None of the toggles or the echo is reset, and each
 changes only once the other side has answered its last change. The live flag
 is cleared by a core reset.
 
-To align, the pclk side changes its align toggle and holds the request
-toggle still. The core, between accesses, copies the request toggle into its
+To align, the pclk side changes its align toggle and holds the request toggle
+still. The core, between accesses, copies the request toggle into its
 acknowledge on two edges, because the request can resolve a cycle after the
 align toggle that follows it. It then sets the live flag and echoes the align
-toggle, in that order. The pclk side takes new accesses once it sees the
-live flag, the echo equal to its align toggle and the acknowledge equal to
-its request. A core reset clears the live flag. The pclk side then ends a
-pending access with ``pslverr``, answers later accesses at once with
-``pslverr`` and changes its align toggle again once the core has echoed the
-last one. After an APB reset the pclk side resumes the alignment without a
-toggle of its own, because one made before the reset may still be on its way.
+toggle, in that order. The pclk side takes new accesses once it sees the live
+flag, the echo equal to its align toggle and the acknowledge equal to its
+request. A core reset clears the live flag. The pclk side then ends a pending
+access with ``pslverr``, answers later accesses at once with ``pslverr`` and
+changes its align toggle again once the core has echoed the last one. An
+access is pending only while the core has echoed the last align toggle, so the
+toggle changes at the edge at which a pending access ends with ``pslverr``,
+and the realignment after a core reset in an access starts as early as after
+one between accesses. After an APB reset the pclk side resumes the alignment
+without a toggle of its own, because one made before the reset may still be on
+its way.
 
 With this crossing the power-up order of section 3.2 is not needed. Both
 resets must be asserted from power-up, each for at least four cycles of its

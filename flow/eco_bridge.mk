@@ -150,9 +150,11 @@ PROOF_JOBS ?= 5
 bridge-proofs: eco-src
 	$(MAKE) -C $(ECO_SRC)/tests/unit/control -f crossing.mk -k -j $(PROOF_JOBS) crossing
 
-# The same properties bounded, and the ECO configuration's sources, for CI
+# The same properties bounded, the patched bridge's benches on two seeds at
+# each clock ratio, and the ECO configuration's sources, for CI
 bridge-ci: eco-src
 	$(MAKE) -C $(ECO_SRC)/tests/unit/control -f crossing.mk crossing_ci
+	$(MAKE) -C $(ECO_SRC)/tests/unit/control lint bridge bridge_jitter SEEDS="1 2"
 	signoff run signoff/fbc_eco12.toml --only lock,design --out build/ci/eco12
 
 # ------------------------------------------------------------------------------

@@ -103,6 +103,15 @@ reset completes normally, an APB reset alone makes no core access, an
 access in the first cycle after a long core reset gets its error without a
 wait state, and ``irq`` rises, falls and returns within 3 pclk cycles.
 
+Both targets also bind ``realign_check.sv`` into the bridge. It reads the
+bridge's own state, and follows section 3.3.1 of the specification: an
+access is pending only while the core has echoed the last align toggle, so
+the align toggle changes at the edge at which a pending access ends with
+``pslverr``. It counts those endings between pclk edges, and the bench
+fails a run in which one came without the toggle or none came at all. It
+names release 1.2's signals, so ``bridge_release`` builds without it. The
+same module is an assertion in the crossing proofs.
+
 Two allowances are the bench's own. The core logic resets one core_clk
 edge after ``core_rst_n`` falls and the pclk side sees that through a
 synchronizer, so the error reply without wait states is required only from
@@ -121,7 +130,9 @@ which no seed passed with each power-up order.
 Every run of both bridges that reached its end reached every case class.
 The table gives the counts of seed 1 of ``bridge_jitter`` on the ECO
 bridge at each ratio (core_clk over pclk, in ns). Seed 1 releases the core
-reset first. The access time applies only at the 909 ps core_clk.
+reset first. The access time applies only at the 909 ps core_clk. The last
+row, from the realignment check, came from the run with that check
+(eco-integrate commit 8fd7895), whose other counts equal the rows above.
 
 ==============================================   ======  ======  ======  ======
 Case class                                       0.909   16      40      0.909
@@ -150,6 +161,7 @@ accesses                                         10,621  10,710  10,880  10,623
 accesses held to the access time                  3,762                   3,931
 longest of those, pclk cycles                         8                       7
 latest error after a core reset, pclk cycles         11      34      43      11
+pending accesses ended with pslverr                 872     652     501     828
 ==============================================   ======  ======  ======  ======
 
 4. Results
@@ -159,7 +171,10 @@ Both benches ran seeds 1 to 8 at every ratio on each bridge. The ECO
 bridge was run with ``make -C tests/unit/control bridge bridge_jitter``,
 and release 1.1's bridge, taken from the release commit, with ``make -C
 tests/unit/control bridge_release``. A seed takes 1 to 4 s. The table gives
-``pass`` or the number of failed checks of each run.
+``pass`` or the number of failed checks of each run. With the realignment
+check (eco-integrate commit 8fd7895) the ECO bridge passed all 64 runs
+again, in 1 min 51 s for both targets; the bridge with mutant 28 failed
+every run of both targets on seeds 1 and 2 (run 14 record, section 6).
 
 =======  ========  ============  ====  ====  ====  ====  ====  ====  ====  ====
 Bridge   Bench     core / pclk   1     2     3     4     5     6     7     8

@@ -81,7 +81,9 @@ both held           both asserted until ``presetn`` has been seen low on four
 
 The eight port checks are those of the late-synchronizer record of release
 1.1. Three checks of ``crossing_check.sv`` are bound into the bridge and
-are judged from the first core reset. The table lists them.
+are judged from the first core reset. A fourth bound check,
+realign_with_error in ``realign_check.sv``, was added after the runs of
+sections 4.2 to 4.5 (section 4.6). The table lists them.
 
 =========================  ====================================================
 Check                      Fails when
@@ -106,6 +108,8 @@ copy_between_access        a copy is made during an access or before a
                            performed access is answered
 align_during_access        the echo changes or the live flag rises during an
                            access
+realign_with_error         a pending access ends with ``pslverr`` at a pclk
+                           edge at which the align toggle does not change
 resync_between_accesses    the release 1.1 resync request reaches the core
                            during an access (release 1.1 only)
 =========================  ====================================================
@@ -297,6 +301,44 @@ now induction tasks, so rated alone sets the target's time.
    any_ratio_replayed         DONE (TIMEOUT, rc=8)  1 h 20 min
    any_ratio_wrong_read_data  DONE (TIMEOUT, rc=8)  1 h 20 min
    rated                      DONE (TIMEOUT, rc=8)  1 h 20 min
+
+4.6 Realignment Check
+---------------------
+
+The sign-off's mutant 28 of release 1.2 (``align_q`` inverted where a core
+reset ends a pending access, run 14 record section 6) passed every task of
+sections 4.2 to 4.5: it changes the align toggle one pclk cycle later, in
+the align state, and no port check depends on that cycle. The check
+realign_with_error (``realign_check.sv``, eco-integrate commit 8fd7895)
+states the order of section 3.3.1 of the specification: the align toggle
+changes at the edge at which a pending access ends with ``pslverr``. The
+patched, planted and planted_ack scripts read it, so every task of the
+patched bridge judges it.
+
+The runs below were made on the patched copy of that commit, with
+``make -f crossing.mk`` and, for the mutant, with ``sby`` in a copy of the
+tree whose bridge carried the mutant.
+
+=========================  ========  ======================================  ==========
+Task                       Bridge    Result                                  Time
+=========================  ========  ======================================  ==========
+any_ratio                  patched   all twelve checks proved (induction)    about 1 s
+ci_any_ratio               patched   no failure to step 44                   46 s
+ci_planted_realign         planted   fails at step 31 (copy_between_access)  1 s
+invariant_covers           patched   passes                                  1 min 19 s
+ci_any_ratio               mutant    fails at step 28 (realign_with_error)   1 s
+any_ratio                  mutant    induction fails on realign_with_error   1 s
+=========================  ========  ======================================  ==========
+
+``make bridge-ci`` in the main tree, which also runs the patched bridge's
+benches on two seeds at each ratio (``runs/bridge_bench_eco.rst``), passed
+in 3 min 23 s with the check.
+
+A task rated_induction (the rated clocks and rule with the invariants of
+section 4.4) was tried in a scratch copy and failed its base case at step 1
+on the invariant apb_stage2, which holds only under the rule of any_ratio.
+The invariants were not adapted to the rated rule, so rated stays a PDR
+task and undecided.
 
 5. Draft Faults
 ===============

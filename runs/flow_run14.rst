@@ -194,15 +194,19 @@ The sign-off's draw (``--record`` run and run 15 alike) leaves two mutants
 of the new bridge alive. Each was applied by hand to a copy of the patched
 RTL and run against the crossing proofs and the bridge bench
 (``make bridge_jitter SEEDS="1 2"`` and ``make bridge SEEDS="1 2"`` in
-``tests/unit/control``).
+``tests/unit/control``). The table gives the results with the realignment
+check of ``realign_check.sv`` (patch at eco-integrate commit 8fd7895);
+before it, mutant 28 passed every proof and bench.
 
 =====================================  ==================================  ==================================
 Mutant                                 Crossing proofs                     Bridge bench
 =====================================  ==================================  ==================================
 0: ``copy_again_q`` inverted in        ci_any_ratio fails at step 31       fails at core_clk 16 ns (90 and
 ``realign | copy_again_q``             (copy_between_access)               104 errors, seeds 1 and 2)
-28: ``align_q`` inverted where a       any_ratio proves every check        passes at every ratio
-core reset ends a pending access
+28: ``align_q`` inverted where a       ci_any_ratio fails at step 28       both benches fail every run at
+core reset ends a pending access       (realign_with_error); any_ratio's   every ratio, seeds 1 and 2 (497
+                                       induction fails on the same check   to 834 pending accesses ended
+                                                                           without an align toggle a run)
 =====================================  ==================================  ==================================
 
 Mutant 0 is caught by the bounded crossing check that CI runs and by the
@@ -210,12 +214,24 @@ bridge bench. The sign-off's top-level bench has no core reset during an
 APB access with a slow core clock, so it does not reach it.
 
 Mutant 28 drops the align toggle when a core reset ends a pending access.
-The pclk side then realigns one round later, when it sees the live flag
-low with the echo equal to its toggle, so no port check fails. The bridge
-bench shows the delay: at 909 ps against 10 ns, seed 1 gave 3,577 error
-replies against 3,393, and at 16 ns the latest error after a core reset
-came 38 pclk cycles after it against 34. No test bounds the time from a
-core reset to the first OKAY reply, so this mutant survives every test of
-the project. It stays a listed miss until such a bound is added to the
-bridge bench.
+The pclk side then changes the toggle one pclk cycle later, in its align
+state, where it sees the live flag low with the echo equal to its toggle,
+so no port check fails. The bridge bench showed the delay before the new
+check: at 909 ps against 10 ns, seed 1 gave 3,577 error replies against
+3,393, and at 16 ns the latest error after a core reset came 38 pclk
+cycles after it against 34. A bound on the time from a core reset to the
+first OKAY reply does not catch it: by the reading of the RTL, an access
+whose acknowledge was seen just before the reset reaches the align state
+two cycles later than a pending one, so the mutant's extra cycle stays
+within the longest case.
+
+The new check states the specification's order (section 3.3.1): an access
+is pending only while the core has echoed the last align toggle, so the
+toggle changes at the edge at which a pending access ends with
+``pslverr``. ``realign_check.sv`` is bound into the bridge in both bridge
+benches, which count such endings and fail on any without the toggle, and
+in every crossing proof task of the patched bridge, where it is the
+assertion realign_with_error. The sign-off's own draw still lists mutant
+28 as a survivor, because the sign-off runs the top-level bench, which
+does not bind the check.
 

@@ -108,14 +108,16 @@ Known weaknesses, each also in the run records or the design review:
   start from any value of those flops (`runs/bridge_crossing_proofs.rst`,
   section 7).
 * Two mutants of the new bridge survive the sign-off's draw (28 of 30
-  caught). `copy_again_q` inverted in the copy condition is caught by the
-  bounded crossing check in CI and by the bridge bench at 16 ns. `align_q`
-  inverted where a core reset ends a pending access survives every test:
-  it only delays the realignment by one round, and no test bounds the time
-  from a core reset to the first OKAY reply (`runs/flow_run14.rst`,
-  section 6). The mode select's `rs_delta_sum[2]` mutant and the tile
-  former's `held_load` mutant are proved equivalent by the sign-off, as in
-  release 1.1 (`runs/mutant_held_load.rst`).
+  caught), whose top-level bench reaches neither. `copy_again_q` inverted
+  in the copy condition is caught by the bounded crossing check in CI and
+  by the bridge bench at 16 ns. `align_q` inverted where a core reset ends
+  a pending access delays the realignment by one pclk cycle and fails no
+  port check; the realignment check (`realign_check.sv`, specification
+  section 3.3.1) catches it in both bridge benches and at step 28 of the
+  bounded crossing check (`runs/flow_run14.rst`, section 6). The mode
+  select's `rs_delta_sum[2]` mutant and the tile former's `held_load`
+  mutant are proved equivalent by the sign-off, as in release 1.1
+  (`runs/mutant_held_load.rst`).
 * The ECO takes the tree's non-default spacing rule off the clock nets
   before its route; a clock net that it reroutes gets the default rule.
 * The flow repairs hold at FF alone, and the ECO mends SS and TT on the
@@ -194,8 +196,12 @@ synchronizers whose first stage may resolve a cycle late:
 The integration notes therefore drop the core-reset spacing rule and the
 power-up order. Both resets must still be asserted from power-up, and the
 proof fails without that. The induction proofs came after run 15's commit
-(commit abe81cb). Their patch changes only the proof files, so run 15's
-ECO, sign-off inputs and figures stand for them too.
+(commit abe81cb), and the realignment check of the bridge benches and
+proofs after that (`runs/bridge_crossing_proofs.rst`, section 4.6). Their
+patches change only the test and proof files, so run 15's ECO, sign-off
+inputs and figures stand for them too. `make bridge-ci`, part of the test
+command, runs the bounded crossing check, the four induction tasks and the
+patched bridge's two benches on two seeds at each clock ratio.
 
 ## Building and testing
 
