@@ -2,9 +2,9 @@
 .. flow_run13.rst  Run 13: ECO takes out a late group's delay buffer
 .. ===========================================================================
 
-===============================================
+================================================
 Run 13: Late Port Group Without Its Delay Buffer
-===============================================
+================================================
 
 1. Cause and change
 ===================

@@ -210,8 +210,10 @@ core reset ends a pending access       (realign_with_error); any_ratio's   every
 =====================================  ==================================  ==================================
 
 Mutant 0 is caught by the bounded crossing check that CI runs and by the
-bridge bench. The sign-off's top-level bench has no core reset during an
-APB access with a slow core clock, so it does not reach it.
+bridge bench. The sign-off's top-level bench ran only at the rated
+core_clk until commit 8dfff90, whose resets run ends with back-to-back
+register accesses at core_clk 16 ns; from that commit the sign-off's draw
+catches mutant 0 in that run (run 15 record, section 6).
 
 Mutant 28 drops the align toggle when a core reset ends a pending access.
 The pclk side then changes the toggle one pclk cycle later, in its align
@@ -232,6 +234,6 @@ toggle changes at the edge at which a pending access ends with
 benches, which count such endings and fail on any without the toggle, and
 in every crossing proof task of the patched bridge, where it is the
 assertion realign_with_error. The sign-off's own draw still lists mutant
-28 as a survivor, because the sign-off runs the top-level bench, which
-does not bind the check.
+28 as a survivor, because the sign-off runs the top-level bench, which may
+not reach inside the design and so cannot bind the check.
 

@@ -129,3 +129,46 @@ against run 14's 56 min, with its repair beside the CI run.
   record.
 * The induction tasks of the bridge proofs ran in CI and by hand (crossing
   proof record, section 4.4), not within this run.
+
+6. Later Bench, Signed Off on Run 15's Database
+===============================================
+
+Commit 8dfff90 changes the ECO's patch in its benches only: the top-level
+bench's resets run ends with back-to-back register writes and reads at
+core_clk 16 ns, slower than pclk, and the bridge benches and proofs gain
+the realignment check. The patched RTL equals run 15's, so no stage key
+changes. In a clean clone of 8dfff90 whose build folder was run 15's,
+after ``make eco-src``, three sign-off runs were made on run 15's ECO
+database. The first two ran side by side beside the bridge proofs target
+(seven jobs, then one); the third ran alone beside one proof job.
+
+.. code-block:: text
+
+   signoff run signoff/fbc_eco12.toml --out build/signoff_run16
+   signoff run signoff/fbc_eco12.toml --release --out build/signoff_release16
+   signoff run signoff/fbc_eco12.toml --only mutants --out build/signoff_mutants16
+
+==================  ==========================================  ===========
+Run                 Result                                      Time
+==================  ==========================================  ===========
+signoff_run16       SIGNOFF PASS, 30 passed, record 21 of 21    27 min 54 s
+signoff_release16   SIGNOFF PASS, 30 passed, record 21 of 21    27 min 27 s
+signoff_mutants16   mutants pass, 28 of 30 and 20 of 20 caught  2 min 35 s
+==================  ==========================================  ===========
+
+Every figure of the first two reports equals run 15's release run except
+the RTL simulation's time (2.399 and 3.111 s against 3.054 s). The bench,
+gate simulation and coverage pass with the new segment.
+
+The sign-off's draw now catches mutant 0 (``copy_again_q`` inverted in the
+copy condition): the resets run reads a register back wrong at core_clk
+16 ns. The count stays at 28 of 30, because mutant 8 (``rs_delta_sum[2]``
+inverted in the mode select), which run 15's sign-off proved equivalent,
+now counts as a survivor in all three runs. Its equivalence proof ran
+under the sign-off's limit of 20 CPU seconds: in run 15 it printed
+"Networks are equivalent" after 4.72 s of its last step, and in these runs
+it stopped after "Reached local conflict limit (500)" with no verdict. The
+RTL and the proof's command line are those of run 15. The cause of the
+difference was not traced. Mutant 28 survives as before; the top-level
+bench cannot reach inside the design, and the bridge benches and proofs
+catch it (run 14 record, section 6).

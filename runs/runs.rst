@@ -2,9 +2,9 @@
 .. runs.rst  Table of flow runs of the block
 .. ===========================================================================
 
-=======================
+========================
 Rudderfish-FBC Run Table
-=======================
+========================
 
 Every run is of the full design, with fourteen macros, scan and 909 ps on
 core_clk. Slack is at SS with 5% OCV (10% on the SRAM view) and 27 ps of
@@ -71,4 +71,6 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 15     87235a4     sign-off     +8.7       0.0        +1.6      n/a       0      70,093      flow_run15.rst
 15     87235a4     bridge ECO,  +8.6       0.0        +2.1      n/a       0      70,087      flow_run15.rst
                    sign-off
+15     8dfff90     sign-off,    +8.6       0.0        +2.1      n/a       0      70,087      flow_run15.rst,
+                   later bench                                                                 section 6
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

@@ -107,17 +107,22 @@ Known weaknesses, each also in the run records or the design review:
   without the order it reads X on core outputs from 13.65 ns. The proofs
   start from any value of those flops (`runs/bridge_crossing_proofs.rst`,
   section 7).
-* Two mutants of the new bridge survive the sign-off's draw (28 of 30
-  caught), whose top-level bench reaches neither. `copy_again_q` inverted
-  in the copy condition is caught by the bounded crossing check in CI and
-  by the bridge bench at 16 ns. `align_q` inverted where a core reset ends
-  a pending access delays the realignment by one pclk cycle and fails no
-  port check; the realignment check (`realign_check.sv`, specification
-  section 3.3.1) catches it in both bridge benches and at step 28 of the
-  bounded crossing check (`runs/flow_run14.rst`, section 6). The mode
-  select's `rs_delta_sum[2]` mutant and the tile former's `held_load`
-  mutant are proved equivalent by the sign-off, as in release 1.1
-  (`runs/mutant_held_load.rst`).
+* Release 1.2's sign-off draw catches 28 of 30 mutants against release
+  1.1's 29. `align_q` inverted where a core reset ends a pending access
+  delays the realignment by one pclk cycle and fails no port check or
+  bound of the specification, so the top-level bench, which may not reach
+  inside the design, does not catch it; the realignment check
+  (`realign_check.sv`, specification section 3.3.1) catches it in both
+  bridge benches and at step 28 of the bounded crossing check
+  (`runs/flow_run14.rst`, section 6). `copy_again_q` inverted in the copy
+  condition is caught by the bounded crossing check, the bridge bench at
+  16 ns and, from commit 8dfff90, the top-level bench's resets run. The
+  mode select's `rs_delta_sum[2]` mutant, which the sign-off proved
+  equivalent in release 1.1 and in run 15, was left undecided by its
+  equivalence proof within the sign-off's 20 CPU-second limit in the three
+  sign-off runs of 8dfff90, and so counts as a survivor there
+  (`runs/flow_run15.rst`, section 6). The tile former's `held_load` mutant
+  is proved equivalent, as in release 1.1 (`runs/mutant_held_load.rst`).
 * The ECO takes the tree's non-default spacing rule off the clock nets
   before its route; a clock net that it reroutes gets the default rule.
 * The flow repairs hold at FF alone, and the ECO mends SS and TT on the
@@ -161,8 +166,16 @@ SIGNOFF PASS with 30 checks passed and the record check at 21 of 21
 figures, in 17 min. `make` itself ended with status 2, because four PDR
 tasks of the bridge proofs timed out at 80 minutes in that run. Three of
 them are now proved by induction, and the fourth (rated, under a weaker
-power-up rule that the integration notes do not use) stays undecided. The
-table compares release 1.2 with release 1.1.
+power-up rule that the integration notes do not use) stays undecided.
+
+Commit 8dfff90 changes the patch's benches only (the realignment check of
+the bridge benches and proofs, and a segment of the top-level bench's
+resets run at core_clk 16 ns). Its patched RTL is run 15's, so no stage key
+moves. On run 15's database in a clean clone of that commit, `signoff run
+signoff/fbc_eco12.toml` and the release run each read SIGNOFF PASS with 30
+checks passed and the record at 21 of 21, with every figure equal to run
+15's (`runs/flow_run15.rst`, section 6). The table compares release 1.2
+with release 1.1.
 
 | Item | Release 1.1 | Release 1.2 (runs 14 and 15) |
 |---|---|---|
@@ -175,6 +188,7 @@ table compares release 1.2 with release 1.1.
 | DRC, routing, LVS | clean | clean |
 | SLVT share | 2.41% | 2.41% |
 | Cells added / removed / moved | | 618 / 624 / 0 |
+| Mutants caught, sign-off draw | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 |
 
 Hold at SS and TT is 1.3 to 1.4 ps smaller because the port budget's
 reference register moved with a 0.1 ps change of the mean clock arrival,
