@@ -450,7 +450,7 @@ the ECO changes or leaves open.
 |        |                              | late-synchronizer proof of   | core and APB resets of at    |                              |
 |        |                              | the 1.1 bridge.              | least four edges of their    |                              |
 |        |                              |                              | own clock, for all eight     |                              |
-|        |                              |                              | port checks and the three    |                              |
+|        |                              |                              | port checks and the four     |                              |
 |        |                              |                              | bound checks.                |                              |
 +--------+------------------------------+------------------------------+------------------------------+------------------------------+
 | Clocks | Crossing registers           | pclk: request toggle, resync | pclk: request toggle and     | APB bridge RTL of each       |
@@ -464,7 +464,7 @@ the ECO changes or leaves open.
 | Clocks | Clock ratio covered by the   | Every pclk no faster than    | Any ratio in either          | Run records of the crossing  |
 |        | bridge proof                 | core_clk, with synchronizers | direction, with late         | proofs and of the bridge     |
 |        |                              | that resolve in exactly two  | synchronizers, for all eight | bench                        |
-|        |                              | cycles.                      | port checks and the three    |                              |
+|        |                              | cycles.                      | port checks and the four     |                              |
 |        |                              |                              | bound checks. The bridge     |                              |
 |        |                              |                              | bench passes at core_clk 909 |                              |
 |        |                              |                              | ps, 16 ns and 40 ns against  |                              |

@@ -38,7 +38,7 @@ section Resets
           proof of the 1.1 bridge.
   after   None. The crossing proof covers every sequence of core and APB
           resets of at least four edges of their own clock, for all eight
-          port checks and the three bound checks.
+          port checks and the four bound checks.
   source  Run record of the crossing proofs of the APB bridge
 
 section Clocks
@@ -55,7 +55,7 @@ section Clocks
   before  Every pclk no faster than core_clk, with synchronizers that
           resolve in exactly two cycles.
   after   Any ratio in either direction, with late synchronizers, for all
-          eight port checks and the three bound checks. The bridge bench passes at core_clk
+          eight port checks and the four bound checks. The bridge bench passes at core_clk
           909 ps, 16 ns and 40 ns against pclk 10 ns, and 909 ps against
           pclk 50 ns.
   source  Run records of the crossing proofs and of the bridge bench

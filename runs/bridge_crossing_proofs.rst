@@ -386,9 +386,9 @@ any                  both held   not run                         no failure to s
 The rule for which the checks were run at any clock ratio asserts both
 reset inputs from power-up until ``presetn`` has been seen low on four pclk
 edges and ``core_rst_n`` on four core_clk edges. Either may then be released
-first. Under it the eight port checks and the three bound checks are proved
+first. Under it the eight port checks and the four bound checks are proved
 for any ratio of the two clocks, unbounded: five by PDR (section 4.2) and
-all eleven by induction in any_ratio (section 4.4). Release 1.1's order, in
+all twelve by induction in any_ratio (sections 4.4 and 4.6). Release 1.1's order, in
 which the core reset outlasts four pclk cycles of ``presetn``, is therefore
 not needed, and no spacing of core resets is needed.
 
