@@ -302,6 +302,29 @@ now induction tasks, so rated alone sets the target's time.
    any_ratio_wrong_read_data  DONE (TIMEOUT, rc=8)  1 h 20 min
    rated                      DONE (TIMEOUT, rc=8)  1 h 20 min
 
+The target ran again with the realignment check, by ``make bridge-proofs
+PROOF_JOBS=7`` in the main tree's build folder on the patched copy of commit
+8161a43 (21:53 to 23:13), beside no flow run but beside the three sign-off
+runs of the run 15 record, section 6 (about 22:01 to 22:34), and a CI run
+from 22:52. The three induction tasks had passed in ``make bridge-ci`` a few
+minutes before on the same sources, so make did not rerun them. Every other
+task gave its expected result except rated, which timed out again at 80
+minutes, and the target ended with status 2 after 1 h 20 min.
+
+.. code-block:: text
+
+   any_ratio_wrong_fields     DONE (PASS, rc=0)     2 min 14 s
+   any_ratio_error_performed  DONE (PASS, rc=0)     6 min 7 s
+   any_ratio_performed_late   DONE (PASS, rc=0)     18 min 34 s
+   any_ratio_presetn_held     DONE (FAIL, rc=0)     3 s, performed_unissued at step 30
+   any_ratio_release_rule     DONE (FAIL, rc=0)     13 s, error_performed at step 48
+   rated_free_power_up        DONE (FAIL, rc=0)     6 s, performed_unissued at step 29
+   planted_realign            DONE (FAIL, rc=0)     59 s, align_during_access at step 77
+   planted_acknowledge        DONE (FAIL, rc=0)     35 s, acknowledge_source at step 54
+   covers                     DONE (PASS, rc=0)     1 min 7 s
+   invariant_covers           DONE (PASS, rc=0)     1 min 32 s
+   rated                      DONE (TIMEOUT, rc=8)  1 h 20 min
+
 4.6 Realignment Check
 ---------------------
 
