@@ -244,3 +244,12 @@ a minor one breaks a figure or a margin of the plan.
 |     |                                            |          | still lists the mutant, since its          |                                |
 |     |                                            |          | top-level bench does not bind the check.   |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 39  | Releases 1.1 and 1.2: the timing ECO reads | minor    | Open, cause traced. The constraints pick   | Port budget reference probe    |
+|     | hold on core_clk input paths 8.4 ps better |          | the port budgets' reference register when  | record: +2.10 ps with the SPEF |
+|     | at FF than sign-off, so the scan_in[13]    |          | read; flow/eco.tcl reads them before the   | read first, +10.54 ps with the |
+|     | path is left at +2.1 ps.                   |          | SPEF and with three corners loaded, and so | constraints first              |
+|     |                                            |          | picks a register whose clock arrives 8.4   |                                |
+|     |                                            |          | ps later at FF. Reading the SPEF first,    |                                |
+|     |                                            |          | one corner at a time, changes release      |                                |
+|     |                                            |          | 1.1's frozen ECO script.                   |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

@@ -97,8 +97,12 @@ Known weaknesses, each also in the run records or the design review:
   strings buffers only on single registers beyond 44 ps, so the last flop
   of scan chain 11 stays 38.1 ps early.
 * Hold is met by 2.1 ps in shift mode at FF (1.6 ps in release 1.1), on a
-  `scan_in[13]` input path, which sign-off reads at least 8.4 ps worse than the ECO's own
-  estimate. That gap was not traced.
+  `scan_in[13]` input path, which sign-off reads 8.4 ps worse than the
+  ECO's own estimate. The gap is traced (`runs/port_reference_probe.rst`):
+  the constraints pick the port budgets' reference register when they are
+  read, and `flow/eco.tcl` reads them before the SPEF, so its reference
+  clock arrives 8.4 ps later at FF than the sign-off's. Release 1.1's
+  frozen ECO script keeps that order.
 * Release 1.2's bridge: the rated task (rated clocks under a weaker
   power-up rule than the integration notes give) leaves five port checks
   undecided at 80 minutes. The ECO's four-state reset check still applies
