@@ -226,9 +226,11 @@ a minor one breaks a figure or a margin of the plan.
 | 36  | Release 1.1: at power-up the core reset    | minor    | Closed. Both resets asserted from          | Proof any_ratio (induction)    |
 |     | must outlast four pclk cycles of presetn.  |          | power-up, each for four edges of its own   | proved; any_ratio_presetn_held |
 |     |                                            |          | clock, released in either order, is proved | and rated_free_power_up fail   |
-|     |                                            |          | for every check at any ratio. The ECO      | as expected                    |
-|     |                                            |          | four-state check keeps the order at gate   |                                |
-|     |                                            |          | level, where the pclk flops read X.        |                                |
+|     |                                            |          | for every check at any ratio. The ECO      | as expected; four-state check  |
+|     |                                            |          | four-state check keeps no order: it        | on run 15's netlists           |
+|     |                                            |          | resolves each X that the pclk side's       |                                |
+|     |                                            |          | unreset flops take before their reset to a |                                |
+|     |                                            |          | random value.                              |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 37  | Release 1.1: with core_clk at 16 ns or     | serious  | Closed. The release 1.2 bridge passes the  | Proof any_ratio_replayed       |
 |     | slower against pclk at 10 ns, accesses are |          | bench at every ratio, and the replay check | proved; bridge bench, 64 of 64 |

@@ -2,8 +2,9 @@
 # ------------------------------------------------------------------------------
 # check_reset_x.sh    Four-state reset simulation of the ECO bridge
 # ------------------------------------------------------------------------------
-# eco/check_reset_x.sh [--power-up-rule=netlist|always|never] [SOURCE] [WORK]
+# eco/check_reset_x.sh [--power-up-rule=never|netlist|always] [SOURCE] [WORK]
 #   SOURCE is a patched RTL folder (default rtl) or a gate-level .v netlist
+#   The default, never, keeps no power-up order, as release 1.2 needs none.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,7 +13,7 @@ fail() {
   exit 1
 }
 
-power_up_rule=netlist
+power_up_rule=never
 while [ $# -gt 0 ]; do
   case "$1" in
     --power-up-rule=*) power_up_rule="${1#*=}" ;;
@@ -86,8 +87,10 @@ fi
 # Power-up rule
 # ------------------------------------------------------------------------------
 # With the rule, the core reset outlasts four pclk cycles of presetn, so the
-# bridge's core side never samples pclk flops that are not yet reset. Release
-# 1.1 applies it to netlists only.
+# bridge's core side never samples pclk flops that are not yet reset.
+# Release 1.1's check applies it to netlists. Release 1.2 needs no power-up
+# order (the crossing proofs cover either order), and its check keeps none
+# unless asked: netlist applies the rule to netlists, always to both.
 plusargs=()
 if [ "$power_up_rule" = always ] || { [ "$power_up_rule" = netlist ] && [ "$netlist" = 1 ]; }; then
   plusargs=(+core_reset_cycles=48)
@@ -103,16 +106,24 @@ fi
 # level an X in them never resolves, so each gets a random value once its
 # domain's logic is in reset. Every other flop starts as X. Synthesis names
 # the prdata_q flops after the apb_prdata output that they drive.
+#
+# The pclk flops also start random at power-up. Until the pclk domain's
+# logic is in reset they are loaded from the unreset state around them,
+# which is X in simulation and 0 or 1 in silicon, so each X that one of them
+# takes in that window is replaced by a random value at once. The core side
+# may leave reset first and sample them through its synchronizers, as the
+# crossing proofs allow when no power-up order is kept.
 pclk_flops=(request_q align_q held_write_q held_addr_q held_wdata_q held_strb_q prdata_q:apb_prdata)
 core_flops=(acknowledge_q echo_q held_rdata_q reg_write reg_addr reg_wdata reg_strb)
 
-assignments() {
+# Prints the hierarchical name of each register or flop, one a line
+flop_names() {
   local entry rtl_name gate_name instances count
   for entry in "$@"; do
     rtl_name="${entry%%:*}"
     gate_name="${entry##*:}"
     if [ "$netlist" = 0 ]; then
-      echo "    check_reset_x_tb.dut.u_apb_bridge.$rtl_name = \$urandom;"
+      echo "check_reset_x_tb.dut.u_apb_bridge.$rtl_name"
       continue
     fi
     instances=$(grep -oE "^ *(DFF|SDF)\w+ +\\\\u_apb_bridge\.$gate_name(\[[0-9]+\])?(\\\$\S*)? " "$source" \
@@ -120,13 +131,34 @@ assignments() {
     count=$(echo "$instances" | grep -c .)
     [ "$count" -gt 0 ] || { echo "missing $rtl_name"; return; }
     echo "$instances" | while read -r instance; do
-      echo "    check_reset_x_tb.dut.$instance .IQN = \$urandom;"
+      echo "check_reset_x_tb.dut.$instance .IQN"
     done
+  done
+}
+
+assignments() {
+  flop_names "$@" | while read -r name; do
+    case "$name" in
+      "missing "*) echo "$name" ;;
+      *) echo "    $name = \$urandom;" ;;
+    esac
+  done
+}
+
+# One process for each pclk flop, which replaces an X taken before the
+# domain's logic is in reset
+resolutions() {
+  flop_names "$@" | while read -r name; do
+    case "$name" in
+      "missing "*) ;;
+      *) echo "  always @($name) if (!apb_in_reset && ((^$name) === 1'bx)) begin $name = \$urandom; resolved++; end" ;;
+    esac
   done
 }
 
 pclk_lines=$(assignments "${pclk_flops[@]}")
 core_lines=$(assignments "${core_flops[@]}")
+pclk_resolutions=$(resolutions "${pclk_flops[@]}")
 missing=$(printf '%s\n%s\n' "$pclk_lines" "$core_lines" | sed -n 's/^missing //p' | tr '\n' ' ')
 [ -z "$missing" ] || fail "no flops u_apb_bridge.{${missing% }} in $source"
 echo "note: $(printf '%s\n%s\n' "$pclk_lines" "$core_lines" | grep -c urandom) bridge flops start random" \
@@ -134,14 +166,20 @@ echo "note: $(printf '%s\n%s\n' "$pclk_lines" "$core_lines" | grep -c urandom) b
 
 cat > "$work/unreset.sv" <<SV
 module check_reset_x_unreset;
+  bit apb_in_reset = 0;
+  int resolved = 0;
   initial begin
     @(check_reset_x_tb.core_logic_reset);
 $core_lines
   end
   initial begin
+$pclk_lines
     @(check_reset_x_tb.apb_logic_reset);
+    apb_in_reset = 1;
+    \$display("note: %0d unknown values of unreset pclk flops resolved before the pclk reset", resolved);
 $pclk_lines
   end
+$pclk_resolutions
 endmodule
 SV
 
@@ -152,5 +190,5 @@ iverilog -g2012 -o "$work/reset_x.vvp" -s check_reset_x_tb -s check_reset_x_unre
   eco/check_reset_x_tb.sv "$work/unreset.sv" "${models[@]}" "${sources[@]}" > "$work/compile.log" 2>&1 \
   || { grep -m 5 -i "error" "$work/compile.log"; fail "$source does not compile, see $work/compile.log"; }
 vvp -n "$work/reset_x.vvp" "${plusargs[@]}" > "$work/run.log" 2>&1
-grep -E "^(ERROR|PASS|FAIL)" "$work/run.log"
+grep -E "^(note|ERROR|PASS|FAIL)" "$work/run.log"
 grep -q "^PASS reset x" "$work/run.log" || fail "$source, see $work/run.log"

@@ -454,10 +454,21 @@ first pclk edge of ``presetn``) is proved for three port checks only.
   can see the new echo with an old, low live flag and change its align
   toggle once more than the bridge's comment says. The proofs cover this
   extra round.
-* The ECO's four-state reset check still applies release 1.1's power-up
-  order to netlists. Without it (``eco/check_reset_x.sh
+* The ECO's four-state reset check applied release 1.1's power-up order
+  to netlists up to commit 930c6b9. Without it (``eco/check_reset_x.sh
   --power-up-rule=never`` on run 14's synthesized netlist) the core
   outputs read X from 13.65 ns, because gate-level simulation holds the
-  pclk side's flops at X until ``presetn`` has passed its synchronizer,
-  and the core side samples them. The proofs start from any value of
-  those flops.
+  pclk side's unreset flops at X until ``presetn`` has passed its
+  synchronizer, and the core side samples them; on run 15's synthesized
+  netlist the same run failed with 2,283 unknown outputs (``arvalid`` X
+  from 20.93 ns). The proofs start from any value of those flops. The check
+  now starts those flops random at power-up and replaces each X that one
+  of them takes before the pclk domain's logic is in reset by a random
+  value at once, since silicon holds 0 or 1 there, and it keeps no
+  power-up order by default. On run 15's database, with a four-cycle core
+  reset released before the pclk domain was reset, the patched RTL, the
+  synthesized netlist and the routed netlist passed (100 values resolved
+  in each netlist, none in the RTL, whose registers keep their random
+  values), and the routed netlist passed with the order as well. The
+  model is one random draw, not every value; the proofs cover every
+  value.

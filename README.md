@@ -105,12 +105,13 @@ Known weaknesses, each also in the run records or the design review:
   frozen ECO script keeps that order.
 * Release 1.2's bridge: the rated task (rated clocks under a weaker
   power-up rule than the integration notes give) leaves five port checks
-  undecided at 80 minutes. The ECO's four-state reset check still applies
-  release 1.1's power-up order to netlists, because gate-level simulation
-  holds the pclk flops at X until `presetn` has passed its synchronizer;
-  without the order it reads X on core outputs from 13.65 ns. The proofs
-  start from any value of those flops (`runs/bridge_crossing_proofs.rst`,
-  section 7).
+  undecided at 80 minutes. The ECO's four-state reset check no longer
+  keeps a power-up order: gate-level simulation holds the pclk side's
+  unreset flops at X until `presetn` has passed its synchronizer, so the
+  check replaces each X that they take before then by a random value, as
+  silicon holds 0 or 1 there; run 15's synthesized and routed netlists
+  then pass with a four-cycle core reset released first
+  (`runs/bridge_crossing_proofs.rst`, section 7).
 * Release 1.2's sign-off draw catches 28 of 30 mutants against release
   1.1's 29. `align_q` inverted where a core reset ends a pending access
   delays the realignment by one pclk cycle and fails no port check or
