@@ -127,26 +127,32 @@ bench:
 
 # The test command of the README. The flow stops at global placement, and
 # sign-off runs its function groups and its early check on that database.
-# Two lanes run side by side once the kit is set up, so that CI stays near
-# its 20-minute aim: the sources' checks (model, cases, unit benches and the
-# bridge ECO's bounded proofs and benches) and the layout's (sign-off's
-# function groups, the flow, sign-off --early and the project's checks).
-# Each lane stops at its first failure, and make fails if either does.
+# Once the kit is set up, two lanes run side by side, so that CI stays near
+# its 20-minute aim: the sources' checks (model, cases, unit benches, the
+# bridge ECO's bounded proofs and benches, sign-off's function groups and the
+# four-state reset check) and the layout's (the flow, then sign-off --early
+# beside the project's checks on the placed database). Each lane stops at its
+# first failure, and make fails if either does. Within a lane a step runs
+# alone (-j1), as it did before the lanes.
 ci: kit
 	$(MAKE) -j2 --output-sync=line ci-sources ci-layout
 
-# Within a lane every step runs alone (-j1), as it did before the lanes
 ci-sources:
 	python3 model/fbc_model.py selftest
 	python3 tests/gen_cases.py --check
 	$(MAKE) -j1 unit-tests
 	$(MAKE) -j1 bridge-ci
+	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	scripts/check_reset_x.sh rtl
 
 ci-layout:
-	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) -j1 ci-flow
+	$(MAKE) ci-early ci-placed-checks
+
+ci-early:
 	signoff run signoff/fbc.toml --early $(BUILD)/4_gplace.odb --out build/ci/early
-	scripts/check_reset_x.sh rtl
+
+ci-placed-checks:
 	$(MAKE) -j1 check-strip-depth CHECK_DESIGN=$(BUILD)/4_gplace.odb
 	$(MAKE) -j1 check-scan-shift CHECK_DESIGN=$(BUILD)/4_gplace.odb
 	$(MAKE) -j1 test-checks CHECK_PLACED=$(BUILD)/4_gplace.odb
@@ -201,7 +207,7 @@ PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_grt.odb $(BUILD)/6_final.odb $(SI
 picture:
 	DB=$(PICTURE_DB) PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
-.PHONY: unit-tests bench ci ci-sources ci-layout signoff signoff-frozen own-checks picture
+.PHONY: unit-tests bench ci ci-sources ci-layout ci-early ci-placed-checks signoff signoff-frozen own-checks picture
 
 -include flow/backend.mk
 -include flow/eco_bridge.mk

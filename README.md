@@ -232,7 +232,9 @@ It runs the reference model's self-test, checks the committed test cases
 against their generator, runs the unit benches, runs `signoff` on the
 function groups (lock, design, bench, coverage, mutants), takes the flow
 through global placement with the floorplan check, runs `signoff --early` on
-that database, and runs the project's own checks and their bad-input tests.
+that database, runs the project's own checks and their bad-input tests, and
+runs `make bridge-ci` for release 1.2. After the kit is set up, the sources'
+checks and the layout's run in two lanes side by side.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 scripted timing ECO (`make eco`, on a copy of the routed block in
