@@ -234,7 +234,9 @@ function groups (lock, design, bench, coverage, mutants), takes the flow
 through global placement with the floorplan check, runs `signoff --early` on
 that database, runs the project's own checks and their bad-input tests, and
 runs `make bridge-ci` for release 1.2. After the kit is set up, the sources'
-checks and the layout's run in two lanes side by side.
+checks and the layout's run in two lanes side by side. On a clean clone of
+commit 53a0fb2 with an empty HOME and `NUM_CORES=4` on this machine,
+`.ci/run` passed in 16 min 19 s (one lane: 25 min 19 s on commit 0049409).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 scripted timing ECO (`make eco`, on a copy of the routed block in
