@@ -164,11 +164,18 @@ The sign-off's draw now catches mutant 0 (``copy_again_q`` inverted in the
 copy condition): the resets run reads a register back wrong at core_clk
 16 ns. The count stays at 28 of 30, because mutant 8 (``rs_delta_sum[2]``
 inverted in the mode select), which run 15's sign-off proved equivalent,
-now counts as a survivor in all three runs. Its equivalence proof ran
+now counts as a survivor in all three runs. Its equivalence proof runs
 under the sign-off's limit of 20 CPU seconds: in run 15 it printed
 "Networks are equivalent" after 4.72 s of its last step, and in these runs
-it stopped after "Reached local conflict limit (500)" with no verdict. The
-RTL and the proof's command line are those of run 15. The cause of the
-difference was not traced. Mutant 28 survives as before; the top-level
+it was stopped after "Reached local conflict limit (500)" with no verdict.
+The RTL and the proof's command line are those of run 15. Its proof files,
+copied during a fourth ``--only mutants`` run, were then run by hand with
+the sign-off's command: alone, the proof needed 17.8 and 16.5 CPU seconds
+and proved the mutant equivalent, the second time under the same 20-second
+limit; with six busy processes beside it on the 15-core machine, it took
+more than 20 CPU seconds and was stopped. The sign-off runs several such
+proofs at once, so mutant 8's verdict depends on the load around it, and
+the CI run of release 1.1's configuration on commit 53a0fb2 also counted
+it as a survivor. Mutant 28 survives as before; the top-level
 bench cannot reach inside the design, and the bridge benches and proofs
 catch it (run 14 record, section 6).

@@ -124,10 +124,12 @@ Known weaknesses, each also in the run records or the design review:
   16 ns and, from commit 8dfff90, the top-level bench's resets run. The
   mode select's `rs_delta_sum[2]` mutant, which the sign-off proved
   equivalent in release 1.1 and in run 15, was left undecided by its
-  equivalence proof within the sign-off's 20 CPU-second limit in the three
-  sign-off runs of 8dfff90, and so counts as a survivor there
-  (`runs/flow_run15.rst`, section 6). The tile former's `held_load` mutant
-  is proved equivalent, as in release 1.1 (`runs/mutant_held_load.rst`).
+  equivalence proof within the sign-off's 20 CPU-second limit in the
+  sign-off runs of 8dfff90 and in CI, and so counts as a survivor there:
+  the proof needs 16.5 to 17.8 CPU seconds alone and more beside other
+  work (`runs/flow_run15.rst`, section 6). The tile former's `held_load`
+  mutant is proved equivalent, as in release 1.1
+  (`runs/mutant_held_load.rst`).
 * The ECO takes the tree's non-default spacing rule off the clock nets
   before its route; a clock net that it reroutes gets the default rule.
 * The flow repairs hold at FF alone, and the ECO mends SS and TT on the
