@@ -34,10 +34,16 @@ module fbc_apb_bridge (
   // Crossing signals
   // ==========================================================================
 
+  // pclk to core_clk: request toggle and align toggle
+  // core_clk to pclk: acknowledge toggle, align echo and core live flag
+  //
+  // None of the toggles or the echo is reset. A bit changes only once the
+  // receiver has answered its last change, except for the live flag, which
+  // a core reset clears.
+
   // pclk side, each a single flop
   logic        request_q;
-  logic        resync_request_q;
-  logic        flag_seen_q;
+  logic        align_q;
   logic        held_write_q;
   logic [11:0] held_addr_q;
   logic [31:0] held_wdata_q;
@@ -45,16 +51,15 @@ module fbc_apb_bridge (
 
   // core side, each a single flop
   logic        acknowledge_q;
-  logic        resync_answer_q;
-  logic        core_in_reset_q;
+  logic        echo_q;
+  logic        live_q;
   logic [31:0] held_rdata_q;
 
   logic        request_sync;
-  logic        resync_request_sync;
-  logic        flag_seen_sync;
+  logic        align_sync;
   logic        acknowledge_sync;
-  logic        resync_answer_sync;
-  logic        core_in_reset_sync;
+  logic        echo_sync;
+  logic        live_sync;
   logic        irq_sync;
 
   fbc_sync u_request_sync (
@@ -63,16 +68,10 @@ module fbc_apb_bridge (
     .sync_out (request_sync)
   );
 
-  fbc_sync u_resync_request_sync (
+  fbc_sync u_align_sync (
     .clk      (clk),
-    .async_in (resync_request_q),
-    .sync_out (resync_request_sync)
-  );
-
-  fbc_sync u_flag_seen_sync (
-    .clk      (clk),
-    .async_in (flag_seen_q),
-    .sync_out (flag_seen_sync)
+    .async_in (align_q),
+    .sync_out (align_sync)
   );
 
   fbc_sync u_acknowledge_sync (
@@ -81,16 +80,12 @@ module fbc_apb_bridge (
     .sync_out (acknowledge_sync)
   );
 
-  fbc_sync u_resync_answer_sync (
+  fbc_sync #(
+    .WIDTH (2)
+  ) u_core_state_sync (
     .clk      (pclk),
-    .async_in (resync_answer_q),
-    .sync_out (resync_answer_sync)
-  );
-
-  fbc_sync u_core_in_reset_sync (
-    .clk      (pclk),
-    .async_in (core_in_reset_q),
-    .sync_out (core_in_reset_sync)
+    .async_in ({echo_q, live_q}),
+    .sync_out ({echo_sync, live_sync})
   );
 
   fbc_sync u_irq_sync (
@@ -103,17 +98,13 @@ module fbc_apb_bridge (
   // APB side (pclk)
   // ==========================================================================
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     APB_IDLE,
     APB_ISSUE,
     APB_PENDING,
     APB_SETTLE,
     APB_DONE,
-    APB_CORE_RESET,
-    APB_RESYNC_WAIT,
-    APB_RESYNC_REQUEST,
-    APB_RESYNC_ALIGN,
-    APB_RESYNC_RELEASE
+    APB_ALIGN
   } apb_state_t;
 
   apb_state_t  apb_state_q;
@@ -121,7 +112,7 @@ module fbc_apb_bridge (
   logic        error_mode_q;
   logic        error_mode_d;
   logic        request_d;
-  logic        resync_request_d;
+  logic        align_d;
   logic        pready_q;
   logic        pready_d;
   logic        pslverr_q;
@@ -131,142 +122,116 @@ module fbc_apb_bridge (
   logic        take_access;
   logic        take_rdata;
   logic        error_reply;
+  logic        core_aligned;
+  logic        core_reset_seen;
 
   // An access already answered completes at this edge and is not new
   assign new_access = apb_psel & ~(apb_penable & pready_q);
 
+  // The core holds the live flag low from its reset until it has copied
+  // the request after a new align toggle
+  assign core_aligned    = live_sync & (echo_sync == align_q) & (acknowledge_sync == request_q);
+  assign core_reset_seen = ~live_sync;
+
   always_comb begin
-    apb_state_d      = apb_state_q;
-    error_mode_d     = error_mode_q;
-    request_d        = request_q;
-    resync_request_d = resync_request_q;
-    take_access      = 1'b0;
-    take_rdata       = 1'b0;
+    apb_state_d  = apb_state_q;
+    error_mode_d = error_mode_q;
+    request_d    = request_q;
+    align_d      = align_q;
+    take_access  = 1'b0;
+    take_rdata   = 1'b0;
 
-    // A core reset seen from any state ends the access with an error
-    if (core_in_reset_sync && (apb_state_q != APB_CORE_RESET)) begin
-      apb_state_d      = APB_CORE_RESET;
-      error_mode_d     = 1'b1;
-      resync_request_d = 1'b0;
-    end else begin
-      unique case (apb_state_q)
-        APB_IDLE: begin
-          if (new_access) begin
-            take_access = 1'b1;
-            apb_state_d = APB_ISSUE;
+    unique case (apb_state_q)
+      APB_IDLE: begin
+        if (core_reset_seen) begin
+          error_mode_d = 1'b1;
+          align_d      = ~align_q;
+          apb_state_d  = APB_ALIGN;
+        end else if (new_access) begin
+          take_access = 1'b1;
+          apb_state_d = APB_ISSUE;
+        end
+      end
+
+      // Toggle a cycle after the capture so the held fields are settled
+      APB_ISSUE: begin
+        request_d   = ~request_q;
+        apb_state_d = APB_PENDING;
+      end
+
+      // A core reset clears the live flag: the access ends with an error,
+      // and the realignment drops it at the core
+      APB_PENDING: begin
+        if (core_reset_seen) begin
+          error_mode_d = 1'b1;
+          align_d      = ~align_q;
+          apb_state_d  = APB_ALIGN;
+        end else if (acknowledge_sync == request_q) begin
+          apb_state_d = APB_SETTLE;
+        end
+      end
+
+      // Read data is sampled one pclk after the acknowledge is seen. The
+      // held read data is not reset, so a core reset here does not spoil it.
+      APB_SETTLE: begin
+        take_rdata  = 1'b1;
+        apb_state_d = APB_DONE;
+      end
+
+      APB_DONE: begin
+        apb_state_d = APB_IDLE;
+      end
+
+      // A core that was reset after it echoed this toggle waits for the next
+      // one. The request stays still until the core is aligned. The align
+      // toggle changes only once the core has echoed its last change, so a
+      // one-bit toggle is never mistaken for the change before.
+      APB_ALIGN: begin
+        if (core_aligned) begin
+          error_mode_d = 1'b0;
+          apb_state_d  = APB_IDLE;
+        end else if (core_reset_seen) begin
+          error_mode_d = 1'b1;
+          if (echo_sync == align_q) begin
+            align_d = ~align_q;
           end
         end
+      end
 
-        // Toggle a cycle after the capture so the held fields are settled
-        APB_ISSUE: begin
-          request_d   = ~request_q;
-          apb_state_d = APB_PENDING;
-        end
-
-        APB_PENDING: begin
-          if (acknowledge_sync == request_q) begin
-            apb_state_d = APB_SETTLE;
-          end
-        end
-
-        // Read data is sampled one pclk after the acknowledge is seen, two
-        // pclk cycles after it last changed
-        APB_SETTLE: begin
-          if (acknowledge_sync == request_q) begin
-            take_rdata  = 1'b1;
-            apb_state_d = APB_DONE;
-          end
-        end
-
-        APB_DONE: begin
-          apb_state_d = APB_IDLE;
-        end
-
-        // The core leaves its reset unaligned, so the request toggle can be
-        // set to a known value together with the resync request
-        APB_CORE_RESET: begin
-          if (!core_in_reset_sync) begin
-            if (!resync_answer_sync) begin
-              request_d        = 1'b0;
-              resync_request_d = 1'b1;
-              apb_state_d      = APB_RESYNC_REQUEST;
-            end else begin
-              apb_state_d = APB_RESYNC_WAIT;
-            end
-          end
-        end
-
-        APB_RESYNC_WAIT: begin
-          if (!resync_answer_sync) begin
-            resync_request_d = 1'b1;
-            apb_state_d      = APB_RESYNC_REQUEST;
-          end
-        end
-
-        // The core copies the request toggle while the resync request is
-        // high, so a toggle of unknown value after an APB reset is set here
-        APB_RESYNC_REQUEST: begin
-          if (resync_answer_sync) begin
-            if (!request_q && (acknowledge_sync == request_q)) begin
-              resync_request_d = 1'b0;
-              apb_state_d      = APB_RESYNC_RELEASE;
-            end else begin
-              request_d   = 1'b0;
-              apb_state_d = APB_RESYNC_ALIGN;
-            end
-          end
-        end
-
-        APB_RESYNC_ALIGN: begin
-          if (acknowledge_sync == request_q) begin
-            resync_request_d = 1'b0;
-            apb_state_d      = APB_RESYNC_RELEASE;
-          end
-        end
-
-        APB_RESYNC_RELEASE: begin
-          if (!resync_answer_sync) begin
-            error_mode_d = 1'b0;
-            apb_state_d  = APB_IDLE;
-          end
-        end
-
-        default: begin
-          resync_request_d = 1'b0;
-          apb_state_d      = APB_RESYNC_WAIT;
-        end
-      endcase
-    end
+      default: begin
+        apb_state_d = APB_ALIGN;
+      end
+    endcase
   end
 
   // Error replies need no wait state
-  assign error_reply = error_mode_d & new_access;
+  assign error_reply = error_mode_d & new_access & ~take_access;
   assign pready_d    = take_rdata | error_reply;
   assign pslverr_d   = error_reply;
 
+  // After an APB reset the bridge realigns with accesses waiting, not failing.
+  // No align toggle is made for the reset itself, because one made before it
+  // may still be on its way.
   always_ff @(posedge pclk) begin
     if (!p_rst_n) begin
-      apb_state_q      <= APB_RESYNC_WAIT;
-      error_mode_q     <= 1'b0;
-      resync_request_q <= 1'b0;
-      flag_seen_q      <= 1'b0;
-      pready_q         <= 1'b0;
-      pslverr_q        <= 1'b0;
+      apb_state_q  <= APB_ALIGN;
+      error_mode_q <= 1'b0;
+      pready_q     <= 1'b0;
+      pslverr_q    <= 1'b0;
     end else begin
-      apb_state_q      <= apb_state_d;
-      error_mode_q     <= error_mode_d;
-      resync_request_q <= resync_request_d;
-      flag_seen_q      <= core_in_reset_sync;
-      pready_q         <= pready_d;
-      pslverr_q        <= pslverr_d;
+      apb_state_q  <= apb_state_d;
+      error_mode_q <= error_mode_d;
+      pready_q     <= pready_d;
+      pslverr_q    <= pslverr_d;
     end
   end
 
-  // The request toggle keeps its value through an APB reset, so that no
-  // false request edge reaches the core. The resync handshake sets it.
+  // Both toggles keep their values through an APB reset, so that no false
+  // edge reaches the core
   always_ff @(posedge pclk) begin
     if (p_rst_n) begin
       request_q <= request_d;
+      align_q   <= align_d;
     end
   end
 
@@ -297,104 +262,80 @@ module fbc_apb_bridge (
   // Core side (core_clk)
   // ==========================================================================
 
-  typedef enum logic [2:0] {
-    CORE_UNALIGNED,
-    CORE_ALIGN,
-    CORE_RUN,
-    CORE_ACCESS,
-    CORE_READ,
-    CORE_ANSWER
-  } core_state_t;
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_START,
+    ACCESS_READ,
+    ACCESS_ANSWER
+  } access_state_t;
 
-  core_state_t core_state_q;
-  logic        start_access;
-  logic        load_acknowledge;
-  logic        acknowledge_d;
+  access_state_t access_state_q;
+  logic          start_access;
+  logic          realign;
+  logic          copy_request;
+  logic          copy_again_q;
 
-  assign start_access = (core_state_q == CORE_RUN) & ~resync_request_sync
-                      & (request_sync != acknowledge_q);
+  // A new align toggle is taken between accesses. The copy is made on two
+  // edges, because the request toggle may resolve a cycle after the align
+  // toggle that followed it.
+  assign realign      = (align_sync != echo_q) & (access_state_q == ACCESS_IDLE) & ~copy_again_q;
+  assign copy_request = rst_n & (realign | copy_again_q);
+
+  assign start_access = live_q & (align_sync == echo_q) & ~copy_again_q
+                      & (access_state_q == ACCESS_IDLE) & (request_sync != acknowledge_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_state_q    <= CORE_UNALIGNED;
-      core_in_reset_q <= 1'b1;
-      resync_answer_q <= 1'b0;
-      reg_req         <= 1'b0;
+      live_q         <= 1'b0;
+      copy_again_q   <= 1'b0;
+      access_state_q <= ACCESS_IDLE;
+      reg_req        <= 1'b0;
     end else begin
-      reg_req <= start_access;
+      reg_req      <= start_access;
+      copy_again_q <= realign;
 
-      // The flag stays set until the APB side has seen it. Clearing it
-      // forces a fresh resync, so an access toggled before the APB side
-      // saw the reset is never performed. The resync request falls with
-      // flag_seen, and the extra cycle of the clear covers their skew.
-      if (core_in_reset_q && flag_seen_sync) begin
-        core_in_reset_q <= 1'b0;
-        resync_answer_q <= 1'b0;
-        core_state_q    <= CORE_UNALIGNED;
-      end else begin
-        unique case (core_state_q)
-          CORE_UNALIGNED: begin
-            if (resync_request_sync) begin
-              resync_answer_q <= 1'b1;
-              core_state_q    <= CORE_ALIGN;
-            end
-          end
-
-          CORE_ALIGN: begin
-            if (!resync_request_sync) begin
-              resync_answer_q <= 1'b0;
-              core_state_q    <= CORE_RUN;
-            end
-          end
-
-          CORE_RUN: begin
-            if (resync_request_sync) begin
-              resync_answer_q <= 1'b1;
-              core_state_q    <= CORE_ALIGN;
-            end else if (start_access) begin
-              core_state_q <= CORE_ACCESS;
-            end
-          end
-
-          CORE_ACCESS: begin
-            core_state_q <= CORE_READ;
-          end
-
-          CORE_READ: begin
-            core_state_q <= CORE_ANSWER;
-          end
-
-          CORE_ANSWER: begin
-            core_state_q <= CORE_RUN;
-          end
-
-          default: begin
-            core_state_q <= CORE_UNALIGNED;
-          end
-        endcase
+      // The live flag rises before the echo changes, so the pclk side never
+      // sees a cleared flag with the new echo
+      if (realign) begin
+        live_q <= 1'b1;
       end
+
+      unique case (access_state_q)
+        ACCESS_IDLE: begin
+          if (start_access) begin
+            access_state_q <= ACCESS_START;
+          end
+        end
+
+        ACCESS_START: begin
+          access_state_q <= ACCESS_READ;
+        end
+
+        ACCESS_READ: begin
+          access_state_q <= ACCESS_ANSWER;
+        end
+
+        default: begin
+          access_state_q <= ACCESS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // The echo takes the align toggle on the second copy edge
+  always_ff @(posedge clk) begin
+    if (rst_n && copy_again_q) begin
+      echo_q <= align_sync;
     end
   end
 
   // The acknowledge toggle is not reset, so a reset alone never completes
-  // a pending access. It follows the request while aligning.
-  always_comb begin
-    load_acknowledge = 1'b0;
-    acknowledge_d    = acknowledge_q;
-    if (resync_request_sync &&
-        ((core_state_q == CORE_UNALIGNED) || (core_state_q == CORE_ALIGN) ||
-         (core_state_q == CORE_RUN))) begin
-      load_acknowledge = 1'b1;
-      acknowledge_d    = request_sync;
-    end else if (core_state_q == CORE_ANSWER) begin
-      load_acknowledge = 1'b1;
-      acknowledge_d    = ~acknowledge_q;
-    end
-  end
-
+  // a pending access
   always_ff @(posedge clk) begin
-    if (rst_n && load_acknowledge && !(core_in_reset_q && flag_seen_sync)) begin
-      acknowledge_q <= acknowledge_d;
+    if (copy_request) begin
+      acknowledge_q <= request_sync;
+    end else if (rst_n && (access_state_q == ACCESS_ANSWER)) begin
+      acknowledge_q <= ~acknowledge_q;
     end
   end
 
@@ -410,7 +351,7 @@ module fbc_apb_bridge (
 
   // reg_rdata is valid in the cycle after reg_req
   always_ff @(posedge clk) begin
-    if (core_state_q == CORE_READ) begin
+    if (access_state_q == ACCESS_READ) begin
       held_rdata_q <= reg_rdata;
     end
   end

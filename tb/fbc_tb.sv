@@ -20,14 +20,18 @@ module fbc_tb;
   logic core_rst_n = 1'b0;
   logic presetn    = 1'b0;
 
+  // The core_clk period, which the resets run lengthens for one segment
+  real core_period_ns = 0.909;
+
   // Each early strobe leads its clock edge; bench processes sample on it
   initial begin
-    real period = 0.909;
+    real period;
     real high;
-    if (!$value$plusargs("period_ns=%f", period)) period = 0.909;
-    high = $floor(period * 500.0 + 0.5) / 1000.0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.909;
     #(0.3);
     forever begin
+      period = core_period_ns;
+      high   = $floor(period * 500.0 + 0.5) / 1000.0;
       core_early = 1'b1;
       #(0.05);
       core_clk = 1'b1;
@@ -1292,6 +1296,30 @@ module fbc_tb;
         frame_finished(waiting_job.area, 0);
         settle({where, ", next frame coded"});
       end
+
+      slow_core_accesses();
+    endtask
+
+    // Section 3.3.1 of the specification lets the two clocks run at any
+    // ratio. With core_clk at 16 ns, slower than pclk, back-to-back writes
+    // and reads of two descriptor registers complete without pslverr and
+    // read back what was written. The core is idle and nothing is armed.
+    task automatic slow_core_accesses();
+      real rated = core_period_ns;
+      core_edges(2);
+      core_period_ns = 16.0;
+      core_edges(3);
+      for (int i = 0; i < 6; i++) begin
+        logic [31:0] pay = 32'h1357_9B00 + 32'(i) * 32'h0101_0100;
+        logic [31:0] hdr = 32'hECA8_6400 - 32'(i) * 32'h0102_0300;
+        reg_write(REG_DESC_PAY_BASE, pay, 4'hF, 40);
+        reg_write(REG_DESC_HDR_BASE, hdr, 4'hF, 40);
+        reg_expect(REG_DESC_PAY_BASE, pay, $sformatf("resets: core_clk at 16 ns, read %0d", i), 40);
+        reg_expect(REG_DESC_HDR_BASE, hdr, $sformatf("resets: core_clk at 16 ns, read %0d", i), 40);
+      end
+      desc_known = 0;
+      core_period_ns = rated;
+      core_edges(3);
     endtask
 
     // ========================================================================
