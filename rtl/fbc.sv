@@ -152,6 +152,7 @@ module fbc #(
   logic [127:0] row_data;
   logic [1:0]  row_index;
   tile_ctx_t   row_ctx;
+  logic [3:0]  row_abandoned;
 
   // Reference tiles
   logic        ref_valid;
@@ -267,6 +268,7 @@ module fbc #(
     .row_data        (row_data),
     .row_index       (row_index),
     .row_ctx         (row_ctx),
+    .row_abandoned   (row_abandoned),
     .stamp_now       (stamp_now)
   );
 
@@ -374,6 +376,7 @@ module fbc #(
     .row_data       (row_data),
     .row_index      (row_index),
     .row_ctx        (row_ctx),
+    .row_abandoned  (row_abandoned),
     .ref_valid      (ref_valid),
     .ref_ready      (ref_ready),
     .ref_tile       (ref_tile),

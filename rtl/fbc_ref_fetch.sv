@@ -154,6 +154,7 @@ module fbc_ref_fetch (
   job_entry_t  first_q;
   job_entry_t  second_q;
 
+  logic [1:0]  tail_id;
   logic        abort_q;
   logic [1:0]  abort_id_q;
   logic        dead_valid_q;
@@ -165,6 +166,9 @@ module fbc_ref_fetch (
   logic        spare_valid_q;
   logic [26:0] spare_address_q;
   logic [3:0]  spare_length_q;
+  logic [1:0]  spare_id_q;
+  logic        spare_header_q;
+  logic [4:0]  spare_beats_q;
 
   logic [1:0]   skid_count_q;
   logic         rready_q;
@@ -276,10 +280,29 @@ module fbc_ref_fetch (
   end
 
   assign header_go     = header_candidate_q && cam_valid && (cam_tag == tag_q);
+
+  // An abort stops the issue from the cycle the register file signals it,
+  // and drops a burst of the job still waiting in the AR queue's spare entry
+  logic abort_now;
+  logic abort_tail;
+  logic spare_drop;
+  logic [5:0] header_give_back;
+  logic [8:0] payload_give_back;
+
+  assign abort_now  = (job_abort && (job_abort_id == tail_id)) || (abort_q && (abort_id_q == tail_id));
+  assign abort_tail = issue_active_q && abort_now;
+  assign spare_drop = spare_valid_q && ((job_abort && (job_abort_id == spare_id_q)) ||
+                                        (abort_q && (abort_id_q == spare_id_q)));
+
+  assign header_give_back  = (spare_drop && spare_header_q) ? {1'b0, spare_beats_q} : 6'd0;
+  assign payload_give_back = (spare_drop && !spare_header_q) ? {4'd0, spare_beats_q} : 9'd0;
+
   // A burst is issued into the AR queue's spare entry, so the issue, the
   // address steps and the window reservations never wait on arready
-  assign issue_header  = !spare_valid_q && fresh_q && issue_active_q && !issue_aborted_q && header_go;
-  assign issue_payload = !spare_valid_q && fresh_q && issue_active_q && !issue_aborted_q && !header_go && payload_candidate_q;
+  assign issue_header  = !spare_valid_q && fresh_q && issue_active_q && !issue_aborted_q && !abort_tail &&
+                         header_go;
+  assign issue_payload = !spare_valid_q && fresh_q && issue_active_q && !issue_aborted_q && !abort_tail &&
+                         !header_go && payload_candidate_q;
 
   // ==========================================================================
   // AR channel
@@ -299,6 +322,11 @@ module fbc_ref_fetch (
     if (!rst_n) begin
       ar_valid_q    <= 1'b0;
       spare_valid_q <= 1'b0;
+    end else if (spare_drop) begin
+      spare_valid_q <= 1'b0;
+      if (ar_load) begin
+        ar_valid_q <= 1'b0;
+      end
     end else if (ar_load) begin
       ar_valid_q    <= spare_valid_q || issue;
       spare_valid_q <= spare_valid_q && issue;
@@ -323,6 +351,9 @@ module fbc_ref_fetch (
     if (issue) begin
       spare_address_q <= issue_address;
       spare_length_q  <= issue_length;
+      spare_id_q      <= tail_id;
+      spare_header_q  <= issue_header;
+      spare_beats_q   <= issue_header ? header_length_q : payload_length_q;
     end
   end
 
@@ -499,6 +530,10 @@ module fbc_ref_fetch (
       end
     end
 
+    if (spare_drop && spare_header_q) begin
+      burst_count_next = burst_count_next - 3'd1;
+    end
+
     if (issue_header) begin
       burst_position_next[burst_count_next[1:0]] = payload_issued_q;
       burst_length_next[burst_count_next[1:0]]   = header_length_q;
@@ -540,12 +575,12 @@ module fbc_ref_fetch (
       if (issue_header) begin
         header_space_q <= header_space_free - {1'b0, header_length_q};
       end else begin
-        header_space_q <= header_space_free;
+        header_space_q <= header_space_free + header_give_back;
       end
       if (issue_payload) begin
         payload_space_q <= payload_space_free - {4'd0, payload_length_q};
       end else begin
-        payload_space_q <= payload_space_free;
+        payload_space_q <= payload_space_free + payload_give_back;
       end
     end
   end
@@ -560,9 +595,13 @@ module fbc_ref_fetch (
     end else begin
       if (issue_header) begin
         header_issued_q <= header_issued_q + {1'b0, header_length_q};
+      end else begin
+        header_issued_q <= header_issued_q - header_give_back;
       end
       if (issue_payload) begin
         payload_issued_q <= payload_issued_q + {4'd0, payload_length_q};
+      end else begin
+        payload_issued_q <= payload_issued_q - payload_give_back;
       end
       if (header_write) begin
         header_written_q <= header_written_q + 6'd1;
@@ -593,7 +632,6 @@ module fbc_ref_fetch (
   job_entry_t first_next;
   job_entry_t second_next;
   job_entry_t new_entry;
-  logic [1:0] tail_id;
 
   assign job_ready = !issue_active_q && (queue_count_q != 2'd2);
   assign accept    = job_valid && job_ready;
@@ -629,15 +667,23 @@ module fbc_ref_fetch (
       second_next.aborted = 1'b1;
     end
 
+    // A dropped payload burst of a job that has already closed leaves its end
+    if (spare_drop && first_q.closed && (first_q.id == spare_id_q)) begin
+      first_next.payload_end = first_q.payload_end - payload_give_back;
+    end
+    if (spare_drop && second_q.closed && (second_q.id == spare_id_q)) begin
+      second_next.payload_end = second_q.payload_end - payload_give_back;
+    end
+
     if (close_now && (queue_count_q == 2'd1)) begin
       first_next.closed      = 1'b1;
       first_next.header_end  = header_issued_q;
-      first_next.payload_end = payload_issued_q;
+      first_next.payload_end = payload_issued_q - payload_give_back;
     end
     if (close_now && (queue_count_q == 2'd2)) begin
       second_next.closed      = 1'b1;
       second_next.header_end  = header_issued_q;
-      second_next.payload_end = payload_issued_q;
+      second_next.payload_end = payload_issued_q - payload_give_back;
     end
 
     if (head_pop) begin

@@ -14,6 +14,7 @@ module fbc_residual #(
   input  logic [127:0]       row_data,
   input  logic [1:0]         row_index,
   input  fbc_pkg::tile_ctx_t row_ctx,
+  input  logic [3:0]         row_abandoned,
 
   input  logic               ref_valid,
   output logic               ref_ready,
@@ -104,7 +105,8 @@ module fbc_residual #(
   logic         reference_consume;
   logic         tile_done;
 
-  assign needs_reference   = !row_q_ctx.key && !row_q_ctx.abort;
+  // Rows of an abandoned job go on without their reference, which never comes
+  assign needs_reference   = !row_q_ctx.key && !row_q_ctx.abort && !row_abandoned[row_q_ctx.ref_id];
   assign reference_match   = ref_q_valid && (ref_q_id == row_q_ctx.ref_id);
   assign reference_drop    = row_q_valid && needs_reference && ref_q_valid && !reference_match;
   assign reference_consume = tile_done && needs_reference;

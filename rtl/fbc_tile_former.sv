@@ -41,6 +41,7 @@ module fbc_tile_former
   output logic [127:0] row_data,
   output logic [1:0]   row_index,
   output tile_ctx_t    row_ctx,
+  output logic [3:0]   row_abandoned,
 
   output logic [7:0]   stamp_now
 );
@@ -140,12 +141,13 @@ module fbc_tile_former
   logic       abort_pending_q;
   logic [1:0] abort_index_q;
   tile_ctx_t  abort_ctx_q;
+  logic [3:0] abandoned_q;
 
   // Strip reads
   logic [2:0]        read_landing_q;
   logic [2:0]        strip_ready_q;
   logic [2:0][127:0] strip_row_q;
-  logic [127:0]      line2_first_q;
+  logic [2:0][127:0] tile0_row_q;
 
   // Row output
   logic         row_valid_q;
@@ -203,12 +205,13 @@ module fbc_tile_former
   logic        tile_done;
 
   logic        row_load;
-  logic        line2_load;
+  logic [2:0]  tile0_ready;
+  logic [2:0]  tile0_load;
   logic [1:0]  row_index_next;
   tile_ctx_t   row_ctx_next;
   logic        row_valid_next;
 
-  logic [1:0]  tile0_read;
+  logic [2:0]  tile0_capture;
   logic [2:0]  row_taken;
   logic        next_read;
   logic [7:0]  read_address;
@@ -279,7 +282,7 @@ module fbc_tile_former
     first_beat_next = first_beat_q;
     frame_load        = 1'b0;
     line_abort        = 1'b0;
-    tile0_read        = 2'b00;
+    tile0_capture     = 3'b000;
     peek_next         = peek_q;
     drop_pending_next = drop_pending_q;
 
@@ -334,8 +337,7 @@ module fbc_tile_former
 
       default: begin
         if (lines_active) begin
-          tile0_read[0] = (line_q == 2'd1) && (beat_q == 8'd0);
-          tile0_read[1] = (line_q == 2'd2) && (beat_q == 8'd0);
+          tile0_capture[line_q] = beat_q == 8'd0;
           if (line_beat_error) begin
             line_abort = 1'b1;
             if (head_user && !first_beat_q) begin
@@ -375,8 +377,9 @@ module fbc_tile_former
     end
   end
 
-  // Tile rows. Rows 0 to 2 of tile 0 go out while line 2 is still arriving,
-  // so its line-3 beat can be taken in the first cycle of line 3.
+  // Tile rows. Rows 0 to 2 of tile 0 come from registers that take the first
+  // beat of each line, so they go out while lines 1 and 2 are still arriving
+  // and a strip of one tile keeps its rate at eight lanes.
   always_comb begin
     push           = accept;
     tile_next      = tile_q;
@@ -402,7 +405,7 @@ module fbc_tile_former
     end else if (row_free && in_frame) begin
       case (phase_q)
         2'd0: begin
-          if (strip_ready_q[0]) begin
+          if ((tile_q == 8'd0) ? tile0_ready[0] : strip_ready_q[0]) begin
             row_load       = 1'b1;
             row_index_next = 2'd0;
             row_ctx_next   = tile_ctx;
@@ -411,7 +414,7 @@ module fbc_tile_former
         end
 
         2'd1: begin
-          if (strip_ready_q[1]) begin
+          if ((tile_q == 8'd0) ? tile0_ready[1] : strip_ready_q[1]) begin
             row_load       = 1'b1;
             row_index_next = 2'd1;
             row_ctx_next   = tile_ctx;
@@ -420,7 +423,7 @@ module fbc_tile_former
         end
 
         2'd2: begin
-          if (strip_ready_q[2] || (tile_q == 8'd0)) begin
+          if ((tile_q == 8'd0) ? tile0_ready[2] : strip_ready_q[2]) begin
             row_load       = 1'b1;
             row_index_next = 2'd2;
             row_ctx_next   = tile_ctx;
@@ -497,6 +500,17 @@ module fbc_tile_former
                         strip_ready_q[1];
   assign row_taken[2] = row_free && in_frame && !abort_pending_q && (phase_q == 2'd2) &&
                         strip_ready_q[2] && (tile_q != 8'd0);
+
+  // Row k of tile 0 is ready once the first beat of line k has left the skid
+  // buffer
+  assign tile0_ready[0] = (line_q != 2'd0) || (beat_q != 8'd0);
+  assign tile0_ready[1] = (line_q[1] == 1'b1) || ((line_q == 2'd1) && (beat_q != 8'd0));
+  assign tile0_ready[2] = (line_q == 2'd3) || ((line_q == 2'd2) && (beat_q != 8'd0));
+
+  for (genvar row = 0; row < 3; row++) begin : g_tile0_load
+    assign tile0_load[row] = row_free && in_frame && !abort_pending_q && (phase_q == 2'(row)) &&
+                             (tile_q == 8'd0) && tile0_ready[row];
+  end
 
   assign skid_pop = pop || held_load;
 
@@ -676,6 +690,31 @@ module fbc_tile_former
     end
   end
 
+  // Reference jobs abandoned by an error, by ref_id. The job's reads stop and
+  // its data is discarded, so rows of the job still ahead of its abort marker
+  // must not wait on a reference. A bit clears as the marker enters the lanes.
+  logic [3:0] abandoned_next;
+
+  always_comb begin
+    abandoned_next = abandoned_q;
+    if (row_valid_q && row_ready && row_ctx_q.abort && !row_ctx_q.key) begin
+      abandoned_next[row_ctx_q.ref_id] = 1'b0;
+    end
+    if (error && !key_q) begin
+      abandoned_next[ref_id_q] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge former_clk) begin
+    if (!rst_n) begin
+      abandoned_q <= 4'd0;
+    end else begin
+      abandoned_q <= abandoned_next;
+    end
+  end
+
+  assign row_abandoned = abandoned_q;
+
   assign fs_req          = fs_req_q;
   assign fs_camera       = fs_camera_q;
   assign line_error      = line_error_q;
@@ -698,7 +737,7 @@ module fbc_tile_former
   always_comb begin
     for (int pair = 0; pair < 3; pair++) begin
       bank_write[pair]   = lines_active && (line_q == 2'(pair));
-      bank_read[pair]    = next_read || ((pair < 2) && tile0_read[pair]);
+      bank_read[pair]    = next_read;
       bank_enable[pair]  = bank_write[pair] || bank_read[pair];
       bank_address[pair] = bank_write[pair] ? beat_q : read_address;
     end
@@ -786,8 +825,10 @@ module fbc_tile_former
   end
 
   always_ff @(posedge strip_clk) begin
-    if (tile0_read[1]) begin
-      line2_first_q <= head_data;
+    for (int row = 0; row < 3; row++) begin
+      if (tile0_capture[row]) begin
+        tile0_row_q[row] <= head_data;
+      end
     end
   end
 
@@ -810,8 +851,6 @@ module fbc_tile_former
   assign port_row_load = row_free && in_frame && (phase_q == 2'd3) && (port_line_q == 2'd3) &&
                          tready_q && !beat_held_q && !abort_pending_q;
 
-  assign line2_load = row_free && in_frame && !abort_pending_q && (phase_q == 2'd2) &&
-                      (tile_q == 8'd0);
 
   always_ff @(posedge former_clk) begin
     row_ctx_q   <= row_ctx_next;
@@ -826,8 +865,12 @@ module fbc_tile_former
       row_data_q <= strip_row_q[1];
     end else if (row_taken[2]) begin
       row_data_q <= strip_row_q[2];
-    end else if (line2_load) begin
-      row_data_q <= line2_first_q;
+    end else if (tile0_load[0]) begin
+      row_data_q <= tile0_row_q[0];
+    end else if (tile0_load[1]) begin
+      row_data_q <= tile0_row_q[1];
+    end else if (tile0_load[2]) begin
+      row_data_q <= tile0_row_q[2];
     end
   end
 

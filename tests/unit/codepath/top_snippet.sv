@@ -25,6 +25,7 @@
     .row_data       (row_data),
     .row_index      (row_index),
     .row_ctx        (row_ctx),
+    .row_abandoned  (4'd0),
     .ref_valid      (ref_valid),
     .ref_ready      (ref_ready),
     .ref_tile       (ref_tile),

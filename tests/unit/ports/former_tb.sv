@@ -240,9 +240,9 @@ module former_tb;
       return;
     end
 
-    // Complete tiles, then the rows sent ahead of a failed line-3 beat. Row 0
-    // of tile 0 may already be out when line 1 fails after its first beat, and
-    // rows 1 and 2 too when line 2 does.
+    // Complete tiles, then the rows sent ahead of a failed line-3 beat. Row k
+    // of tile 0 may already be out once the first beat of line k has passed,
+    // so an error in line 0 to 2 can follow up to three of them.
     for (int strip = 0; strip < strips; strip++) begin
       for (int tile = 0; tile < width; tile++) begin
         bit complete;
@@ -253,12 +253,12 @@ module former_tb;
         partial  = error_kind != ERROR_NONE && strip == error_strip &&
                    error_line == 3 && tile == error_beat;
         optional = error_kind != ERROR_NONE && strip == error_strip && tile == 0 &&
-                   (error_line == 2 || (error_line == 1 && error_beat >= 1));
+                   error_line <= 2 && (error_line >= 1 || error_beat >= 1);
         if (complete || partial || optional) begin
           int sent;
           sent = complete ? 4 : 3;
           if (optional) begin
-            sent = (error_line == 1 || error_beat == 0) ? 1 : 3;
+            sent = error_line + ((error_beat >= 1) ? 1 : 0);
           end
           for (int line = 0; line < sent; line++) begin
             row_t row;

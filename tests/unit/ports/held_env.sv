@@ -48,6 +48,7 @@ module former_held_env
   logic [127:0] row_data;
   logic [1:0]   row_index;
   tile_ctx_t    row_ctx;
+  logic [3:0]   row_abandoned;
   logic [7:0]   stamp_now;
 
   fbc_tile_former #(
@@ -81,6 +82,7 @@ module former_held_env
     .row_data        (row_data),
     .row_index       (row_index),
     .row_ctx         (row_ctx),
+    .row_abandoned   (row_abandoned),
     .stamp_now       (stamp_now)
   );
 
@@ -111,6 +113,7 @@ module former_held_env
       .row_data       (row_data),
       .row_index      (row_index),
       .row_ctx        (row_ctx),
+      .row_abandoned  (row_abandoned),
       .ref_valid      (ref_valid),
       .ref_ready      (ref_ready),
       .ref_tile       (ref_tile),
