@@ -223,14 +223,19 @@ a minor one breaks a figure or a margin of the plan.
 |     | a write and answer it with pslverr.        |          |                                            | proved; release_error fails at |
 |     |                                            |          |                                            | step 442                       |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 36  | Release 1.1: at power-up the core reset    | minor    | Closed. Both resets asserted from          | Proof any_ratio (induction)    |
-|     | must outlast four pclk cycles of presetn.  |          | power-up, each for four edges of its own   | proved; any_ratio_presetn_held |
-|     |                                            |          | clock, released in either order, is proved | and rated_free_power_up fail   |
-|     |                                            |          | for every check at any ratio. The ECO      | as expected; four-state check  |
-|     |                                            |          | four-state check keeps no order: it        | on run 15's netlists           |
-|     |                                            |          | resolves each X that the pclk side's       |                                |
-|     |                                            |          | unreset flops take before their reset to a |                                |
-|     |                                            |          | random value.                              |                                |
+| 36  | Releases 1.1 and 1.2: the resets need a    | serious  | Handled by the power-up order (sections    | Proof any_ratio (induction)    |
+|     | power-up order. Both inputs are asserted   |          | 3.2 and 3.3.1). Both reset inputs must be  | proved under the rule;         |
+|     | at power-up and each is held for four      |          | asserted from power-up, with both clocks   | any_ratio_presetn_held fails   |
+|     | edges of its own clock, then core_rst_n is |          | running, and neither may be released until | at step 23                     |
+|     | released while presetn has not yet seen    |          | presetn has been asserted for four pclk    | (performed_unissued,           |
+|     | four pclk edges. The pclk side, not yet    |          | cycles and core_rst_n for four core_clk    | wrong_fields) and              |
+|     | reset, runs from its power-up state and    |          | cycles. Either may then be released first. | any_ratio_release_rule at step |
+|     | can toggle the request, and the core, out  |          | The ECO four-state check keeps no order    | 51 (error_performed), as       |
+|     | of reset and aligned, performs an access   |          | and resolves each X that the pclk side's   | expected; four-state check on  |
+|     | that no master issued, with power-up       |          | unreset flops take before their reset to a | run 15's netlists              |
+|     | address, data and strobes (a register      |          | random value. That is one draw, and the    |                                |
+|     | write such as CTRL.ARM or STOP before      |          | proofs cover every value.                  |                                |
+|     | software runs).                            |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 37  | Release 1.1: with core_clk at 16 ns or     | serious  | Closed. The release 1.2 bridge passes the  | Proof any_ratio_replayed       |
 |     | slower against pclk at 10 ns, accesses are |          | bench at every ratio, and the replay check | proved; bridge bench, 64 of 64 |

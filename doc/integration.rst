@@ -67,10 +67,11 @@ core_rst_n    core_clk      4 core_clk cycles (3.64 ns)
 presetn       pclk          4 pclk cycles (40 ns)
 ============  ============  ================================
 
-At power-up both domains start in an unknown state, so both reset inputs
-must be asserted from power-up, each until four edges of its own clock have
-passed. Either may then be released first, and no order between them is
-needed. Release 1.1 required ``core_rst_n`` to outlast four pclk cycles of
+At power-up both domains start in an unknown state. Both reset inputs must
+be asserted from power-up, with both clocks running, and neither may be
+released until ``presetn`` has been asserted for four pclk cycles and
+``core_rst_n`` for four core_clk cycles. Either may then be released first.
+Release 1.1 required ``core_rst_n`` to outlast four pclk cycles of
 ``presetn``. A power-on reset that holds both for 1 us meets either rule.
 
 A core reset abandons the AXI bursts that are outstanding on ``m_ref_`` and
@@ -87,10 +88,10 @@ APB side whatever its length. After either reset the bridge resynchronizes,
 and APB accesses during a core reset end with ``pslverr``.
 
 Core resets need no spacing. The crossing proofs of release 1.2 cover every
-sequence of core and APB resets whose pulses meet the table above, at any
-ratio of core_clk to pclk, with synchronizers whose first stage may resolve
-a cycle late. Release 1.1 required core resets to be spaced by four pclk
-cycles.
+sequence of core and APB resets that starts with this power-up order and
+whose pulses meet the table above, at any ratio of core_clk to pclk, with
+synchronizers whose first stage may resolve a cycle late. Release 1.1
+required core resets to be spaced by four pclk cycles.
 
 4. Pins
 =======
@@ -434,24 +435,28 @@ the ECO changes or leaves open.
 |        |                              | the settle cycle.            | so a core reset in that      |                              |
 |        |                              |                              | cycle does not change it.    |                              |
 +--------+------------------------------+------------------------------+------------------------------+------------------------------+
-| Resets | Power-up order               | core_rst_n stays asserted    | No order. Both reset inputs  | Run record of the crossing   |
-|        |                              | until presetn has been       | are asserted from power-up,  | proofs of the APB bridge     |
-|        |                              | asserted for at least four   | each until four edges of its |                              |
-|        |                              | pclk cycles.                 | own clock have passed, and   |                              |
-|        |                              |                              | either may be released       |                              |
-|        |                              |                              | first. The crossing proof    |                              |
-|        |                              |                              | covers every check under     |                              |
-|        |                              |                              | this rule and fails when     |                              |
-|        |                              |                              | presetn is not asserted from |                              |
-|        |                              |                              | power-up.                    |                              |
+| Resets | Power-up order               | core_rst_n stays asserted    | Both reset inputs must be    | Run record of the crossing   |
+|        |                              | until presetn has been       | asserted from power-up, with | proofs of the APB bridge     |
+|        |                              | asserted for at least four   | both clocks running, and     |                              |
+|        |                              | pclk cycles.                 | neither may be released      |                              |
+|        |                              |                              | until presetn has been       |                              |
+|        |                              |                              | asserted for four pclk       |                              |
+|        |                              |                              | cycles and core_rst_n for    |                              |
+|        |                              |                              | four core_clk cycles. Either |                              |
+|        |                              |                              | may then be released first.  |                              |
+|        |                              |                              | The crossing proof covers    |                              |
+|        |                              |                              | every check under this rule  |                              |
+|        |                              |                              | and fails when either input  |                              |
+|        |                              |                              | is released earlier.         |                              |
 +--------+------------------------------+------------------------------+------------------------------+------------------------------+
 | Resets | Spacing of core resets       | At least four pclk cycles,   | None. The crossing proof     | Run record of the crossing   |
 |        |                              | from a trace of the          | covers every sequence of     | proofs of the APB bridge     |
-|        |                              | late-synchronizer proof of   | core and APB resets of at    |                              |
-|        |                              | the 1.1 bridge.              | least four edges of their    |                              |
-|        |                              |                              | own clock, for all eight     |                              |
-|        |                              |                              | port checks and the four     |                              |
-|        |                              |                              | bound checks.                |                              |
+|        |                              | late-synchronizer proof of   | core and APB resets that     |                              |
+|        |                              | the 1.1 bridge.              | follows the power-up order,  |                              |
+|        |                              |                              | with pulses of at least four |                              |
+|        |                              |                              | edges of their own clock,    |                              |
+|        |                              |                              | for all eight port checks    |                              |
+|        |                              |                              | and the four bound checks.   |                              |
 +--------+------------------------------+------------------------------+------------------------------+------------------------------+
 | Clocks | Crossing registers           | pclk: request toggle, resync | pclk: request toggle and     | APB bridge RTL of each       |
 |        |                              | request and seen flag.       | align toggle. core_clk:      | release, and the crossing    |

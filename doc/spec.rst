@@ -103,10 +103,10 @@ clock edge. The second stage gates every valid and ready output of the domain
 one cycle before the third stage resets the logic, so no port accepts or
 offers a transfer while the logic behind it is in reset. Every other
 flip-flop resets synchronously from the third stage. A reset must be held for
-at least four cycles of its clock. At power-up, when both domains start in an
-unknown state, ``core_rst_n`` must stay asserted until ``presetn`` has been
-asserted for at least four pclk cycles, so that the core side of the APB
-bridge never samples pclk flip-flops that are not yet reset. In test mode
+at least four cycles of its clock. Both reset inputs must be asserted from
+power-up, with both clocks running, and neither may be released until
+``presetn`` has been asserted for four pclk cycles and ``core_rst_n`` for four
+core_clk cycles. Either may then be released first. In test mode
 (``test_mode`` = 1) the synchronizers are bypassed.
 
 A core reset alone has these effects.
@@ -178,10 +178,10 @@ one between accesses. After an APB reset the pclk side resumes the alignment
 without a toggle of its own, because one made before the reset may still be on
 its way.
 
-With this crossing the power-up order of section 3.2 is not needed. Both
-resets must be asserted from power-up, each for at least four cycles of its
-own clock, and either may be released first. Core resets need no spacing,
-and the two clocks may run at any ratio.
+The crossing needs the power-up order of section 3.2, because until its
+reset has landed each side runs from its power-up state, and the other side
+can take its toggles or live flag for an access or an alignment. Core resets
+need no spacing, and the two clocks may run at any ratio.
 
 3.4 Modes
 ---------
