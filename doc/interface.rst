@@ -134,12 +134,13 @@ first beat. Any of these ends the frame with an error:
 
 * ``tlast`` on a beat other than beat T-1 of a line,
 * beat T-1 of a line without ``tlast``,
-* ``tuser`` on any beat before the frame's last beat.
+* ``tuser`` on any beat of the frame after its first, the last beat included.
 
 On the error FRAME_ERROR is set, and the beats that follow are accepted and
 discarded up to the next ``tuser``. A ``tuser`` beat that ends a frame is
 itself the first beat of the next frame and is handled as in section 3.1. The
-payload of every tile coded before the error is written. The header rows of
+payload of every tile coded before the error is written. The tile whose
+line-3 beat carries the error is not coded. The header rows of
 the strips completed before the error are written, and the header row of the
 unfinished strip is not. The frame then finishes with DONE_INFO.error set.
 Beats that arrive between a frame's last beat and the next ``tuser`` are
@@ -153,7 +154,10 @@ frame start waits (section 3.1). During line 3 the block takes one beat per
 tile, at most one beat every ``32/LANES`` cycles, and ``tready`` is high only
 in the cycle in which the block can take that beat. A delta tile also waits
 for its reference tile, and every tile waits while the staging buffer is
-full. Discarded beats are accepted in every cycle.
+full. Discarded beats are accepted in every cycle. After reset and after a
+frame's last beat, ``tready`` is low until a beat is offered. A beat without
+``tuser`` is then taken in the next cycle, and the discarded beats after it in
+every cycle.
 
 A ``tuser`` beat that cuts a frame, or that follows discarded beats, is taken
 at once, because ``tready`` comes from a flip-flop. The start of its frame
@@ -163,9 +167,10 @@ set), ``tready`` falls after the third beat and stays low until the start is
 granted. ``tready`` can also be low for a few beats of line 0 of a frame that
 cut the previous one.
 
-With ``tvalid`` held high and reference reads returning within 400 cycles,
-a strip of T tiles takes ``(3 + 32/LANES) T`` cycles, which is 7 cycles per
-tile at eight lanes and 11 at four.
+With ``tvalid`` held high, and while every beat of a reference read burst is
+offered within 400 cycles of the burst's address handshake, a strip of T
+tiles takes ``(3 + 32/LANES) T`` cycles, which is 7 cycles per tile at eight
+lanes and 11 at four.
 
 4. Reference read master
 ========================
@@ -251,12 +256,11 @@ still written, and the camera table still counts the strip.
 5.3 Frame completion
 --------------------
 
-A frame finishes when the write response of its last header row returns, or,
-for a frame that ended with an error, when the response of its last payload
-burst returns. Frames finish in the order in which they started, at most one
-in a cycle. A frame whose condition is met while an older frame is still open
-finishes in the cycle after the older one. On finishing, the frame's writer
-context is freed, FRAME_DONE is set, DONE_INFO describes the frame and
+A frame finishes when the write responses of all its payload bursts and header
+rows have returned. Frames finish in the order in which they started, at most
+one in a cycle. A frame whose condition is met while an older frame is still
+open finishes in the cycle after the older one. On finishing, the frame's
+writer context is freed, FRAME_DONE is set, DONE_INFO describes the frame and
 FRAME_COUNT is incremented.
 
 6. APB slave
@@ -267,8 +271,8 @@ FRAME_COUNT is incremented.
 
 Accesses follow AMBA APB4 with wait states. Every access crosses into
 ``core_clk`` and back, so ``pready`` is low for a few cycles of the access
-phase. While both domains are out of reset and ``core_clk`` runs at 909 ps,
-an access completes within 8 ``pclk`` cycles of its setup phase. ``pslverr``
+phase. While both domains are out of reset and ``core_clk`` runs at 909 ps, an
+access takes at most 8 ``pclk`` cycles, its setup cycle included. ``pslverr``
 and ``prdata`` are valid in the cycle in which ``pready`` is high. A write is
 performed in the core before its ``pready``, so any later read returns the
 written value.
@@ -321,12 +325,13 @@ c = 0 to 11. Addresses 0x1C0 and above are unmapped.
 ----------------------
 
 CTRL.ARM is set by writing 1 and reads 1 until a frame takes the descriptor.
-Writing 0 to it has no effect, so an armed descriptor can only be removed by
-a core reset. STATUS.ARMED reads the same bit. The DESC registers must not be
-written while ARM is 1. The descriptor's width and height must be valid frame
-sizes (8 to 2,048 pixels in steps of 8, 4 to 2,048 lines in steps of 4), and
-its bases are 32-byte aligned (bits 4:0 read as zero). Any other descriptor
-gives undefined output.
+Writing 0 to it has no effect, so an armed descriptor can only be removed by a
+core reset. Writing 1 to it while it reads 1 has no effect, except in the
+cycle in which a frame takes the descriptor (section 8). STATUS.ARMED reads
+the same bit. The DESC registers must not be written while ARM is 1. The
+descriptor's width and height must be valid frame sizes (8 to 2,048 pixels in
+steps of 8, 4 to 2,048 lines in steps of 4), and its bases are 32-byte aligned
+(bits 4:0 read as zero). Any other descriptor gives undefined output.
 
 CTRL.STOP stops new frames from starting. A frame in progress and its
 reference job go on, and a waiting ``tuser`` beat waits until STOP is
@@ -419,10 +424,10 @@ which is the cycle meant below.
 | conditions in the same cycle         | in the next. DONE_INFO then describes the younger, and     |
 |                                      | FRAME_COUNT rises by two.                                  |
 +--------------------------------------+------------------------------------------------------------+
-| A ``tuser`` beat while both writer   | The beat waits with ``tready`` low and DESC_NEEDED         |
-| contexts are busy                    | unchanged. The frame starts after the older frame          |
-|                                      | finishes, and the armed descriptor's reference job goes on |
-|                                      | meanwhile.                                                 |
+| A ``tuser`` beat while both writer   | The beat waits with ``tready`` low and sets DESC_NEEDED    |
+| contexts are busy                    | only while no descriptor is armed. The frame starts after  |
+|                                      | the older frame finishes, and the armed descriptor's       |
+|                                      | reference job goes on meanwhile.                           |
 +--------------------------------------+------------------------------------------------------------+
 | A ``tuser`` beat in the cycle in     | The frame starts in a later cycle with the newly armed     |
 | which ARM is written                 | descriptor.                                                |
@@ -495,9 +500,10 @@ source keeps its beat, and ``tready`` stays low while the core is in reset.
 The APB side sees a core reset of any length. An access pending when the core
 reset starts ends with ``pslverr`` high and is not performed. While the core
 is in reset, and until the bridge has resynchronized after it, every access
-completes with no wait state, ``pslverr`` high and ``prdata`` zero. The
-resynchronization ends within 12 ``pclk`` cycles of the core leaving reset.
-Software can poll FEATURE until it reads without ``pslverr``.
+completes with no wait state, ``pslverr`` high and ``prdata`` zero. With
+core_clk at 909 ps, the resynchronization ends within 12 ``pclk`` cycles of
+the core leaving reset. Software can poll FEATURE until it reads without
+``pslverr``.
 
 From the first cycle after a core reset the registers hold their reset
 values, ``irq`` falls within 3 ``pclk`` cycles, and no AXI burst is issued
@@ -520,7 +526,9 @@ completes normally, neither lost nor performed twice. ``irq`` returns within
 9.4 Both resets
 ---------------
 
-The two resets can be asserted and released in any order and with any
-overlap. Each domain behaves as in sections 9.2 and 9.3, and an access
-completes normally only once both have left reset and the bridge has
-resynchronized.
+The two resets can be asserted and released in any order and with any overlap.
+Each domain behaves as in sections 9.2 and 9.3, and an access completes
+normally only once both have left reset and the bridge has resynchronized. An
+access made before then either completes normally after wait states, or ends,
+with or without wait states, with ``pslverr`` high and ``prdata`` zero, and
+its write is then not performed.

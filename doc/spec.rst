@@ -326,12 +326,13 @@ camera, drops the frame: its beats are taken and discarded up to the next
 ``tuser``, the descriptor stays armed and STATUS.FRAME_ERROR is set.
 
 Every line must have exactly T beats. A ``tlast`` before beat T-1, a beat T-1
-without ``tlast``, or a ``tuser`` before the frame's last beat ends the frame
-with an error. Beats are then discarded up to the next ``tuser`` (a ``tuser``
-beat starts the next frame at once). Tiles coded before the error are written
-as payload, the header row of the unfinished strip is not written, and
-FRAME_ERROR is set. Beats that arrive after a frame's last beat and before the
-next ``tuser`` are discarded without an error.
+without ``tlast``, or ``tuser`` on any beat of the frame after its first, the
+last beat included, ends the frame with an error. Beats are then discarded up
+to the next ``tuser`` (a ``tuser`` beat starts the next frame at once). Tiles
+coded before the error are written as payload, the header row of the
+unfinished strip is not written, and FRAME_ERROR is set. Beats that arrive
+after a frame's last beat and before the next ``tuser`` are discarded without
+an error.
 
 5.2 Camera table
 ----------------
@@ -385,9 +386,9 @@ The writer gives each coded tile its word offset, stores its words in the
 payload ring of the staging buffer, and collects the strip's headers into
 its header ring. Payload bursts never include words of two strips. When the
 last payload burst of a strip has its response, the writer sends the strip's
-header row. A frame is done when its last header row has its response. A
-frame that ended with an error is done when its last payload burst has its
-response. STATUS.FRAME_DONE is then set and DONE_INFO describes the frame.
+header row. A frame finishes when the write responses of all its payload
+bursts and header rows have returned. STATUS.FRAME_DONE is then set and
+DONE_INFO describes the frame.
 
 6. Registers
 ============
@@ -443,7 +444,8 @@ in one cycle.
 With ``LANES`` pixels a cycle, lines 0 to 2 of a strip take T cycles each and
 line 3 takes ``32/LANES`` cycles a tile, so a strip of T tiles takes
 ``(3 + 32/LANES) T`` cycles: 7 cycles a tile at eight lanes and 11 at four.
-This holds while reference reads return within 400 cycles.
+This holds while every beat of a reference read burst is offered within 400
+cycles of the burst's address handshake.
 
 The ingest latency of a tile is counted from the cycle in which its line-3
 beat is accepted to the cycle in which its last word is written to the
