@@ -103,10 +103,10 @@ clock edge. The second stage gates every valid and ready output of the domain
 one cycle before the third stage resets the logic, so no port accepts or
 offers a transfer while the logic behind it is in reset. Every other
 flip-flop resets synchronously from the third stage. A reset must be held for
-at least four cycles of its clock. At power-up, when both domains start in an
-unknown state, ``core_rst_n`` must stay asserted until ``presetn`` has been
-asserted for at least four pclk cycles, so that the core side of the APB
-bridge never samples pclk flip-flops that are not yet reset. In test mode
+at least four cycles of its clock. Both reset inputs must be asserted from
+power-up, with both clocks running, and neither may be released until
+``presetn`` has been asserted for four pclk cycles and ``core_rst_n`` for four
+core_clk cycles. Either may then be released first. In test mode
 (``test_mode`` = 1) the synchronizers are bypassed.
 
 A core reset alone has these effects.
@@ -178,10 +178,10 @@ one between accesses. After an APB reset the pclk side resumes the alignment
 without a toggle of its own, because one made before the reset may still be on
 its way.
 
-With this crossing the power-up order of section 3.2 is not needed. Both
-resets must be asserted from power-up, each for at least four cycles of its
-own clock, and either may be released first. Core resets need no spacing,
-and the two clocks may run at any ratio.
+The crossing needs the power-up order of section 3.2, because until its
+reset has landed each side runs from its power-up state, and the other side
+can take its toggles or live flag for an access or an alignment. Core resets
+need no spacing, and the two clocks may run at any ratio.
 
 3.4 Modes
 ---------
@@ -326,12 +326,13 @@ camera, drops the frame: its beats are taken and discarded up to the next
 ``tuser``, the descriptor stays armed and STATUS.FRAME_ERROR is set.
 
 Every line must have exactly T beats. A ``tlast`` before beat T-1, a beat T-1
-without ``tlast``, or a ``tuser`` before the frame's last beat ends the frame
-with an error. Beats are then discarded up to the next ``tuser`` (a ``tuser``
-beat starts the next frame at once). Tiles coded before the error are written
-as payload, the header row of the unfinished strip is not written, and
-FRAME_ERROR is set. Beats that arrive after a frame's last beat and before the
-next ``tuser`` are discarded without an error.
+without ``tlast``, or ``tuser`` on any beat of the frame after its first, the
+last beat included, ends the frame with an error. Beats are then discarded up
+to the next ``tuser`` (a ``tuser`` beat starts the next frame at once). Tiles
+coded before the error are written as payload, the header row of the
+unfinished strip is not written, and FRAME_ERROR is set. Beats that arrive
+after a frame's last beat and before the next ``tuser`` are discarded without
+an error.
 
 5.2 Camera table
 ----------------
@@ -385,9 +386,9 @@ The writer gives each coded tile its word offset, stores its words in the
 payload ring of the staging buffer, and collects the strip's headers into
 its header ring. Payload bursts never include words of two strips. When the
 last payload burst of a strip has its response, the writer sends the strip's
-header row. A frame is done when its last header row has its response. A
-frame that ended with an error is done when its last payload burst has its
-response. STATUS.FRAME_DONE is then set and DONE_INFO describes the frame.
+header row. A frame finishes when the write responses of all its payload
+bursts and header rows have returned. STATUS.FRAME_DONE is then set and
+DONE_INFO describes the frame.
 
 6. Registers
 ============
@@ -443,7 +444,8 @@ in one cycle.
 With ``LANES`` pixels a cycle, lines 0 to 2 of a strip take T cycles each and
 line 3 takes ``32/LANES`` cycles a tile, so a strip of T tiles takes
 ``(3 + 32/LANES) T`` cycles: 7 cycles a tile at eight lanes and 11 at four.
-This holds while reference reads return within 400 cycles.
+This holds while every beat of a reference read burst is offered within 400
+cycles of the burst's address handshake.
 
 The ingest latency of a tile is counted from the cycle in which its line-3
 beat is accepted to the cycle in which its last word is written to the
