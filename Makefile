@@ -40,8 +40,10 @@ OPENROAD_COMMON := flow/settings.tcl flow/load.tcl
 $(KIT)/setup.key: FORCE
 	@$(KEY) $@ FLOW_HOME=$(FLOW_HOME) -- flow/kit_setup.sh
 
+# The key holds design.json's file list, not the file itself, whose bench
+# section does not reach the netlist
 $(KEYS)/synth.key: $(KIT)/setup.key FORCE
-	@$(KEY) $@ LANES=$(LANES) -- flow/synth.tcl flow/synth_netlist.tcl flow/settings.tcl $(DESIGN) \
+	@$(KEY) $@ LANES=$(LANES) -- flow/synth.tcl flow/synth_netlist.tcl flow/settings.tcl \
 	  $(DESIGN_FILES) $<
 
 $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
@@ -125,15 +127,21 @@ unit-tests:
 bench:
 	tests/run_bench.sh
 
+# The rate runs need eight lanes, which the sign-off's bench does not build
+LANES8_RUNS ?= +test=rate_late_reads +test=rate_one_tile +test=error_hang +test=abandon_burst
+
+bench-lanes8:
+	LANES=8 tests/run_bench.sh $(LANES8_RUNS)
+
 # The test command of the README. The flow stops at global placement, and
 # sign-off runs its function groups and its early check on that database.
 # Once the kit is set up, two lanes run side by side, so that CI stays near
-# its 20-minute aim: the sources' checks (model, cases, unit benches, the
-# bridge ECO's bounded proofs and benches, sign-off's function groups and the
-# four-state reset check) and the layout's (the flow, then sign-off --early
-# beside the project's checks on the placed database). Each lane stops at its
-# first failure, and make fails if either does. Within a lane a step runs
-# alone (-j1), as it did before the lanes.
+# its 20-minute aim: the sources' checks (model, cases, unit benches with the
+# bridge's bounded crossing proofs, the eight-lane bench runs, sign-off's
+# function groups and the four-state reset check) and the layout's (the flow,
+# then sign-off --early beside the project's checks on the placed database).
+# Each lane stops at its first failure, and make fails if either does. Within
+# a lane a step runs alone (-j1).
 ci: kit
 	$(MAKE) -j2 --output-sync=line ci-sources ci-layout
 
@@ -141,7 +149,7 @@ ci-sources:
 	python3 model/fbc_model.py selftest
 	python3 tests/gen_cases.py --check
 	$(MAKE) -j1 unit-tests
-	$(MAKE) -j1 bridge-ci
+	$(MAKE) -j1 bench-lanes8
 	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	scripts/check_reset_x.sh rtl
 
@@ -173,11 +181,7 @@ own-checks:
 	  $(MAKE) link-views || status=1; \
 	  exit $$status
 
-# Release 1.2 follows in the same run: the bridge proofs start first, on the
-# cores that the 8-thread flow leaves free, since they need only the patched
-# RTL; release 1.1 is signed off; then the bridge ECO is made on its database
-# and signed off with its own configuration.
-signoff-frozen: eco views power
+signoff-block: eco views power
 	@mkdir -p $(LOGS)
 	@status=0; \
 	  $(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & checks=$$!; \
@@ -187,14 +191,13 @@ signoff-frozen: eco views power
 	  grep -E '^(PASS|FAIL|check_floorplan|link)' $(LOGS)/own_checks.log; \
 	  exit $$status
 
+# The bridge's crossing proofs start first, on the cores that the 8-thread flow
+# leaves free, since they need only the RTL.
 signoff:
 	@mkdir -p $(LOGS)
 	@status=0; \
-	  eco/source.sh build/eco_src || exit 1; \
 	  $(MAKE) bridge-proofs > $(LOGS)/bridge_proofs.log 2>&1 & proofs=$$!; \
-	  $(MAKE) signoff-frozen || status=1; \
-	  $(MAKE) bridge-eco || status=1; \
-	  $(MAKE) signoff-eco12 || status=1; \
+	  $(MAKE) signoff-block || status=1; \
 	  wait $$proofs || status=1; \
 	  echo "Bridge proofs ($(LOGS)/bridge_proofs.log):"; \
 	  grep -E '\] DONE \(' $(LOGS)/bridge_proofs.log; \
@@ -207,8 +210,15 @@ PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_grt.odb $(BUILD)/6_final.odb $(SI
 picture:
 	DB=$(PICTURE_DB) PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
-.PHONY: unit-tests bench ci ci-sources ci-layout ci-early ci-placed-checks signoff signoff-frozen own-checks picture
+# Crossing proofs of the APB bridge. Each sby task stops at its own time-out,
+# and an undecided task fails. One task at a time, the set took about 6 h.
+PROOF_JOBS ?= 5
+
+bridge-proofs:
+	$(MAKE) -C tests/unit/control -f crossing.mk -k -j $(PROOF_JOBS) crossing
+
+.PHONY: unit-tests bench bench-lanes8 ci ci-sources ci-layout ci-early ci-placed-checks signoff signoff-block \
+        own-checks picture bridge-proofs
 
 -include flow/backend.mk
--include flow/eco_bridge.mk
 include scripts/checks.mk

@@ -124,11 +124,11 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 # core_clk and pclk crossings
 # ------------------------------------------------------------------------------
 # The APB bridge holds every register path between the clocks. From pclk: the
-# request toggle, resync request and seen flag into their synchronizers, and
-# the held address, write data, strobes and direction, which the core samples
-# only after the toggle is synchronized. From core_clk: the acknowledge toggle,
-# resync answer, core-in-reset flag and interrupt level into their
-# synchronizers, and the held read data. Every path is bounded to one core_clk
+# request and align toggles into their synchronizers, and the held address,
+# write data, strobes and direction, which the core samples only after the
+# request toggle is synchronized. From core_clk: the acknowledge toggle, align
+# echo, core live flag and interrupt level into their synchronizers, and the
+# held read data. Every path is bounded to one core_clk
 # period, well inside the two-cycle synchronizer latency, so the held fields
 # are stable when sampled. Hold is not checked across the asynchronous clocks.
 set_max_delay 909 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock core_clk]

@@ -367,14 +367,19 @@ Each burst is issued only when its space in the window is reserved. The
 decoder reads the window with priority over returning read data. A job whose
 frame falls back to a key frame, or whose frame ends with an error, is
 abandoned: no further reads are issued for it, and its data is discarded.
+A burst of the job that waits behind another on the AR channel is dropped,
+and rows of the job already sent to the lanes pass them without waiting for
+their reference.
 
 5.4 Coding pipeline
 -------------------
 
 Lines 0 to 2 of a strip are written to the strip buffer at one beat a cycle.
-During line 3 the tile former reads rows 0 to 2 of tile k from the strip
-buffer and sends them to the residual lanes, then accepts the line-3 beat of
-tile k in the cycle before its row 3 enters the lanes. ``tready`` follows
+Rows 0 to 2 of tile 0 are also held in registers loaded with the first beat
+of each line, and are sent to the residual lanes as soon as they arrive.
+During line 3 the tile former reads rows 0 to 2 of each later tile k from
+the strip buffer and sends them to the residual lanes. It accepts the line-3
+beat of tile k in the cycle before its row 3 enters the lanes. ``tready`` follows
 this schedule, so no line-3 beat waits in the skid buffer. The lanes code
 ``LANES`` pixels a cycle. Mode selection, packing and the staging write
 follow in a fixed pipeline.

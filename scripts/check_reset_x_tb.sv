@@ -174,11 +174,12 @@ module check_reset_x_tb;
     end
     if (core_known) begin
       core_samples++;
-      if (unknown({s_axis_tready, m_ref_arvalid, m_ref_rready, m_out_awvalid, m_out_wvalid, m_out_bready,
-                   scan_out})) begin
-        complain($sformatf("core outputs unknown: tready %b arvalid %b rready %b awvalid %b wvalid %b bready %b scan_out %h",
-                           s_axis_tready, m_ref_arvalid, m_ref_rready, m_out_awvalid, m_out_wvalid, m_out_bready,
-                           scan_out));
+      // With scan_en low a routed chain's last register drives scan_out, and
+      // that register holds data that no reset clears, so scan_out is no
+      // control output here
+      if (unknown({s_axis_tready, m_ref_arvalid, m_ref_rready, m_out_awvalid, m_out_wvalid, m_out_bready})) begin
+        complain($sformatf("core outputs unknown: tready %b arvalid %b rready %b awvalid %b wvalid %b bready %b",
+                           s_axis_tready, m_ref_arvalid, m_ref_rready, m_out_awvalid, m_out_wvalid, m_out_bready));
       end
       if (m_ref_arvalid === 1'b1 &&
           unknown({m_ref_arid, m_ref_araddr, m_ref_arlen, m_ref_arsize, m_ref_arburst, m_ref_arlock,

@@ -92,13 +92,13 @@ reason = "test mode bypasses the reset synchronizers, so in shift the reset port
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_bridge.request_q*", "u_apb_bridge.resync_request_q*", "u_apb_bridge.flag_seen_q*"]
-reason = "request toggle, resync request and seen flag of the APB handshake, each into its own two-stage synchronizer in core_clk"
+from   = ["u_apb_bridge.request_q*", "u_apb_bridge.align_q*"]
+reason = "request toggle and align toggle of the APB handshake, each into its own two-stage synchronizer in core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_bridge.acknowledge_q*", "u_apb_bridge.resync_answer_q*", "u_apb_bridge.core_in_reset_q*", "u_regs.irq_core*"]
-reason = "acknowledge toggle, resync answer, core-in-reset flag and interrupt level, each into its own two-stage synchronizer in pclk"
+from   = ["u_apb_bridge.acknowledge_q*", "u_apb_bridge.echo_q*", "u_apb_bridge.live_q*", "u_regs.irq_core*"]
+reason = "acknowledge toggle, align echo, core live flag and interrupt level, each into its own two-stage synchronizer in pclk"
 
 [[crossing]]
 scheme = "qualified"
