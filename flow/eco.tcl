@@ -20,12 +20,10 @@ foreach corner $corners {
 }
 read_db $frozen/6_final.odb
 set ::clock_tree_built 1
-read_constraints constraints/fbc.sdc
 set_parasitics
 foreach pattern $::dont_use {
   set_dont_use [get_lib_cells */$pattern]
 }
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc worst_hold {} {
@@ -52,7 +50,13 @@ proc figures {label} {
 # ------------------------------------------------------------------------------
 # Starting point on extracted parasitics
 # ------------------------------------------------------------------------------
+# The constraints pick each port budget's reference register as they are
+# read, so the SPEF comes first, as in sign-off. Read before it, they pick
+# a register whose clock arrives 8.4 ps later at FF (port budget reference
+# probe), and every core_clk input path reads that much better.
 read_parasitics $frozen
+read_constraints constraints/fbc.sdc
+set_propagated_clock [all_clocks]
 figures extracted
 foreach corner $corners {
   report_checks -corner $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 \
