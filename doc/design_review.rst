@@ -17,8 +17,10 @@ comes with a failing case. Findings 1 to 22 are from that review, and
 findings 23 to 28 from a second reading of the plan. Findings 29 to 33 are
 from the review of the plan for release 1.2, the ECO that redesigns the APB
 bridge's crossing, and rows 34 to 37 give the four weaknesses of release
-1.1's bridge that the ECO addresses. For each, the Fix column says how the
-specification or the ECO handles it.
+1.1's bridge that the ECO addresses. Findings 40 to 43 are defects of
+release 1.2's RTL found at the block's ports, which release 1.3 repairs in a
+new layout. For each, the Fix column says how the specification, the ECO or
+the repair handles it.
 
 2. Findings
 ===========
@@ -259,4 +261,32 @@ a minor one breaks a figure or a margin of the plan.
 |     |                                            |          | ps later at FF. Reading the SPEF first,    |                                |
 |     |                                            |          | one corner at a time, changes release      |                                |
 |     |                                            |          | 1.1's frozen ECO script.                   |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 40  | Release 1.2: a delta frame that ends with  | serious  | Closed in release 1.3. The tile former     | error_hang, at four and eight  |
+|     | a stream error in line 1 or 2 while its    |          | marks the job's ref_id as abandoned from   | lanes: seven cases, every one  |
+|     | reference reads are in flight never        |          | the error until the job's abort marker     | hung before the repair         |
+|     | finishes, and no port moves again until a  |          | enters the lanes, and the lanes pass rows  |                                |
+|     | core reset. Rows of tile 0 already in the  |          | of an abandoned job without their          |                                |
+|     | lanes wait for a reference that the        |          | reference (section 5.3).                   |                                |
+|     | abandoned job never delivers, and the      |          |                                            |                                |
+|     | abort marker stays behind them.            |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 41  | Release 1.2: a read burst of an abandoned  | minor    | Closed in release 1.3. An abort drops that | abandon_burst: 5 of 12 cases   |
+|     | job that waits in the AR queue's spare     |          | burst and gives back its window space and  | at four lanes and 8 of 12 at   |
+|     | entry is still offered once the burst      |          | beat count, so the job still closes        | eight failed before the repair |
+|     | ahead of it is taken.                      |          | (section 5.3).                             |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 42  | Release 1.2: at eight lanes with every     | minor    | Open, not reproduced. With a read slave    | rate_late_reads at eight       |
+|     | reference beat offered as late as 400      |          | that offers every beat as late as the      | lanes, in CI                   |
+|     | cycles after its address, strips were      |          | 400-cycle bound allows, every strip takes  |                                |
+|     | reported to take 7.246 cycles a tile       |          | 6.996 cycles a tile at 400 cycles and      |                                |
+|     | against 7.                                 |          | 7.016 at 450, so the margin is about 50    |                                |
+|     |                                            |          | cycles. No RTL change was made without a   |                                |
+|     |                                            |          | failing case.                              |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 43  | Release 1.2: at eight lanes a one-tile     | minor    | Closed in release 1.3. Rows 0 to 2 of tile | rate_one_tile at eight lanes,  |
+|     | strip takes 8 cycles against 7, because    |          | 0 are held in registers loaded with each   | in CI                          |
+|     | rows 0 to 2 of tile 0 come out of the      |          | line's first beat (section 5.4), and a     |                                |
+|     | strip buffer two cycles after each line's  |          | one-tile strip takes 6 cycles.             |                                |
+|     | first beat.                                |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

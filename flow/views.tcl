@@ -48,9 +48,11 @@ if {$kind eq "liberty"} {
   }
   close $handle
 
+  # The SPEF comes first, since the constraints pick each port budget's
+  # reference register on the clock arrivals loaded when they are read
+  read_spef -corner $corner $out/6_final_$corner.spef
   read_sdc $stripped
   set_propagated_clock [all_clocks]
-  read_spef -corner $corner $out/6_final_$corner.spef
 
   write_timing_model -library_name fbc_$corner -cell_name fbc $views/fbc_$corner.lib
 
@@ -84,11 +86,11 @@ if {$kind eq "liberty"} {
 # ------------------------------------------------------------------------------
 
 if {$kind eq "sdc"} {
+  read_spef -corner $corner $out/6_final_$corner.spef
   foreach sdc [list constraints/fbc_$name.sdc constraints/fbc.sdc] {
     read_sdc $sdc
   }
   set_propagated_clock [all_clocks]
-  read_spef -corner $corner $out/6_final_$corner.spef
   write_sdc -no_timestamp $views/fbc_$name.sdc
   exit
 }
