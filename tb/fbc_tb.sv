@@ -2,7 +2,9 @@
 // fbc_tb.sv  Self-checking top-level testbench
 // ============================================================================
 
-module fbc_tb;
+module fbc_tb #(
+  parameter int LANES = 4
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -119,7 +121,9 @@ module fbc_tb;
   logic         apb_pslverr;
   logic         irq;
 
-  fbc dut (
+  fbc #(
+    .LANES (LANES)
+  ) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .pclk          (pclk),
@@ -451,8 +455,8 @@ module fbc_tb;
 
     task automatic check_feature();
       reg_read(REG_FEATURE);
-      if (read_value[31:8] != 24'h00010C || (read_value[7:0] != 4 && read_value[7:0] != 8)) begin
-        fail($sformatf("FEATURE reads 0x%08h", read_value));
+      if (read_value[31:8] != 24'h00010C || read_value[7:0] != 8'(LANES)) begin
+        fail($sformatf("FEATURE reads 0x%08h in the build of LANES = %0d", read_value, LANES));
       end
       lanes = (read_value[7:0] == 4) ? 4 : 8;
     endtask

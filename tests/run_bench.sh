@@ -6,7 +6,12 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# LANES=8 in the environment builds the eight-lane block in a folder of its own
+lanes=${LANES:-4}
 build=build/bench/obj
+if [ "$lanes" != 4 ]; then
+  build=build/bench/obj_lanes$lanes
+fi
 mkdir -p "$build"
 
 # Sources and runs from design.json
@@ -19,7 +24,7 @@ if [ $# -gt 0 ]; then
 fi
 
 verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module fbc_tb -Mdir "$build" -o fbc_tb \
+  --top-module fbc_tb -GLANES="$lanes" -Mdir "$build" -o fbc_tb \
   tb/models/*.sv "${rtl[@]}" "${bench[@]}" > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 
