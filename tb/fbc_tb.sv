@@ -1480,6 +1480,79 @@ module fbc_tb #(
       check_camera(10);
     endtask
 
+    // ========================================================================
+    // Runs: rate_late_reads and rate_one_tile
+    // ========================================================================
+
+    function automatic bit eight_lanes(string run_name);
+      if (LANES == 8) return 1;
+      fail($sformatf("%s: needs the eight-lane build (LANES=8 tests/run_bench.sh), this build has LANES = %0d",
+                     run_name, LANES));
+      return 0;
+    endfunction
+
+    // Each strip from its first beat to the next strip's first beat; the last
+    // strip from the previous strip's last beat to its own
+    function automatic void check_strip_rates(StreamJob job, string run_name);
+      int strips = job.frame.strips;
+      int tiles = job.frame.tiles;
+      for (int s = 0; s < strips; s++) begin
+        longint unsigned cycles;
+        real per_tile;
+        if (s < strips - 1) cycles = job.strip_start_cycle[s + 1] - job.strip_start_cycle[s];
+        else cycles = job.strip_end_cycle[s] - job.strip_end_cycle[s - 1];
+        per_tile = real'(cycles) / real'(tiles);
+        $display("FIGURE %s_strip%0d_cycles_per_tile %0.4f", run_name, s, per_tile);
+        if (cycles > (3 + 32 / LANES) * tiles) begin
+          fail($sformatf("%s: strip %0d takes %0d cycles for %0d tiles (%0.3f a tile, limit %0d)",
+                         run_name, s, cycles, tiles, per_tile, 3 + 32 / LANES));
+        end
+      end
+    endfunction
+
+    // Every beat returns as late as 400 cycles after its address allows
+    task automatic run_rate_late_reads();
+      StreamJob key;
+      StreamJob delta;
+      if (!eight_lanes("rate_late_reads")) return;
+      key = prepare(0, 0, 0);
+      run(key);
+      wait_sent(key);
+      frame_finished(key.area, 0);
+      settle("rate_late_reads: key frame");
+
+      read_late = 1;
+      read_latency_min = 400;
+      read_latency_max = 400;
+      delta = prepare(1, 0, 0);
+      arm(delta.area);
+      core_edges(3000);
+      send(delta);
+      wait_taken(delta);
+      wait_sent(delta);
+      frame_finished(delta.area, 0);
+      settle("rate_late_reads: delta frame");
+      check_strip_rates(delta, "rate_late_reads");
+    endtask
+
+    task automatic run_rate_one_tile();
+      StreamJob key;
+      if (!eight_lanes("rate_one_tile")) return;
+      key = prepare(0, 0, 0);
+      run(key);
+      wait_sent(key);
+      frame_finished(key.area, 0);
+      settle("rate_one_tile");
+      for (int s = 0; s + 1 < key.frame.strips; s++) begin
+        longint unsigned spacing = key.strip_start_cycle[s + 1] - key.strip_start_cycle[s];
+        $display("FIGURE rate_one_tile_strip%0d_cycles %0d", s, spacing);
+        if (spacing > 3 + 32 / LANES) begin
+          fail($sformatf("rate_one_tile: strips %0d and %0d start %0d cycles apart, limit %0d", s, s + 1,
+                         spacing, 3 + 32 / LANES));
+        end
+      end
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -1512,6 +1585,8 @@ module fbc_tb #(
       "latency":    bench.run_latency();
       "narrow":     bench.run_narrow();
       "key_chain":  bench.run_key_chain();
+      "rate_late_reads": bench.run_rate_late_reads();
+      "rate_one_tile":   bench.run_rate_one_tile();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
     end_run();

@@ -32,6 +32,18 @@ module fbc_tb_axi_read_slave (
   int beat = 0;
   longint unsigned last_due = 0;
 
+  // With read_late, each burst's due cycle is its deadline, and a beat goes
+  // out only when waiting one more cycle would leave some beat queued behind
+  // it past its own burst's deadline, so every beat is as late as allowed.
+  function automatic bit beat_forced();
+    longint unsigned position = 0;
+    foreach (bursts[i]) begin
+      position += bursts[i].length + 1 - ((i == 0) ? beat : 0);
+      if (core_cycle + position > bursts[i].due) return 1;
+    end
+    return 0;
+  endfunction
+
   initial begin
     arready = 1'b0;
     rid     = '0;
@@ -72,7 +84,7 @@ module fbc_tb_axi_read_slave (
         burst.word = araddr >> 5;
         burst.length = arlen;
         burst.due = core_cycle + latency - 1;
-        if (burst.due < last_due) burst.due = last_due;
+        if (burst.due < last_due && !read_late) burst.due = last_due;
         last_due = burst.due;
         bursts.push_back(burst);
       end
@@ -84,8 +96,8 @@ module fbc_tb_axi_read_slave (
         next_resp = rresp;
         next_last = rlast;
         next_id = rid;
-      end else if (bursts.size() != 0 && bursts[0].due <= core_cycle
-                   && $urandom_range(99) < rvalid_percent) begin
+      end else if (bursts.size() != 0 && (read_late ? beat_forced()
+                                          : bursts[0].due <= core_cycle && $urandom_range(99) < rvalid_percent)) begin
         next_rvalid = 1;
         next_data = read_memory(bursts[0].word + beat);
         next_resp = (read_beats == read_error_beat) ? 2'b10 : 2'b00;
@@ -93,7 +105,7 @@ module fbc_tb_axi_read_slave (
         next_id = random_ids ? 4'($urandom) : 4'd0;
         read_beats++;
       end
-      next_arready = $urandom_range(99) < arready_percent;
+      next_arready = $urandom_range(99) < arready_percent && !read_paused;
     end
 
     #(CORE_DRIVE_NS);

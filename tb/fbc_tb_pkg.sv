@@ -86,6 +86,8 @@ package fbc_tb_pkg;
   int  bvalid_percent       = 100;
   bit  random_ids           = 0;
   bit  random_tdest         = 0;
+  bit  read_late            = 0;
+  bit  read_paused          = 0;
   int  read_error_beat      = -1;
   int  write_error_burst    = -1;
   bit  slaves_follow_reset  = 1;
@@ -159,6 +161,7 @@ package fbc_tb_pkg;
         if (draw == 14) return KIND_EXTREME;
         return KIND_NOISE;
       end
+      4: return KIND_NUDGE;
       default: begin
         if (draw < 11) return KIND_COPY;
         if (draw < 14) return KIND_NUDGE;
@@ -427,6 +430,9 @@ package fbc_tb_pkg;
     bit reset_hit = 0;
     bit finished = 0;
     int wait_cycles = 0;
+    int beats_taken = 0;
+    longint unsigned error_cycle = 0;
+    longint unsigned strip_start_cycle[];
     longint unsigned strip_end_cycle[];
 
     function new(FrameCase frame, string label, int tdest);

@@ -88,6 +88,10 @@ module fbc_tb_stream_source (
       end
       if (accepted) begin
         if (first) job.taken = 1;
+        job.beats_taken++;
+        if (strip_line == 0 && beat == 0 && !discarding()) begin
+          job.strip_start_cycle[line / 4] = core_cycle;
+        end
         if (strip_line == 3 && !discarding() && !job.reset_hit) begin
           if (beat > 0 && core_cycle - last_line3 < 32 / lanes) begin
             fail($sformatf("%s: line %0d beats %0d and %0d taken %0d cycles apart", job.label, line,
@@ -97,6 +101,7 @@ module fbc_tb_stream_source (
         end
         if (job.error_kind != 0 && line == job.error_line && beat == job.error_beat) begin
           job.error_seen = 1;
+          job.error_cycle = core_cycle;
         end
         if (strip_line == 3 && beat == job.frame.tiles - 1) begin
           job.strip_end_cycle[line / 4] = core_cycle;
@@ -127,6 +132,7 @@ module fbc_tb_stream_source (
         active = 1;
         started_by_cut = next_started_by_cut;
         next_started_by_cut = 0;
+        job.strip_start_cycle = new[job.frame.strips];
         job.strip_end_cycle = new[job.frame.strips];
         line = 0;
         beat = 0;

@@ -21,13 +21,14 @@ CASES = ROOT / "tests" / "cases"
 
 COPY, NUDGE, SMOOTH, FLAT, EXTREME, NOISE = range(6)
 
-STYLE_NOISE, STYLE_KEY, STYLE_DELTA, STYLE_STILL = range(4)
+STYLE_NOISE, STYLE_KEY, STYLE_DELTA, STYLE_STILL, STYLE_NUDGED = range(5)
 
 STYLE_TABLES = {
-    STYLE_NOISE: [NOISE] * 16,
-    STYLE_KEY:   [SMOOTH] * 7 + [FLAT] * 2 + [EXTREME] * 2 + [NOISE] * 5,
-    STYLE_DELTA: [COPY] * 8 + [NUDGE] * 4 + [SMOOTH, FLAT, EXTREME, NOISE],
-    STYLE_STILL: [COPY] * 11 + [NUDGE] * 3 + [SMOOTH, NOISE],
+    STYLE_NOISE:  [NOISE] * 16,
+    STYLE_KEY:    [SMOOTH] * 7 + [FLAT] * 2 + [EXTREME] * 2 + [NOISE] * 5,
+    STYLE_DELTA:  [COPY] * 8 + [NUDGE] * 4 + [SMOOTH, FLAT, EXTREME, NOISE],
+    STYLE_STILL:  [COPY] * 11 + [NUDGE] * 3 + [SMOOTH, NOISE],
+    STYLE_NUDGED: [NUDGE] * 16,
 }
 
 FLAT_LEVELS = (128, 0, 255, 127)
@@ -198,6 +199,13 @@ RUNS = {
         (256, 8, K, STYLE_KEY, None, None),
         (256, 8, D, STYLE_DELTA, 1, 1),
     ],
+    "rate_late_reads": [
+        (2048, 16, K, STYLE_NOISE, None, None),
+        (2048, 16, D, STYLE_NUDGED, 0, 0),
+    ],
+    "rate_one_tile": [
+        (8, 32, K, STYLE_NOISE, None, None),
+    ],
 }
 
 
@@ -281,7 +289,7 @@ def main():
             continue
         path.write_text(text)
         modes = ", ".join(f"{m} {n}" for m, n in zip(("skip", "delta", "intra", "raw"), statistics))
-        print(f"{name:12s} {len(frames):3d} frames {count:6d} words  {modes}")
+        print(f"{name:16s} {len(frames):3d} frames {count:6d} words  {modes}")
     return 1 if stale else 0
 
 
