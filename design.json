@@ -70,7 +70,8 @@
       "+test=axi_random +seed=2",
       "+test=latency",
       "+test=narrow",
-      "+test=key_chain"
+      "+test=key_chain",
+      "+test=error_hang"
     ]
   },
   "spec": "doc/spec.rst",

@@ -302,6 +302,18 @@ module fbc_tb #(
     end
   end
 
+  // Read beats that the slave still owes
+  int reads_owed = 0;
+
+  always @(posedge core_early) begin
+    if (!core_rst_n) begin
+      reads_owed = 0;
+    end else begin
+      if (m_ref_arvalid === 1'b1 && m_ref_arready === 1'b1) reads_owed += int'(m_ref_arlen) + 1;
+      if (m_ref_rvalid === 1'b1 && m_ref_rready === 1'b1) reads_owed--;
+    end
+  end
+
   // ==========================================================================
   // Expected state of the block
   // ==========================================================================
@@ -396,6 +408,12 @@ module fbc_tb #(
     end
   end
 
+  // An errored frame has no header row to wait for, so it finishes once its
+  // abort marker has passed the coding pipeline (within the 16-cycle ingest
+  // bound) and its last payload burst is answered, within 20 cycles in the
+  // runs that use this bound
+  localparam int ERROR_FINISH_CYCLES = 200;
+
   // Test procedures live in a class, because Verilator inlines a module's
   // tasks at every call and the runs would expand to an enormous coroutine.
   class Bench;
@@ -407,6 +425,7 @@ module fbc_tb #(
     int              apb_cycles = 0;
     logic [31:0]     read_value = '0;
     longint unsigned left_reset = 0;
+    bit              count_reached = 0;
 
     task automatic core_edges(int count);
       repeat (count) @(posedge core_early);
@@ -705,8 +724,8 @@ module fbc_tb #(
       end
     endtask
 
-    task automatic wait_idle();
-      longint unsigned limit = core_cycle + 30000;
+    task automatic wait_idle(int cycles = 30000);
+      longint unsigned limit = core_cycle + cycles;
       reg_read(REG_STATUS);
       while (!read_value[STATUS_IDLE] && core_cycle < limit && !ending) reg_read(REG_STATUS);
       if (!read_value[STATUS_IDLE]) fatal($sformatf("STATUS 0x%08h never IDLE", read_value));
@@ -1481,6 +1500,151 @@ module fbc_tb #(
     endtask
 
     // ========================================================================
+    // Run: error_hang
+    // ========================================================================
+
+    // The error beat: the beat itself, or the next frame's tuser that cuts
+    task automatic wait_error_beat(StreamJob job, StreamJob next_job, string where);
+      longint unsigned limit = core_cycle + 20000;
+      bit cut = job.error_kind == STREAM_CUT;
+      while (!(cut ? next_job.taken : job.error_seen) && core_cycle < limit) @(posedge core_early);
+      if (!(cut ? next_job.taken : job.error_seen)) fatal($sformatf("%s: error beat never taken", where));
+      job.error_cycle = cut ? next_job.strip_start_cycle[0] : job.error_cycle;
+    endtask
+
+    // FRAME_COUNT must reach the model's count in a read started by the
+    // deadline; a read started after it that still falls short fails
+    task automatic frame_count_by(longint unsigned deadline, string where);
+      longint unsigned started;
+      count_reached = 0;
+      do begin
+        started = core_cycle;
+        reg_read(REG_FRAME_COUNT);
+        if (read_value == frame_count) count_reached = 1;
+      end while (!count_reached && started <= deadline && !ending);
+      if (!count_reached) begin
+        logic [31:0] count = read_value;
+        reg_read(REG_STATUS);
+        fail($sformatf("%s: FRAME_COUNT reads %0d, expected %0d, %0d cycles after the error beat (STATUS 0x%08h)",
+                       where, count, frame_count, started - deadline + ERROR_FINISH_CYCLES, read_value));
+      end
+    endtask
+
+    // A hung block is left by a core reset with both slaves, so that the
+    // next case still runs
+    task automatic leave_hang(StreamJob job, StreamJob next_job);
+      hold_b_active = 0;
+      read_paused = 0;
+      core_reset(8);
+      leave_core_reset();
+      wait_bridge(left_reset);
+      wait_sent(job);
+      if (job.error_kind == STREAM_CUT) wait_sent(next_job);
+    endtask
+
+    // One stream error with reads of the frame's reference job in flight.
+    // A tuser cut needs the next descriptor armed first, which takes longer
+    // than the reads, so arready is held low until it is armed. An error in
+    // strip 1 holds the key frame's last header row response until strip 0
+    // has been sent, so that strip 1's reference is read only then.
+    task automatic hang_case(string name, int kind, int line, int beat, int camera, int next_camera);
+      StreamJob key;
+      StreamJob other_key;
+      StreamJob job;
+      StreamJob next_job;
+      bit cut = kind == STREAM_CUT;
+      bit later_strip = line >= 4;
+      longint unsigned limit;
+      string where = $sformatf("error_hang, %s (camera %0d, next frame camera %0d)", name, camera, next_camera);
+      read_latency_min = 150;
+      read_latency_max = 150;
+
+      // Key frames
+      if (next_camera != camera) begin
+        other_key = prepare(0, next_camera, 0);
+        run(other_key);
+        wait_sent(other_key);
+        frame_finished(other_key.area, 0);
+      end
+      key = prepare(0, camera, 0);
+      if (later_strip) begin
+        hold_b_first = key.area.hdr_word + (key.frame.strips - 1) * key.frame.row_words;
+        hold_b_last  = hold_b_first + key.frame.row_words - 1;
+        hold_b_active = 1;
+      end
+      run(key);
+      wait_sent(key);
+      if (!later_strip) begin
+        frame_finished(key.area, 0);
+        settle({where, ": key frames"});
+      end
+      clear_events();
+
+      // Errored delta frame
+      job = prepare(1, camera, 0);
+      job.error_kind = kind;
+      job.error_line = line;
+      job.error_beat = beat;
+      job.area.strips_expected = line / 4;
+      next_job = prepare(2, next_camera, 0);
+      if (cut) begin
+        read_paused = 1;
+        run(job);
+        next_job.hold = 1;
+        send(next_job);
+        arm(next_job.area);
+        read_paused = 0;
+        core_edges(10);
+        next_job.hold = 0;
+        wait_taken(next_job);
+      end else begin
+        run(job);
+      end
+      if (later_strip) begin
+        limit = core_cycle + 20000;
+        while (job.strip_end_cycle[0] == 0 && core_cycle < limit) @(posedge core_early);
+        if (job.strip_end_cycle[0] == 0) fatal($sformatf("%s: strip 0 never sent", where));
+        hold_b_active = 0;
+        frame_finished(key.area, 0);
+      end
+      wait_error_beat(job, next_job, where);
+      if (reads_owed == 0) fail($sformatf("bench: %s: no reference read outstanding at the error", where));
+
+      // It finishes at once, and the block goes idle
+      frame_finished(job.area, 1);
+      frame_count_by(job.error_cycle + ERROR_FINISH_CYCLES, {where, ": errored frame not finished"});
+      if (!count_reached) begin
+        leave_hang(job, next_job);
+        return;
+      end
+      if (!cut) begin
+        reg_expect(REG_DONE_INFO, done_info_model, {where, ": DONE_INFO of the errored frame"});
+        wait_idle(1000);
+        reg_expect(REG_STATUS, events_model | 32'h1, {where, ": STATUS after the errored frame"});
+        core_edges(1000);
+        run(next_job);
+      end
+
+      // The next frame is coded
+      wait_sent(next_job);
+      frame_finished(next_job.area, 0);
+      settle({where, ": next frame"});
+      clear_events();
+    endtask
+
+    task automatic run_error_hang();
+      write_latency_min = 5;
+      write_latency_max = 20;
+      hang_case("early tlast in line 1", STREAM_EARLY_TLAST, 1, 3, 0, 0);
+      hang_case("early tlast in line 2", STREAM_EARLY_TLAST, 2, 5, 1, 1);
+      hang_case("missing tlast in line 1", STREAM_NO_TLAST, 1, 7, 2, 2);
+      hang_case("tuser cut in line 1", STREAM_CUT, 1, 4, 3, 3);
+      hang_case("tuser cut in line 2", STREAM_CUT, 2, 1, 4, 5);
+      hang_case("early tlast in line 5 (strip 1)", STREAM_EARLY_TLAST, 5, 3, 6, 7);
+      hang_case("missing tlast in line 6 (strip 1)", STREAM_NO_TLAST, 6, 7, 8, 8);
+    endtask
+
+    // ========================================================================
     // Runs: rate_late_reads and rate_one_tile
     // ========================================================================
 
@@ -1585,6 +1749,7 @@ module fbc_tb #(
       "latency":    bench.run_latency();
       "narrow":     bench.run_narrow();
       "key_chain":  bench.run_key_chain();
+      "error_hang": bench.run_error_hang();
       "rate_late_reads": bench.run_rate_late_reads();
       "rate_one_tile":   bench.run_rate_one_tile();
       default:      fail($sformatf("no run named %s", test_name));

@@ -199,6 +199,11 @@ RUNS = {
         (256, 8, K, STYLE_KEY, None, None),
         (256, 8, D, STYLE_DELTA, 1, 1),
     ],
+    "error_hang": [
+        (64, 8, K, STYLE_KEY, None, None),
+        (64, 8, D, STYLE_DELTA, 0, 0),
+        (64, 8, D, STYLE_DELTA, 0, 0),
+    ],
     "rate_late_reads": [
         (2048, 16, K, STYLE_NOISE, None, None),
         (2048, 16, D, STYLE_NUDGED, 0, 0),
