@@ -71,7 +71,8 @@
       "+test=latency",
       "+test=narrow",
       "+test=key_chain",
-      "+test=error_hang"
+      "+test=error_hang",
+      "+test=abandon_burst"
     ]
   },
   "spec": "doc/spec.rst",

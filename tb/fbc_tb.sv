@@ -302,6 +302,27 @@ module fbc_tb #(
     end
   end
 
+  // Read bursts by the cycle of their first offer
+  typedef struct {
+    longint unsigned cycle;
+    logic [31:0]     address;
+    int              beats;
+  } offer_t;
+
+  offer_t ar_offers[$];
+  bit ar_pending = 0;
+
+  always @(posedge core_early) begin
+    if (!core_rst_n) begin
+      ar_pending = 0;
+    end else begin
+      if (m_ref_arvalid === 1'b1 && !ar_pending) begin
+        ar_offers.push_back('{cycle: core_cycle, address: m_ref_araddr, beats: int'(m_ref_arlen) + 1});
+      end
+      ar_pending = m_ref_arvalid === 1'b1 && m_ref_arready !== 1'b1;
+    end
+  end
+
   // Read beats that the slave still owes
   int reads_owed = 0;
 
@@ -413,6 +434,9 @@ module fbc_tb #(
   // bound) and its last payload burst is answered, within 20 cycles in the
   // runs that use this bound
   localparam int ERROR_FINISH_CYCLES = 200;
+
+  // The error beat becomes line_error one edge after its handshake and job_abort one edge later
+  localparam int ABANDON_CYCLES = 2;
 
   // Test procedures live in a class, because Verilator inlines a module's
   // tasks at every call and the runs would expand to an enormous coroutine.
@@ -746,7 +770,7 @@ module fbc_tb #(
       for (int i = 0; i < area.strips_expected * area.frame.row_words; i++) begin
         if (!responded.exists(area.hdr_word + i)) return 0;
       end
-      for (int i = 0; i < area.payload_end(); i++) begin
+      for (int i = 0; i < area.payload_required(); i++) begin
         if (!responded.exists(area.pay_word + i)) return 0;
       end
       return 1;
@@ -1645,6 +1669,86 @@ module fbc_tb #(
     endtask
 
     // ========================================================================
+    // Run: abandon_burst
+    // ========================================================================
+
+    // An early tlast in line 3 of strip 0 while arready is held low; no burst
+    // may be offered for the abandoned job once the abandon has taken effect
+    task automatic abandon_case(int iteration, int camera);
+      StreamJob job;
+      StreamJob next_job;
+      int beat = $urandom_range(20, 1);
+      int lead = $urandom_range(30, 0);
+      int stall = $urandom_range(300, 100);
+      int first_stalled;
+      longint unsigned limit;
+      longint unsigned stall_end;
+      longint unsigned abandon_cycle;
+      longint unsigned arm_cycle;
+      string where;
+
+      job = prepare(1, camera, 0);
+      first_stalled = 3 * job.frame.tiles + beat - lead;
+      where = $sformatf("abandon_burst %0d (tlast on line 3 beat %0d, arready low for %0d cycles from %0d beats before)",
+                        iteration, beat, stall, lead);
+      job.error_kind = STREAM_EARLY_TLAST;
+      job.error_line = 3;
+      job.error_beat = beat;
+      job.area.strips_expected = 0;
+      job.area.partial_tiles = beat;
+      next_job = prepare(2, camera, 0);
+      run(job);
+
+      // arready stall around the error beat
+      limit = core_cycle + 20000;
+      while (job.beats_taken < first_stalled && core_cycle < limit) @(posedge core_early);
+      if (job.beats_taken < first_stalled) fatal($sformatf("%s: stream stalled before the error", where));
+      read_paused = 1;
+      stall_end = core_cycle + stall;
+      while (core_cycle < stall_end) @(posedge core_early);
+      read_paused = 0;
+      wait_error_beat(job, next_job, where);
+      abandon_cycle = job.error_cycle + 1 + ABANDON_CYCLES;
+
+      // The frame finishes and the job closes
+      frame_finished(job.area, 1);
+      frame_count_by(job.error_cycle + ERROR_FINISH_CYCLES, {where, ": errored frame not finished"});
+      wait_idle(2000);
+      reg_expect(REG_STATUS, events_model | 32'h1, {where, ": STATUS after the errored frame"});
+      arm_cycle = core_cycle;
+      foreach (ar_offers[i]) begin
+        if (ar_offers[i].cycle > abandon_cycle && ar_offers[i].cycle < arm_cycle) begin
+          fail($sformatf("%s: read burst at 0x%08h of %0d beats first offered %0d cycles after the error beat",
+                         where, ar_offers[i].address, ar_offers[i].beats, ar_offers[i].cycle - job.error_cycle - 1));
+          break;
+        end
+      end
+      ar_offers.delete();
+
+      // The next delta frame is coded
+      run(next_job);
+      wait_sent(next_job);
+      frame_finished(next_job.area, 0);
+      settle({where, ": next frame"});
+      clear_events();
+    endtask
+
+    task automatic run_abandon_burst();
+      StreamJob key;
+      write_latency_min = 5;
+      write_latency_max = 20;
+      key = prepare(0, 0, 0);
+      run(key);
+      wait_sent(key);
+      frame_finished(key.area, 0);
+      settle("abandon_burst: key frame");
+      clear_events();
+      read_latency_min = 20;
+      read_latency_max = 220;
+      for (int i = 0; i < 12; i++) abandon_case(i, 0);
+    endtask
+
+    // ========================================================================
     // Runs: rate_late_reads and rate_one_tile
     // ========================================================================
 
@@ -1750,6 +1854,7 @@ module fbc_tb #(
       "narrow":     bench.run_narrow();
       "key_chain":  bench.run_key_chain();
       "error_hang": bench.run_error_hang();
+      "abandon_burst": bench.run_abandon_burst();
       "rate_late_reads": bench.run_rate_late_reads();
       "rate_one_tile":   bench.run_rate_one_tile();
       default:      fail($sformatf("no run named %s", test_name));

@@ -369,6 +369,10 @@ package fbc_tb_pkg;
     int reference = 0;
     int next_payload = 0;
 
+    // Tiles of the unfinished strip coded before a line-3 error; the tile of
+    // the error beat itself may be coded too
+    int partial_tiles = 0;
+
     function automatic int strip_of_offset(int offset);
       for (int s = 0; s < frame.strips; s++) begin
         if (offset < frame.strip_first[s + 1]) return s;
@@ -378,6 +382,21 @@ package fbc_tb_pkg;
 
     function automatic int payload_end();
       return frame.strip_first[strips_expected];
+    endfunction
+
+    function automatic int tile_offset(int strip, int tile);
+      if (strip >= frame.strips) return frame.payload_count;
+      if (tile >= frame.tiles) return frame.strip_first[strip + 1];
+      return frame.header(strip, tile) >> 12;
+    endfunction
+
+    // Payload words that must be written, and those that may be
+    function automatic int payload_required();
+      return (partial_tiles == 0) ? payload_end() : tile_offset(strips_expected, partial_tiles);
+    endfunction
+
+    function automatic int payload_allowed();
+      return (partial_tiles == 0) ? payload_end() : tile_offset(strips_expected, partial_tiles + 1);
     endfunction
   endclass
 
@@ -452,6 +471,7 @@ package fbc_tb_pkg;
     FrameCase frame = area.frame;
     int row_words = frame.row_words;
     int mismatches = 0;
+    bit unwritten = 0;
     for (int i = 0; i < frame.strips * row_words; i++) begin
       int unsigned word = area.hdr_word + i;
       int unsigned writes = writes_of(word);
@@ -475,13 +495,23 @@ package fbc_tb_pkg;
     for (int i = 0; i < frame.payload_count; i++) begin
       int unsigned word = area.pay_word + i;
       int unsigned writes = writes_of(word);
-      if (i < area.payload_end()) begin
+      if (i < area.payload_required()) begin
         if (writes != 1 || read_memory(word) !== frame.payload_words[i]) begin
           mismatches++;
           if (mismatches <= 3) begin
             fail($sformatf("%s: payload word %0d (strip %0d) at 0x%08h written %0d times, expected %h, seen %h",
                            area.label, i, area.strip_of_offset(i), word << 5, writes,
                            frame.payload_words[i], read_memory(word)));
+          end
+        end
+      end else if (i < area.payload_allowed()) begin
+        if (writes == 0) begin
+          unwritten = 1;
+        end else if (writes != 1 || unwritten || read_memory(word) !== frame.payload_words[i]) begin
+          mismatches++;
+          if (mismatches <= 3) begin
+            fail($sformatf("%s: payload word %0d of the error beat's tile at 0x%08h written %0d times, expected %h, seen %h",
+                           area.label, i, word << 5, writes, frame.payload_words[i], read_memory(word)));
           end
         end
       end else if (writes != 0) begin

@@ -204,6 +204,11 @@ RUNS = {
         (64, 8, D, STYLE_DELTA, 0, 0),
         (64, 8, D, STYLE_DELTA, 0, 0),
     ],
+    "abandon_burst": [
+        (192, 16, K, STYLE_NOISE, None, None),
+        (192, 16, D, STYLE_DELTA, 0, 0),
+        (192, 16, D, STYLE_DELTA, 0, 0),
+    ],
     "rate_late_reads": [
         (2048, 16, K, STYLE_NOISE, None, None),
         (2048, 16, D, STYLE_NUDGED, 0, 0),
