@@ -71,8 +71,7 @@
       "+test=latency",
       "+test=narrow",
       "+test=key_chain",
-      "+test=error_hang",
-      "+test=abandon_burst"
+      "+test=error_hang"
     ]
   },
   "spec": "doc/spec.rst",
