@@ -40,6 +40,11 @@ module fbc_tb_stream_source (
   bit started_by_cut = 0;
   bit next_started_by_cut = 0;
 
+  // tready is low after a frame's last beat until a beat is offered, so the
+  // next beat may wait one cycle. An error beat is the last beat of its frame.
+  bit after_end = 0;
+  bit end_waited = 0;
+
   task automatic send(StreamJob item);
     jobs.push_back(item);
   endtask
@@ -69,6 +74,7 @@ module fbc_tb_stream_source (
       settle++;
     end else begin
       settle = 0;
+      after_end = 0;
       if (active) begin
         if (job.taken) job.reset_hit = 1;
       end
@@ -79,7 +85,12 @@ module fbc_tb_stream_source (
       automatic int strip_line = line % 4;
       automatic bit first = (line == 0 && beat == 0);
       if (core_checks_on && core_rst_n && !tready) begin
-        if (discarding()) begin
+        if (discarding() && after_end && !end_waited) begin
+          end_waited = 1;
+        end else if (discarding() && after_end) begin
+          fail($sformatf("%s: first beat after the frame's last beat (line %0d, beat %0d) waits more than one cycle",
+                         job.label, line, beat));
+        end else if (discarding()) begin
           fail($sformatf("%s: discarded beat (line %0d, beat %0d) not taken at once", job.label, line, beat));
         end else if (job.taken && !job.reset_hit && !first && strip_line != 3 &&
                      !(started_by_cut && line == 0)) begin
@@ -87,6 +98,10 @@ module fbc_tb_stream_source (
         end
       end
       if (accepted) begin
+        automatic bit error_beat = job.error_kind != 0 && line == job.error_line && beat == job.error_beat;
+        automatic bit final_beat = line == job.frame.height - 1 && beat == job.frame.tiles - 1;
+        after_end = !discarding() && !job.reset_hit && (error_beat || final_beat);
+        end_waited = 0;
         if (first) job.taken = 1;
         job.beats_taken++;
         if (strip_line == 0 && beat == 0 && !discarding()) begin
@@ -99,7 +114,7 @@ module fbc_tb_stream_source (
           end
           last_line3 = core_cycle;
         end
-        if (job.error_kind != 0 && line == job.error_line && beat == job.error_beat) begin
+        if (error_beat) begin
           job.error_seen = 1;
           job.error_cycle = core_cycle;
         end
