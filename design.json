@@ -71,7 +71,7 @@
       "+test=latency",
       "+test=narrow",
       "+test=key_chain",
-      "+test=error_hang"
+      "+test=abandon"
     ]
   },
   "spec": "doc/spec.rst",

@@ -559,19 +559,29 @@ module fbc_tb;
       if (apb_error) fatal("APB bridge never resynchronized after a reset");
     endtask
 
-    task automatic start_run();
-      int unsigned seed = 1;
-      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-      load_cases({"tests/cases/", test_name, ".hex"});
+    // Frames refer to their reference and base by index in their own case
+    // file, so a run that moves to another file drops the cases it had
+    string case_name = "";
+
+    function automatic void load_run_cases(string name);
+      case_name = name;
+      cases.delete();
+      load_cases({"tests/cases/", name, ".hex"});
       foreach (cases[i]) begin
         FrameArea area = new();
         area.frame = cases[i];
-        area.label = $sformatf("%s frame %0d", test_name, i);
+        area.label = $sformatf("%s frame %0d", name, i);
         area.strips_expected = cases[i].strips;
         area.coded_key = cases[i].coded_key;
         area.reference = cases[i].reference;
         void'(decode_image(area, 0));
       end
+    endfunction
+
+    task automatic start_run(string first_cases);
+      int unsigned seed = 1;
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      load_run_cases(first_cases);
 
       // Both resets from time zero; the core leaves first
       core_edges(8);
@@ -610,7 +620,7 @@ module fbc_tb;
       FrameArea area = new();
       area.frame = frame;
       area.camera = camera;
-      area.label = $sformatf("%s frame %0d (camera %0d)", test_name, index, camera);
+      area.label = $sformatf("%s frame %0d (camera %0d)", case_name, index, camera);
       area.hdr_word = allocate(32 * frame.strips * frame.row_words) >> 5;
       area.pay_word = allocate(32 * frame.payload_count) >> 5;
       area.strips_expected = frame.strips;
@@ -1827,6 +1837,7 @@ module fbc_tb;
 
   initial begin
     longint unsigned watchdog_ns = 1000000;
+    string first_cases;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     fork
       begin
@@ -1837,7 +1848,9 @@ module fbc_tb;
     join_none
 
     bench = new();
-    bench.start_run();
+    first_cases = test_name;
+    if (test_name == "abandon") first_cases = "error_hang";
+    bench.start_run(first_cases);
     case (test_name)
       "workload":   bench.run_workload();
       "frames":     bench.run_frames();
@@ -1851,6 +1864,11 @@ module fbc_tb;
       "key_chain":  bench.run_key_chain();
       "error_hang": bench.run_error_hang();
       "abandon_burst": bench.run_abandon_burst();
+      "abandon": begin
+        bench.run_error_hang();
+        bench.load_run_cases("abandon_burst");
+        bench.run_abandon_burst();
+      end
       "rate_late_reads": bench.run_rate_late_reads();
       "rate_one_tile":   bench.run_rate_one_tile();
       default:      fail($sformatf("no run named %s", test_name));
