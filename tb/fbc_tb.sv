@@ -298,6 +298,39 @@ module fbc_tb;
     end
   end
 
+  // Read bursts by the cycle of their first offer
+  typedef struct {
+    longint unsigned cycle;
+    logic [31:0]     address;
+    int              beats;
+  } offer_t;
+
+  offer_t ar_offers[$];
+  bit ar_pending = 0;
+
+  always @(posedge core_early) begin
+    if (!core_rst_n) begin
+      ar_pending = 0;
+    end else begin
+      if (m_ref_arvalid === 1'b1 && !ar_pending) begin
+        ar_offers.push_back('{cycle: core_cycle, address: m_ref_araddr, beats: int'(m_ref_arlen) + 1});
+      end
+      ar_pending = m_ref_arvalid === 1'b1 && m_ref_arready !== 1'b1;
+    end
+  end
+
+  // Read beats that the slave still owes
+  int reads_owed = 0;
+
+  always @(posedge core_early) begin
+    if (!core_rst_n) begin
+      reads_owed = 0;
+    end else begin
+      if (m_ref_arvalid === 1'b1 && m_ref_arready === 1'b1) reads_owed += int'(m_ref_arlen) + 1;
+      if (m_ref_rvalid === 1'b1 && m_ref_rready === 1'b1) reads_owed--;
+    end
+  end
+
   // ==========================================================================
   // Expected state of the block
   // ==========================================================================
@@ -392,6 +425,15 @@ module fbc_tb;
     end
   end
 
+  // An errored frame has no header row to wait for, so it finishes once its
+  // abort marker has passed the coding pipeline (within the 16-cycle ingest
+  // bound) and its last payload burst is answered, within 20 cycles in the
+  // runs that use this bound
+  localparam int ERROR_FINISH_CYCLES = 200;
+
+  // The error beat becomes line_error one edge after its handshake and job_abort one edge later
+  localparam int ABANDON_CYCLES = 2;
+
   // Test procedures live in a class, because Verilator inlines a module's
   // tasks at every call and the runs would expand to an enormous coroutine.
   class Bench;
@@ -403,6 +445,7 @@ module fbc_tb;
     int              apb_cycles = 0;
     logic [31:0]     read_value = '0;
     longint unsigned left_reset = 0;
+    bit              count_reached = 0;
 
     task automatic core_edges(int count);
       repeat (count) @(posedge core_early);
@@ -516,19 +559,29 @@ module fbc_tb;
       if (apb_error) fatal("APB bridge never resynchronized after a reset");
     endtask
 
-    task automatic start_run();
-      int unsigned seed = 1;
-      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-      load_cases({"tests/cases/", test_name, ".hex"});
+    // Frames refer to their reference and base by index in their own case
+    // file, so a run that moves to another file drops the cases it had
+    string case_name = "";
+
+    function automatic void load_run_cases(string name);
+      case_name = name;
+      cases.delete();
+      load_cases({"tests/cases/", name, ".hex"});
       foreach (cases[i]) begin
         FrameArea area = new();
         area.frame = cases[i];
-        area.label = $sformatf("%s frame %0d", test_name, i);
+        area.label = $sformatf("%s frame %0d", name, i);
         area.strips_expected = cases[i].strips;
         area.coded_key = cases[i].coded_key;
         area.reference = cases[i].reference;
         void'(decode_image(area, 0));
       end
+    endfunction
+
+    task automatic start_run(string first_cases);
+      int unsigned seed = 1;
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      load_run_cases(first_cases);
 
       // Both resets from time zero; the core leaves first
       core_edges(8);
@@ -567,7 +620,7 @@ module fbc_tb;
       FrameArea area = new();
       area.frame = frame;
       area.camera = camera;
-      area.label = $sformatf("%s frame %0d (camera %0d)", test_name, index, camera);
+      area.label = $sformatf("%s frame %0d (camera %0d)", case_name, index, camera);
       area.hdr_word = allocate(32 * frame.strips * frame.row_words) >> 5;
       area.pay_word = allocate(32 * frame.payload_count) >> 5;
       area.strips_expected = frame.strips;
@@ -701,8 +754,8 @@ module fbc_tb;
       end
     endtask
 
-    task automatic wait_idle();
-      longint unsigned limit = core_cycle + 30000;
+    task automatic wait_idle(int cycles = 30000);
+      longint unsigned limit = core_cycle + cycles;
       reg_read(REG_STATUS);
       while (!read_value[STATUS_IDLE] && core_cycle < limit && !ending) reg_read(REG_STATUS);
       if (!read_value[STATUS_IDLE]) fatal($sformatf("STATUS 0x%08h never IDLE", read_value));
@@ -723,7 +776,7 @@ module fbc_tb;
       for (int i = 0; i < area.strips_expected * area.frame.row_words; i++) begin
         if (!responded.exists(area.hdr_word + i)) return 0;
       end
-      for (int i = 0; i < area.payload_end(); i++) begin
+      for (int i = 0; i < area.payload_required(); i++) begin
         if (!responded.exists(area.pay_word + i)) return 0;
       end
       return 1;
@@ -1476,6 +1529,304 @@ module fbc_tb;
       check_camera(10);
     endtask
 
+    // ========================================================================
+    // Run: error_hang
+    // ========================================================================
+
+    // The error beat: the beat itself, or the next frame's tuser that cuts
+    task automatic wait_error_beat(StreamJob job, StreamJob next_job, string where);
+      longint unsigned limit = core_cycle + 20000;
+      bit cut = job.error_kind == STREAM_CUT;
+      while (!(cut ? next_job.taken : job.error_seen) && core_cycle < limit) @(posedge core_early);
+      if (!(cut ? next_job.taken : job.error_seen)) fatal($sformatf("%s: error beat never taken", where));
+      job.error_cycle = cut ? next_job.strip_start_cycle[0] : job.error_cycle;
+    endtask
+
+    // FRAME_COUNT must reach the model's count in a read started by the
+    // deadline; a read started after it that still falls short fails
+    task automatic frame_count_by(longint unsigned deadline, string where);
+      longint unsigned started;
+      count_reached = 0;
+      do begin
+        started = core_cycle;
+        reg_read(REG_FRAME_COUNT);
+        if (read_value == frame_count) count_reached = 1;
+      end while (!count_reached && started <= deadline && !ending);
+      if (!count_reached) begin
+        logic [31:0] count = read_value;
+        reg_read(REG_STATUS);
+        fail($sformatf("%s: FRAME_COUNT reads %0d, expected %0d, %0d cycles after the error beat (STATUS 0x%08h)",
+                       where, count, frame_count, started - deadline + ERROR_FINISH_CYCLES, read_value));
+      end
+    endtask
+
+    // A hung block is left by a core reset with both slaves, so that the
+    // next case still runs
+    task automatic leave_hang(StreamJob job, StreamJob next_job);
+      hold_b_active = 0;
+      read_paused = 0;
+      core_reset(8);
+      leave_core_reset();
+      wait_bridge(left_reset);
+      wait_sent(job);
+      if (job.error_kind == STREAM_CUT) wait_sent(next_job);
+    endtask
+
+    // One stream error with reads of the frame's reference job in flight.
+    // A tuser cut needs the next descriptor armed first, which takes longer
+    // than the reads, so arready is held low until it is armed. An error in
+    // strip 1 holds the key frame's last header row response until strip 0
+    // has been sent, so that strip 1's reference is read only then.
+    task automatic hang_case(string name, int kind, int line, int beat, int camera, int next_camera);
+      StreamJob key;
+      StreamJob other_key;
+      StreamJob job;
+      StreamJob next_job;
+      bit cut = kind == STREAM_CUT;
+      bit later_strip = line >= 4;
+      longint unsigned limit;
+      string where = $sformatf("error_hang, %s (camera %0d, next frame camera %0d)", name, camera, next_camera);
+      read_latency_min = 150;
+      read_latency_max = 150;
+
+      // Key frames
+      if (next_camera != camera) begin
+        other_key = prepare(0, next_camera, 0);
+        run(other_key);
+        wait_sent(other_key);
+        frame_finished(other_key.area, 0);
+      end
+      key = prepare(0, camera, 0);
+      if (later_strip) begin
+        hold_b_first = key.area.hdr_word + (key.frame.strips - 1) * key.frame.row_words;
+        hold_b_last  = hold_b_first + key.frame.row_words - 1;
+        hold_b_active = 1;
+      end
+      run(key);
+      wait_sent(key);
+      if (!later_strip) begin
+        frame_finished(key.area, 0);
+        settle({where, ": key frames"});
+      end
+      clear_events();
+
+      // Errored delta frame
+      job = prepare(1, camera, 0);
+      job.error_kind = kind;
+      job.error_line = line;
+      job.error_beat = beat;
+      job.area.strips_expected = line / 4;
+      next_job = prepare(2, next_camera, 0);
+      if (cut) begin
+        read_paused = 1;
+        run(job);
+        next_job.hold = 1;
+        send(next_job);
+        arm(next_job.area);
+        read_paused = 0;
+        core_edges(10);
+        next_job.hold = 0;
+        wait_taken(next_job);
+      end else begin
+        run(job);
+      end
+      if (later_strip) begin
+        limit = core_cycle + 20000;
+        while (job.strip_end_cycle[0] == 0 && core_cycle < limit) @(posedge core_early);
+        if (job.strip_end_cycle[0] == 0) fatal($sformatf("%s: strip 0 never sent", where));
+        hold_b_active = 0;
+        frame_finished(key.area, 0);
+      end
+      wait_error_beat(job, next_job, where);
+      if (reads_owed == 0) fail($sformatf("bench: %s: no reference read outstanding at the error", where));
+
+      // It finishes at once, and the block goes idle
+      frame_finished(job.area, 1);
+      frame_count_by(job.error_cycle + ERROR_FINISH_CYCLES, {where, ": errored frame not finished"});
+      if (!count_reached) begin
+        leave_hang(job, next_job);
+        return;
+      end
+      if (!cut) begin
+        reg_expect(REG_DONE_INFO, done_info_model, {where, ": DONE_INFO of the errored frame"});
+        wait_idle(1000);
+        reg_expect(REG_STATUS, events_model | 32'h1, {where, ": STATUS after the errored frame"});
+        core_edges(1000);
+        run(next_job);
+      end
+
+      // The next frame is coded
+      wait_sent(next_job);
+      frame_finished(next_job.area, 0);
+      settle({where, ": next frame"});
+      clear_events();
+    endtask
+
+    task automatic run_error_hang();
+      write_latency_min = 5;
+      write_latency_max = 20;
+      hang_case("early tlast in line 1", STREAM_EARLY_TLAST, 1, 3, 0, 0);
+      hang_case("early tlast in line 2", STREAM_EARLY_TLAST, 2, 5, 1, 1);
+      hang_case("missing tlast in line 1", STREAM_NO_TLAST, 1, 7, 2, 2);
+      hang_case("tuser cut in line 1", STREAM_CUT, 1, 4, 3, 3);
+      hang_case("tuser cut in line 2", STREAM_CUT, 2, 1, 4, 5);
+      hang_case("early tlast in line 5 (strip 1)", STREAM_EARLY_TLAST, 5, 3, 6, 7);
+      hang_case("missing tlast in line 6 (strip 1)", STREAM_NO_TLAST, 6, 7, 8, 8);
+    endtask
+
+    // ========================================================================
+    // Run: abandon_burst
+    // ========================================================================
+
+    // An early tlast in line 3 of strip 0 while arready is held low; no burst
+    // may be offered for the abandoned job once the abandon has taken effect
+    task automatic abandon_case(int iteration, int camera);
+      StreamJob job;
+      StreamJob next_job;
+      int beat = $urandom_range(20, 1);
+      int lead = $urandom_range(30, 0);
+      int stall = $urandom_range(300, 100);
+      int first_stalled;
+      longint unsigned limit;
+      longint unsigned stall_end;
+      longint unsigned abandon_cycle;
+      longint unsigned arm_cycle;
+      string where;
+
+      job = prepare(1, camera, 0);
+      first_stalled = 3 * job.frame.tiles + beat - lead;
+      where = $sformatf("abandon_burst %0d (tlast on line 3 beat %0d, arready low for %0d cycles from %0d beats before)",
+                        iteration, beat, stall, lead);
+      job.error_kind = STREAM_EARLY_TLAST;
+      job.error_line = 3;
+      job.error_beat = beat;
+      job.area.strips_expected = 0;
+      job.area.partial_tiles = beat;
+      next_job = prepare(2, camera, 0);
+      run(job);
+
+      // arready stall around the error beat
+      limit = core_cycle + 20000;
+      while (job.beats_taken < first_stalled && core_cycle < limit) @(posedge core_early);
+      if (job.beats_taken < first_stalled) fatal($sformatf("%s: stream stalled before the error", where));
+      read_paused = 1;
+      stall_end = core_cycle + stall;
+      while (core_cycle < stall_end) @(posedge core_early);
+      read_paused = 0;
+      wait_error_beat(job, next_job, where);
+      abandon_cycle = job.error_cycle + 1 + ABANDON_CYCLES;
+
+      // The frame finishes and the job closes
+      frame_finished(job.area, 1);
+      frame_count_by(job.error_cycle + ERROR_FINISH_CYCLES, {where, ": errored frame not finished"});
+      wait_idle(2000);
+      reg_expect(REG_STATUS, events_model | 32'h1, {where, ": STATUS after the errored frame"});
+      arm_cycle = core_cycle;
+      foreach (ar_offers[i]) begin
+        if (ar_offers[i].cycle > abandon_cycle && ar_offers[i].cycle < arm_cycle) begin
+          fail($sformatf("%s: read burst at 0x%08h of %0d beats first offered %0d cycles after the error beat",
+                         where, ar_offers[i].address, ar_offers[i].beats, ar_offers[i].cycle - job.error_cycle - 1));
+          break;
+        end
+      end
+      ar_offers.delete();
+
+      // The next delta frame is coded
+      run(next_job);
+      wait_sent(next_job);
+      frame_finished(next_job.area, 0);
+      settle({where, ": next frame"});
+      clear_events();
+    endtask
+
+    task automatic run_abandon_burst();
+      StreamJob key;
+      write_latency_min = 5;
+      write_latency_max = 20;
+      key = prepare(0, 0, 0);
+      run(key);
+      wait_sent(key);
+      frame_finished(key.area, 0);
+      settle("abandon_burst: key frame");
+      clear_events();
+      read_latency_min = 20;
+      read_latency_max = 220;
+      for (int i = 0; i < 12; i++) abandon_case(i, 0);
+    endtask
+
+    // ========================================================================
+    // Runs: rate_late_reads and rate_one_tile
+    // ========================================================================
+
+    function automatic bit eight_lanes(string run_name);
+      if (lanes == 8) return 1;
+      fail($sformatf("%s: needs the eight-lane build (LANES=8 tests/run_bench.sh), FEATURE gives %0d lanes",
+                     run_name, lanes));
+      return 0;
+    endfunction
+
+    // Each strip from its first beat to the next strip's first beat; the last
+    // strip from the previous strip's last beat to its own
+    function automatic void check_strip_rates(StreamJob job, string run_name);
+      int strips = job.frame.strips;
+      int tiles = job.frame.tiles;
+      for (int s = 0; s < strips; s++) begin
+        longint unsigned cycles;
+        real per_tile;
+        if (s < strips - 1) cycles = job.strip_start_cycle[s + 1] - job.strip_start_cycle[s];
+        else cycles = job.strip_end_cycle[s] - job.strip_end_cycle[s - 1];
+        per_tile = real'(cycles) / real'(tiles);
+        $display("FIGURE %s_strip%0d_cycles_per_tile %0.4f", run_name, s, per_tile);
+        if (cycles > (3 + 32 / lanes) * tiles) begin
+          fail($sformatf("%s: strip %0d takes %0d cycles for %0d tiles (%0.3f a tile, limit %0d)",
+                         run_name, s, cycles, tiles, per_tile, 3 + 32 / lanes));
+        end
+      end
+    endfunction
+
+    // Every beat returns as late as 400 cycles after its address allows
+    task automatic run_rate_late_reads();
+      StreamJob key;
+      StreamJob delta;
+      if (!eight_lanes("rate_late_reads")) return;
+      key = prepare(0, 0, 0);
+      run(key);
+      wait_sent(key);
+      frame_finished(key.area, 0);
+      settle("rate_late_reads: key frame");
+
+      read_late = 1;
+      read_latency_min = 400;
+      read_latency_max = 400;
+      delta = prepare(1, 0, 0);
+      arm(delta.area);
+      core_edges(3000);
+      send(delta);
+      wait_taken(delta);
+      wait_sent(delta);
+      frame_finished(delta.area, 0);
+      settle("rate_late_reads: delta frame");
+      check_strip_rates(delta, "rate_late_reads");
+    endtask
+
+    task automatic run_rate_one_tile();
+      StreamJob key;
+      if (!eight_lanes("rate_one_tile")) return;
+      key = prepare(0, 0, 0);
+      run(key);
+      wait_sent(key);
+      frame_finished(key.area, 0);
+      settle("rate_one_tile");
+      for (int s = 0; s + 1 < key.frame.strips; s++) begin
+        longint unsigned spacing = key.strip_start_cycle[s + 1] - key.strip_start_cycle[s];
+        $display("FIGURE rate_one_tile_strip%0d_cycles %0d", s, spacing);
+        if (spacing > 3 + 32 / lanes) begin
+          fail($sformatf("rate_one_tile: strips %0d and %0d start %0d cycles apart, limit %0d", s, s + 1,
+                         spacing, 3 + 32 / lanes));
+        end
+      end
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -1486,6 +1837,7 @@ module fbc_tb;
 
   initial begin
     longint unsigned watchdog_ns = 1000000;
+    string first_cases;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     fork
       begin
@@ -1496,7 +1848,9 @@ module fbc_tb;
     join_none
 
     bench = new();
-    bench.start_run();
+    first_cases = test_name;
+    if (test_name == "abandon") first_cases = "error_hang";
+    bench.start_run(first_cases);
     case (test_name)
       "workload":   bench.run_workload();
       "frames":     bench.run_frames();
@@ -1508,6 +1862,15 @@ module fbc_tb;
       "latency":    bench.run_latency();
       "narrow":     bench.run_narrow();
       "key_chain":  bench.run_key_chain();
+      "error_hang": bench.run_error_hang();
+      "abandon_burst": bench.run_abandon_burst();
+      "abandon": begin
+        bench.run_error_hang();
+        bench.load_run_cases("abandon_burst");
+        bench.run_abandon_burst();
+      end
+      "rate_late_reads": bench.run_rate_late_reads();
+      "rate_one_tile":   bench.run_rate_one_tile();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
     end_run();
