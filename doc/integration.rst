@@ -55,8 +55,8 @@ crosses into ``core_clk`` and back.
 3. Resets
 =========
 
-``core_rst_n`` and ``presetn`` are active low and can be asserted and
-released at any time and in any order. Each goes through its own
+``core_rst_n`` and ``presetn`` are active low. After the power-up order
+below, they can be asserted and released at any time and in any order. Each goes through its own
 synchronizer inside the block, so both assertion and release act on an edge
 of the domain's own clock. The table gives the shortest reset pulses.
 

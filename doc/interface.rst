@@ -526,9 +526,10 @@ completes normally, neither lost nor performed twice. ``irq`` returns within
 9.4 Both resets
 ---------------
 
-The two resets can be asserted and released in any order and with any overlap.
+After the power-up order of the Rudderfish-FBC Integration Notes, section 3,
+the two resets can be asserted and released in any order and with any overlap.
 Each domain behaves as in sections 9.2 and 9.3, and an access completes
 normally only once both have left reset and the bridge has resynchronized. An
 access made before then either completes normally after wait states, or ends,
-with or without wait states, with ``pslverr`` high and ``prdata`` zero, and
-its write is then not performed.
+with or without wait states, with ``pslverr`` high and ``prdata`` zero, and its
+write is then not performed.
