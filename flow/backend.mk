@@ -37,12 +37,15 @@ $(KEYS)/finish.key: $(KEYS)/route.key FORCE
 $(KEYS)/eco.key: $(KEYS)/finish.key FORCE
 	@$(KEY) $@ -- flow/eco.tcl flow/finish.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
 
+$(KEYS)/eco_clean.key: $(KEYS)/eco.key FORCE
+	@$(KEY) $@ -- flow/eco_clean.tcl $(OPENROAD_COMMON) $<
+
 # Views and power follow the signed-off database, the ECO's
-$(KEYS)/views.key: $(KEYS)/eco.key FORCE
+$(KEYS)/views.key: $(KEYS)/eco_clean.key FORCE
 	@$(KEY) $@ -- flow/views.tcl constraints/fbc.sdc constraints/fbc_func.sdc \
 	  constraints/fbc_shift.sdc $(OPENROAD_COMMON) $<
 
-$(KEYS)/power.key: $(KEYS)/eco.key FORCE
+$(KEYS)/power.key: $(KEYS)/eco_clean.key FORCE
 	@$(KEY) $@ -- flow/power.tcl $(OPENROAD_COMMON) $<
 
 # ------------------------------------------------------------------------------
@@ -125,10 +128,17 @@ VIEW_FILES := $(CORNERS:%=$(VIEWS)/fbc_%.lib) $(MODES:%=$(VIEWS)/fbc_%.sdc) \
 # ECO
 # ------------------------------------------------------------------------------
 # The ECO works on a copy of the frozen block's final database and leaves the
-# frozen build as it is.
-$(ECO_BUILD)/5_route.odb: $(KEYS)/eco.key | $(BUILD)/6_final.odb
+# frozen build as it is. Its route is kept as 5_route_eco.odb, and
+# eco_clean.tcl reroutes the neighbourhood of any violation that it leaves.
+$(ECO_BUILD)/5_route_eco.odb: $(KEYS)/eco.key | $(BUILD)/6_final.odb
 	$(call TIMED,7_eco) env ECO_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl \
 	  > $(LOGS)/7_eco.log 2>&1 || (tail -20 $(LOGS)/7_eco.log; exit 1)
+	mv $(ECO_BUILD)/5_route.odb $@
+
+$(ECO_BUILD)/5_route.odb: $(KEYS)/eco_clean.key | $(ECO_BUILD)/5_route_eco.odb
+	$(call TIMED,7_eco_clean) env ECO_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco_clean.tcl \
+	  > $(LOGS)/7_eco_clean.log 2>&1 || (tail -20 $(LOGS)/7_eco_clean.log; exit 1)
+	@grep -E "^(ECO route markers|Nets rerouted|Detailed route violations)" $(LOGS)/7_eco_clean.log
 
 $(addprefix $(ECO_BUILD)/6_final,.odb .def .v .gds $(CORNERS:%=_%.spef)) &: $(ECO_BUILD)/5_route.odb
 	env BUILD_DIR=$(ECO_BUILD) $(GUI_ENV) $(OPENROAD) flow/finish.tcl \
