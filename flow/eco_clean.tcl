@@ -49,11 +49,13 @@ if {![llength $markers]} {
 # ------------------------------------------------------------------------------
 # Nets to reroute
 # ------------------------------------------------------------------------------
-# Every net named by a marker, and every net with a pin within GROW um of a
-# marker, loses its wires and keeps its guide. The router then has the whole
-# neighbourhood to itself, as in the block's first detailed route, which left
-# no violation there.
-set grow 4.0
+# Every net named by a marker, and every net of at most 12 pins with a pin
+# within 3 um of a marker, loses its wires and keeps its guide. The router
+# then has the neighbourhood to itself, as in the block's first detailed
+# route, which left no violation there. Larger nets keep their wires unless
+# a marker names them, since they reach far beyond it.
+set grow 3.0
+set small_net 12
 set boxes {}
 set reroute {}
 foreach marker $markers {
@@ -84,7 +86,8 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getITerms]] <= $small_net} {
       dict set reroute [$net getName] 1
     }
   }
@@ -116,7 +119,39 @@ puts "Nets rerouted around the markers: $destroyed"
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
-detailed_route -output_drc $reports/5_route_drc_clean.rpt -droute_end_iter 64 -verbose 1
+# As in the ECO, the router can stop on a pin without an access point
+# (DRT-1231, run 16: u_writer.w_ring_data_q[429]/SI after two iterations).
+# The wires of that cell's nets are destroyed too and the route runs again.
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/5_route_drc_clean.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![llength $pins]} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Rerouting the nets of [$inst getName] after DRT-1231"
+  }
+}
+if {$failed} {
+  error "eco_clean: detailed route still stops on pins without access points: $message"
+}
 
 set left [llength [read_markers $reports/5_route_drc_clean.rpt]]
 puts "Detailed route violations after the reroute: $left"
