@@ -40,12 +40,15 @@ $(KEYS)/eco.key: $(KEYS)/finish.key FORCE
 $(KEYS)/eco_clean.key: $(KEYS)/eco.key FORCE
 	@$(KEY) $@ -- flow/eco_clean.tcl $(OPENROAD_COMMON) $<
 
+$(KEYS)/eco_setup.key: $(KEYS)/eco_clean.key FORCE
+	@$(KEY) $@ -- flow/eco_setup.tcl constraints/fbc.sdc $(OPENROAD_COMMON) $<
+
 # Views and power follow the signed-off database, the ECO's
-$(KEYS)/views.key: $(KEYS)/eco_clean.key FORCE
+$(KEYS)/views.key: $(KEYS)/eco_setup.key FORCE
 	@$(KEY) $@ -- flow/views.tcl constraints/fbc.sdc constraints/fbc_func.sdc \
 	  constraints/fbc_shift.sdc $(OPENROAD_COMMON) $<
 
-$(KEYS)/power.key: $(KEYS)/eco_clean.key FORCE
+$(KEYS)/power.key: $(KEYS)/eco_setup.key FORCE
 	@$(KEY) $@ -- flow/power.tcl $(OPENROAD_COMMON) $<
 
 # ------------------------------------------------------------------------------
@@ -128,17 +131,26 @@ VIEW_FILES := $(CORNERS:%=$(VIEWS)/fbc_%.lib) $(MODES:%=$(VIEWS)/fbc_%.sdc) \
 # ECO
 # ------------------------------------------------------------------------------
 # The ECO works on a copy of the frozen block's final database and leaves the
-# frozen build as it is. Its route is kept as 5_route_eco.odb, and
-# eco_clean.tcl reroutes the neighbourhood of any violation that it leaves.
+# frozen build as it is. Its route is kept as 5_route_eco.odb,
+# eco_clean.tcl reroutes the neighbourhood of any violation that it leaves,
+# and eco_setup.tcl mends setup on the rerouted wires by Vt swaps in place.
 $(ECO_BUILD)/5_route_eco.odb: $(KEYS)/eco.key | $(BUILD)/6_final.odb
 	$(call TIMED,7_eco) env ECO_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl \
 	  > $(LOGS)/7_eco.log 2>&1 || (tail -20 $(LOGS)/7_eco.log; exit 1)
 	mv $(ECO_BUILD)/5_route.odb $@
 
-$(ECO_BUILD)/5_route.odb: $(KEYS)/eco_clean.key | $(ECO_BUILD)/5_route_eco.odb
+$(ECO_BUILD)/5_route_clean.odb: $(KEYS)/eco_clean.key | $(ECO_BUILD)/5_route_eco.odb
 	$(call TIMED,7_eco_clean) env ECO_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco_clean.tcl \
 	  > $(LOGS)/7_eco_clean.log 2>&1 || (tail -20 $(LOGS)/7_eco_clean.log; exit 1)
 	@grep -E "^(ECO route markers|Nets rerouted|Detailed route violations)" $(LOGS)/7_eco_clean.log
+	mv $(ECO_BUILD)/5_route.odb $@
+
+$(ECO_BUILD)/5_route.odb: $(KEYS)/eco_setup.key | $(ECO_BUILD)/5_route_clean.odb
+	env ECO_DIR=$(ECO_BUILD) ECO_SETUP_STEP=find $(OPENROAD) flow/eco_setup.tcl \
+	  > $(LOGS)/7_eco_setup.log 2>&1 || (tail -20 $(LOGS)/7_eco_setup.log; exit 1)
+	env ECO_DIR=$(ECO_BUILD) ECO_SETUP_STEP=apply $(OPENROAD) flow/eco_setup.tcl \
+	  >> $(LOGS)/7_eco_setup.log 2>&1 || (tail -20 $(LOGS)/7_eco_setup.log; exit 1)
+	@grep -E "^(rerouted|swapped|Vt swaps)" $(LOGS)/7_eco_setup.log
 
 $(addprefix $(ECO_BUILD)/6_final,.odb .def .v .gds $(CORNERS:%=_%.spef)) &: $(ECO_BUILD)/5_route.odb
 	env BUILD_DIR=$(ECO_BUILD) $(GUI_ENV) $(OPENROAD) flow/finish.tcl \
