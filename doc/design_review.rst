@@ -19,7 +19,7 @@ from the review of the plan for release 1.2, the ECO that redesigns the APB
 bridge's crossing, and rows 34 to 37 give the four weaknesses of release
 1.1's bridge that the ECO addresses. Findings 40 to 43 are defects of
 release 1.2's RTL found at the block's ports, which release 1.3 repairs in a
-new layout. For each, the Fix column says how the specification, the ECO or
+new layout, and finding 44 comes from release 1.3's sign-off. For each, the Fix column says how the specification, the ECO or
 the repair handles it.
 
 2. Findings
@@ -253,14 +253,14 @@ a minor one breaks a figure or a margin of the plan.
 |     |                                            |          | still lists the mutant, since its          |                                |
 |     |                                            |          | top-level bench does not bind the check.   |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 39  | Releases 1.1 and 1.2: the timing ECO reads | minor    | Open, cause traced. The constraints pick   | Port budget reference probe    |
-|     | hold on core_clk input paths 8.4 ps better |          | the port budgets' reference register when  | record: +2.10 ps with the SPEF |
-|     | at FF than sign-off, so the scan_in[13]    |          | read; flow/eco.tcl reads them before the   | read first, +10.54 ps with the |
-|     | path is left at +2.1 ps.                   |          | SPEF and with three corners loaded, and so | constraints first              |
-|     |                                            |          | picks a register whose clock arrives 8.4   |                                |
-|     |                                            |          | ps later at FF. Reading the SPEF first,    |                                |
-|     |                                            |          | one corner at a time, changes release      |                                |
-|     |                                            |          | 1.1's frozen ECO script.                   |                                |
+| 39  | Releases 1.1 and 1.2: the timing ECO reads | minor    | Closed in release 1.3. The constraints     | Run 16 record: hold in shift   |
+|     | hold on core_clk input paths 8.4 ps better |          | pick the port budgets' reference register  | mode at FF +7.6 ps at sign-    |
+|     | at FF than sign-off, so the scan_in[13]    |          | when read, so flow/eco.tcl and             | off; port budget reference     |
+|     | path is left at +2.1 ps.                   |          | flow/views.tcl now read the SPEF first, as | probe record                   |
+|     |                                            |          | sign-off does. The finishing stage's       |                                |
+|     |                                            |          | summary (flow/finish.tcl) still reads the  |                                |
+|     |                                            |          | constraints first and is only the flow's   |                                |
+|     |                                            |          | own estimate.                              |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 40  | Release 1.2: a delta frame that ends with  | serious  | Closed in release 1.3. The tile former     | error_hang, at four and eight  |
 |     | a stream error in line 1 or 2 while its    |          | marks the job's ref_id as abandoned from   | lanes: seven cases, every one  |
@@ -289,4 +289,12 @@ a minor one breaks a figure or a margin of the plan.
 |     | rows 0 to 2 of tile 0 come out of the      |          | line's first beat (section 5.4), and a     |                                |
 |     | strip buffer two cycles after each line's  |          | one-tile strip takes 6 cycles.             |                                |
 |     | first beat.                                |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 44  | Release 1.3: sign-off's RTL match finds 91 | serious  | Open. The equivalence of the final and     | Run 16 record, section 3       |
+|     | of 11,755 registers whose next states      |          | synthesized netlists and the gate-level    |                                |
+|     | differ from the RTL, all in u_apb_bridge,  |          | bench on both pass, and release 1.2's      |                                |
+|     | where synthesis recoded both state         |          | bridge of the same RTL passed the match.   |                                |
+|     | machines (apb_state_q from 3 to 5 flops,   |          | Whether the match or the netlist is at     |                                |
+|     | access_state_q to 4).                      |          | fault is not traced. Listed in             |                                |
+|     |                                            |          | signoff/pending.                           |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

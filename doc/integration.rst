@@ -35,16 +35,16 @@ pclk        10 ns       300 ps           10 ps            APB side, ``irq``
 The chip balances its clock tree to the block's clock latency at its port
 registers, the mean arrival from the clock pin to the registers on port
 paths. The table gives the figures of the block's own tree, from the
-sign-off of run 13 after its ECO, with extracted parasitics. Every
+sign-off of run 16 after its ECO, with extracted parasitics. Every
 core_clk port register lies within 45.45 ps of the mean (5% of the
-period), the farthest at 38.2 ps at SS (``u_ref_fetch.second_q[30]``, the
-last flop of scan chain 11).
+period), the farthest at 28.1 ps at SS
+(``u_ref_fetch.header_address_q[25]``).
 
 ==========  ==========  ==========  ==========  =============================
 Clock       SS          TT          FF          Port registers
 ==========  ==========  ==========  ==========  =============================
-core_clk    582 ps      432 ps      349 ps      2,016 (func), 2,014 (shift)
-pclk        89 ps       66 ps       53 ps       86 (func), 84 (shift)
+core_clk    603 ps      448 ps      362 ps      2,022 (func), 2,020 (shift)
+pclk        88 ps       65 ps       52 ps       86 (func), 84 (shift)
 ==========  ==========  ==========  ==========  =============================
 
 Both clocks must run while their resets are asserted, because every
@@ -235,25 +235,24 @@ to the block's M9 pins adds to this, so the chip must hold its own drop at
 the pins within the share of the chip budget that it leaves outside the
 block.
 
-Two analyses of run 13's database after its ECO give the drop, on
+Two analyses of run 16's database after its ECO give the drop, on
 different loads. The flow's power analysis (``make power``) takes each
 SRAM at 1.5 mW, as the specification states (21 mW for the fourteen), and
-the logic at the tool's default activity, 147 mW in all. The sign-off
-takes the activity of the workload and the SRAM view's own power, 71.0 mW
-in all, of which 51.5 mW in the fourteen macros. The sign-off's figure is
-the one judged against the limit, and the chip's share is taken from it.
-The table gives both.
+the logic at the tool's default activity, 145 mW in all. The sign-off
+takes the activity of the workload and the SRAM view's own power, 71.2 mW
+in all. The sign-off's figure is the one judged against the limit, and the
+chip's share is taken from it. The table gives both.
 
 ==========  ========================  ========================  ===============
 Rail        Flow, SRAM at 1.5 mW      Sign-off, workload        Left to the
-            (147 mW)                  (71.0 mW)                 chip of 3%
+            (145 mW)                  (71.2 mW)                 chip of 3%
 ==========  ========================  ========================  ===============
-VDD         22.7 mV (3.24%)           10.5 mV (1.49%)           10.5 mV (1.51%)
-VSS         18.5 mV (2.64%)           9.0 mV (1.29%)            12.0 mV (1.71%)
+VDD         23.1 mV (3.29%)           10.4 mV (1.48%)           10.6 mV (1.52%)
+VSS         18.3 mV (2.62%)           8.8 mV (1.26%)            12.2 mV (1.74%)
 ==========  ========================  ========================  ===============
 
-The flow's VDD drop lies above 3% because the default activity puts about
-126 mW in the logic, against 19.5 mW on the workload.
+The flow's VDD drop lies above 3% because the default activity puts most
+of the 145 mW in the logic.
 
 8. Hand-off views
 =================
@@ -286,8 +285,8 @@ against the same macro set.
 
 The views were linked as the chip reads them, the netlist with the kit's
 abstracts and the block's abstract, and the kit's Liberty with the block's,
-in one session per corner (``make link-views``). For run 13 after its ECO,
-the netlist linked with 70,107 instances at SS, TT and FF, and its 950
+in one session per corner (``make link-views``). For run 16 after its ECO,
+the netlist linked with 70,723 instances at SS, TT and FF, and its 950
 signal ports matched the abstract's and the Liberty's pins one for one.
 
 9. Estimates
@@ -298,17 +297,77 @@ model has only a typical view, so the timing figures of paths through the
 macros are estimates, derated by 10% at every corner, and the macros'
 power and their share of the IR drop are estimates too. The kit states no
 antenna rules, so antennas were not judged. The DRC figures come from the
-flow's KLayout deck on a sample of windows (79 of 392 in run 13's
+flow's KLayout deck on a sample of windows (79 of 392 in run 16's
 sign-off), with the markers of the 17 rules that stock blocks also break
 left out.
 
-10. Changes since release 1.1
+10. Changes since release 1.2
 =============================
+
+Release 1.3 is a new layout of the block from its sources, which hold
+release 1.2's APB bridge and four repairs of the coding path. The ports,
+the north-edge order, the clocks and their constraints, the modes, the
+registers and the reset rules are those of release 1.2. Every view must be
+taken again, because placement and routing are new.
+
+10.1 Behaviour at the ports
+---------------------------
+
+The table lists the cases in which release 1.3 behaves differently at the
+ports. Each is a repair of release 1.2 (design review, findings 40, 41 and
+43).
+
++------------------------------+------------------------------+------------------------------+
+| Case                         | Release 1.2                  | Release 1.3                  |
++==============================+==============================+==============================+
+| A delta frame ends with a    | The frame never finishes.    | The frame finishes with      |
+| stream error while its       | After an error in line 1 or  | DONE_INFO.error set, and the |
+| reference reads are in       | 2 no port moves again until  | next frames are coded.       |
+| flight                       | a core reset.                |                              |
++------------------------------+------------------------------+------------------------------+
+| A read burst of an abandoned | It is offered once the burst | It is dropped, and no burst  |
+| job waits behind another on  | ahead of it is taken.        | of the job is first offered  |
+| the AR channel               |                              | after the abandon.           |
++------------------------------+------------------------------+------------------------------+
+| Strips of one tile at eight  | 8 cycles a strip.            | 6 cycles a strip, within the |
+| lanes                        |                              | 7 of the specification.      |
++------------------------------+------------------------------+------------------------------+
+
+The released block has four lanes, so the last row applies only to a build
+with ``LANES`` = 8.
+
+10.2 Layout
+-----------
+
+Release 1.3 was placed and routed anew from the same floorplan, so the
+ports, their pins and the north-edge order are those of sections 4.1 and
+4.2. The pin order view of run 16 holds the 826 north-edge pins of the
+table in section 4.2, group by group. Every port arc,
+clock latency and parasitic changed. The release 1.2 views were not
+compared with the new ones view by view, because release 1.2's views are
+not on the machine that made release 1.3. The table compares the figures
+that the notes give for both releases.
+
+========================================  ===============  ===============
+Figure                                    Release 1.2      Release 1.3
+========================================  ===============  ===============
+core_clk mean arrival, SS / TT / FF       582 / 432 / 349  603 / 448 / 362
+pclk mean arrival, SS / TT / FF           92 / 68 / 55     88 / 65 / 52
+Farthest core_clk port register at SS     38.1 ps          28.1 ps
+Hold in shift mode at FF                  +2.1 ps          +7.6 ps
+Instances of the linked netlist           70,101           70,723
+========================================  ===============  ===============
+
+The chip must therefore balance its tree to release 1.3's latencies and
+time its paths to the block on release 1.3's Liberty views.
+
+11. Changes from release 1.1 to release 1.2
+============================================
 
 Release 1.2 is compared with release 1.1 view by view. A figure of 0.0 means
 that the two views agree.
 
-10.1 Ports and north-edge order
+11.1 Ports and north-edge order
 -------------------------------
 
 The netlist declares 61 ports (950 bits) in release 1.2 against 61 (950
@@ -316,7 +375,7 @@ bits) in release 1.1, and the north-edge order holds 826 pins against 826.
 The port list is identical line by line.
 The north-edge order is identical line by line.
 
-10.2 Port timing
+11.2 Port timing
 ----------------
 
 The tables give, for each port group, the largest change of any value of the
@@ -362,7 +421,7 @@ Group                      Ports  Arcs         Added / removed  Largest (ps)  Ar
 clocks, resets, ``irq``    5      16 / 16      0 / 0            +15.5         irq pclk rising_edge cell_rise
 =========================  =====  ===========  ===============  ============  =====================================================
 
-10.3 Clock latency
+11.3 Clock latency
 ------------------
 
 The mean clock arrival is the figure against which the port budgets count.
@@ -383,7 +442,7 @@ pclk      TT      66.2      68.4      +2.2    47.1 to 63.5    49.3 to 67.6
 pclk      FF      53.5      55.2      +1.7    39.4 to 54.5    41.1 to 58.2
 ========  ======  ========  ========  ======  ==============  ==============
 
-10.4 Scan chains
+11.4 Scan chains
 ----------------
 
 Each chain is followed in the netlist from ``scan_in[i]`` through the SI
@@ -410,7 +469,7 @@ Chain  Flops 1.1  Flops 1.2  Change
 15     103        98         -5
 =====  =========  =========  ======
 
-10.5 APB, reset and clock rules
+11.5 APB, reset and clock rules
 -------------------------------
 
 The table lists the rules of the APB slave, the resets and the clocks that

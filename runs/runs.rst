@@ -73,4 +73,13 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
                    sign-off
 15     8dfff90     sign-off,    +8.6       0.0        +2.1      n/a       0      70,087      flow_run15.rst,
                    later bench                                                                 section 6
+16     1f547f2     synthesis    n/a        n/a        n/a       n/a       n/a    64,704      flow_run16.rst
+16     1f547f2     placement    +1.4       0.0        -7.8      n/a       n/a    64,830      flow_run16.rst
+16     1f547f2     clock tree   -1.0       -2.2       +0.6      n/a       n/a    69,285      flow_run16.rst
+16     1f547f2     global rt.   -0.4       -0.4       +9.8      0 gcells  n/a    70,413      flow_run16.rst
+16     1f547f2     route        n/a        n/a        n/a       n/a       0      70,413      flow_run16.rst
+16     1f547f2     route, RC    -21.4      -425.0     -10.3     n/a       0      70,413      flow_run16.rst
+16     1f547f2     ECO route    +11.1      0.0        +6.6      n/a       428    70,709      flow_run16.rst
+16     79cd1b8     ECO cleanup  +3.6       0.0        +9.6      n/a       0      70,709      flow_run16.rst
+16     e2209ed     sign-off     +4.0       0.0        +7.6      n/a       0      70,709      flow_run16.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

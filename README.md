@@ -9,220 +9,157 @@ AXI4 master), intra or raw, and writes payload and per-tile headers over a
 the camera table. The block is one flat level, `fbc`, on ASAP7 at 1.1 GHz,
 with fourteen `fakeram_256x64` macros and full scan.
 
-![Release 1.2, run 14's bridge ECO database: placement density, macros, M4 and M5 wiring and north pins](runs/layout_run14.png)
+![Release 1.3, run 16's ECO database: placement density, macros, M4 and M5 wiring and north pins](runs/layout.png)
 
-The picture is written by flow/picture.tcl (`make picture` for the flow's
-own databases), here from run 14's bridge ECO database, which run 15
-rebuilt exactly: the released layout of release 1.2.
+The picture is written by flow/picture.tcl (`make picture`), here from run
+16's ECO database, the released layout of release 1.3.
 
 ## Targets and results
 
 The table compares the targets of the specification with the figures of
-run 13 (`runs/flow_run13.rst`). Run 12 was one `make signoff` from a clean
-checkout of commit f07ec16 into an empty build folder on 8 threads, which
-passed the whole sign-off in 2 h 17 min (`runs/flow_run12.rst`). Run 13 is
-`make signoff` on a clean checkout of commit ed77dee, whose ECO also takes
-a clock tree delay buffer out above a late port group, with a copy of run
-12's build folder: the stage keys up to finishing matched, so make reran
-the ECO and everything after it (59 min). Sign-off figures come from
-`signoff run signoff/fbc.toml --record` within that run, recorded in
+run 16 (`runs/flow_run16.rst`), the new layout of release 1.3. Run 16 took
+the flow from synthesis to the timing ECO, views and power analysis on a
+clean checkout of commit 1f547f2 into an empty build folder, on 8
+threads, and its three ECO stages from commit e2209ed. Sign-off figures come from `signoff run signoff/fbc.toml --record`
+on that database in a clean checkout of commit e2209ed, recorded in
 `runs/signoff.csv`. Run numbers refer to the run table in `runs/runs.rst`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | +8.7 ps, TNS 0 (`u_packer.pk_valid` into `u_writer.word_address_q[26]`) | sign-off slack, run 13 |
-| Hold, func, at SS / TT / FF | slack >= 0 | +24.3 / +13.9 / +3.6 ps | sign-off slack, run 13 |
-| Hold, shift, at SS / TT / FF | slack >= 0 | +22.3 / +11.9 / +1.6 ps (`scan_in[13]` into the scan input of `u_ref_fetch.beat_data[191]`) | sign-off slack, run 13 |
-| Port register skew | within 5% of the period (45.45 ps) | 38.2 ps at SS, 27.7 ps at TT, 23.9 ps at FF, 0 of 2,016 over | sign-off clocks, run 13 |
-| Clock pin slew at TT | <= 60 ps | 46.0 ps | sign-off clocks, run 13 |
+| Setup at SS (0.63 V, 100 C), 909 ps, 5% OCV | slack >= 0 | +4.0 ps, TNS 0 (`u_writer.w_head_next[1]` into `m_out_wdata[160]`); +11.4 ps between registers | sign-off slack, run 16 |
+| Hold, func, at SS / TT / FF | slack >= 0 | +16.0 / +10.5 / +9.6 ps | sign-off slack, run 16 |
+| Hold, shift, at SS / TT / FF | slack >= 0 | +14.0 / +8.5 / +7.6 ps (`u_tile_former.skid_q[245]` into the scan input of `u_tile_former.head_data[112]`) | sign-off slack, run 16 |
+| Port register skew | within 5% of the period (45.45 ps) | 28.1 ps at SS, 24.6 ps at TT, 26.8 ps at FF, 0 of 2,022 over | sign-off clocks, run 16 |
+| Clock pin slew at TT | <= 60 ps | 32.3 ps | sign-off clocks, run 16 |
 | Tile rate, cycles per tile over 3 + 32/LANES | <= 1.0 | 10.977 / 11 = 0.998 | sign-off goals, bench workload |
 | Ingest latency, last beat to staging | <= 16 cycles | 9 | sign-off goals, bench workload |
 | LANES | 4 to 8 | 4 | sign-off goals |
-| Cells (plan 70,000 routed, ceiling 100,000) | <= 100,000 | 63,712 synthesized, 70,093 routed | flow summaries, run 13 |
+| Cells (plan 70,000 routed, ceiling 100,000) | <= 100,000 | 64,704 synthesized, 70,709 routed | flow summaries, run 16 |
 | Die, frozen outline | 38,519 to 38,521 um2, 2:1 | 277.56 x 138.78 um, 38,520 um2 | sign-off goals and placement |
-| Starting utilization | measured | 52.3% with taps | floorplan check, run 12 |
-| Routed utilization | | 55.3% | sign-off size, run 13 |
-| Routing, DRC, LVS | clean | pass: 0 opens, shorts and rule violations; DRC on 79 of 392 windows | sign-off, run 13 |
+| Starting utilization | measured | 52.7% with taps | floorplan check, run 16 |
+| Routed utilization | | 55.7% with taps | ECO finishing summary, run 16 |
+| Routing, DRC, LVS | clean | pass: 0 opens, shorts and rule violations; DRC on 79 of 392 windows | sign-off, run 16 |
 | Antennas | | not judged: the kit states no antenna rules | sign-off antenna |
-| Static IR drop | <= 3% per rail | 1.49% VDD (10.5 mV) | sign-off ir, run 13 |
-| Power, workload at 909 ps | | 71.0 mW (macros 51.5 mW) | sign-off power, run 13 |
-| SLVT share | <= 35% | 2.4% | sign-off and Vt mix check, run 13 |
-| Coverage | 90% lines and branches | 98.6% lines, 97.8% branches | sign-off coverage, run 13 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20, one more in each draw proved equivalent by the sign-off | sign-off mutants, run 13 |
-| Equivalence, RTL match, gate simulation, crossings | pass | pass | sign-off, run 13 |
-| `make signoff` time | 4.5 h (closure aim) | 4 h 11 min for both releases and the bridge proofs, from a clean checkout and an empty build folder (release 1.1 alone: 2 h 17 min, run 12) | run 15 |
+| Static IR drop | <= 3% per rail | 1.48% VDD (10.4 mV) | sign-off ir, run 16 |
+| Power, workload at 909 ps | | 71.2 mW | sign-off power, run 16 |
+| SLVT share | <= 35% | 2.2% | sign-off and Vt mix check, run 16 |
+| Coverage | 90% lines and branches | 98.5% lines, 97.8% branches | sign-off coverage, run 16 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; two more and one more proved equivalent by the sign-off | sign-off mutants, run 16 |
+| Equivalence, gate simulation, crossings | pass | pass | sign-off, run 16 |
+| RTL match | pass | fail: 91 of 11,755 registers of the APB bridge differ (signoff/pending, design review finding 44) | sign-off rtl, run 16 |
+| `make signoff` time | 4.5 h (closure aim) | not timed as one run (see the weaknesses below) | run 16 |
 
-The synthesized count is the flow's sum over the units, and the
-sign-off's `synth_cells` (63,594) counts the flattened netlist, in which
-118 of those cells (21 flip-flops) that drove only unit outputs no other
-unit reads are removed.
-
-The release run, `signoff run signoff/fbc.toml --release --out
-build/signoff_release13` on the same database, read SIGNOFF PASS with 29
-checks passed and none open, the record check at 21 of 21 figures (frozen,
-antenna, rebuilt, levels and faults do not apply).
+That run read SIGNOFF FAIL with 27 groups passed and one failed, the RTL
+match (design review, finding 44), which now stands in `signoff/pending`.
+With that row, `signoff run signoff/fbc.toml --out build/signoff_open16`
+on the same database read SIGNOFF OPEN with 28 checks passed, the RTL
+match open and the record check at 21 of 21 figures. No release run
+(`--release`) was made, because an open item fails it.
 
 ## Status
 
-Release 1.2 is declared by this README. It is the bridge ECO database of
-run 15 (`build/fbc_eco12/6_final.odb` and its GDS), made from a clean
-checkout of commit 87235a4 in 4 h 11 min and signed off by the release run
-above, and equal in every recorded figure to run 14's. `make bridge-eco`
-builds it from release 1.1's database, and its hand-off views are in
-`build/fbc_eco12/views`, linked at SS, TT and FF within run 15 (70,101
-instances, 950 ports). The integration notes, section 10, list the changes
-since release 1.1 (`make handoff-delta`).
-
-Release 1.1 stays buildable from the same checkout: run 15 rebuilt it
-exactly on the way, with SIGNOFF PASS and every recorded figure equal. It
-is the ECO database of run 13 (`build/fbc_eco/6_final.odb`). Release 1.0
-was run 11's database, and run 12 rebuilt it exactly from a clean
-checkout. signoff/pending is empty.
+Release 1.3 is declared by this README and is not signed off: sign-off's
+RTL match is open (design review, finding 44), and every other check
+passes. It is run 16's ECO database (`build/fbc_eco/6_final.odb` and its
+GDS), laid out from the sources of this commit, and it is handed off from
+that best routed database with the open item listed. Its hand-off views are in
+`build/fbc_eco/views`, linked at SS, TT and FF (70,723 instances, 950 ports). The
+integration notes, section 10, list the changes since release 1.2.
+Releases 1.1 and 1.2 are built at commit 8a293c5 (section Releases below).
+signoff/pending holds the RTL match. The RTL was frozen at commit 2aa1f2f
+(`runs/rtl_freeze.rst`), and each change since has a reason from a report,
+a review finding or a failing test: the fetcher's R skid buffer (commit
+265e2c7), release 1.2's bridge, and release 1.3's repairs.
 
 Known weaknesses, each also in the run records or the design review:
 
-* Run 12's stages ran 2.2 to 2.4 times faster than run 11's with the same
-  figures, on another machine and with less work beside them, so the
-  4.5-hour aim is met on this machine only; run 11 took about 5 hours. The
-  detailed route is still the longest stage (59 min at 29.8 GB), and its
-  first three iterations take most of it, on about 14,000 M2 violations
-  after iteration 0 that were not traced to cells or areas. Run 15, both
-  releases beside five proof jobs, took 4 h 11 min, 19 minutes inside the
-  aim, with a detailed route of 73 min.
-* Port register skew is within the tree's 30 ps aim at TT and FF but not
-  at SS (38.1 ps in release 1.2, 38.2 ps in 1.1). The cause is the clock tree stage's placement estimate,
-  which reads a clock gate driving a long wire up to 43 ps slower than
-  extraction (the writer's gate, `runs/flow_run12.rst`). The ECO delays
-  early groups and takes tree delay buffers out above late ones, but it
-  strings buffers only on single registers beyond 44 ps, so the last flop
-  of scan chain 11 stays 38.1 ps early.
-* Hold is met by 2.1 ps in shift mode at FF (1.6 ps in release 1.1), on a
-  `scan_in[13]` input path, which sign-off reads 8.4 ps worse than the
-  ECO's own estimate. The gap is traced (`runs/port_reference_probe.rst`):
-  the constraints pick the port budgets' reference register when they are
-  read, and `flow/eco.tcl` reads them before the SPEF, so its reference
-  clock arrives 8.4 ps later at FF than the sign-off's. Release 1.1's
-  frozen ECO script keeps that order.
-* Release 1.2's bridge: the rated task (rated clocks under a weaker
-  power-up rule than the integration notes give) leaves five port checks
-  undecided at 80 minutes. The ECO's four-state reset check no longer
-  keeps a power-up order: gate-level simulation holds the pclk side's
-  unreset flops at X until `presetn` has passed its synchronizer, so the
-  check replaces each X that they take before then by a random value, as
-  silicon holds 0 or 1 there; run 15's synthesized and routed netlists
-  then pass with a four-cycle core reset released first
-  (`runs/bridge_crossing_proofs.rst`, section 7).
-* Release 1.2's sign-off draw catches 28 of 30 mutants against release
-  1.1's 29. `align_q` inverted where a core reset ends a pending access
-  delays the realignment by one pclk cycle and fails no port check or
-  bound of the specification, so the top-level bench, which may not reach
-  inside the design, does not catch it; the realignment check
-  (`realign_check.sv`, specification section 3.3.1) catches it in both
-  bridge benches and at step 28 of the bounded crossing check
-  (`runs/flow_run14.rst`, section 6). `copy_again_q` inverted in the copy
-  condition is caught by the bounded crossing check, the bridge bench at
-  16 ns and, from commit 8dfff90, the top-level bench's resets run. The
-  mode select's `rs_delta_sum[2]` mutant, which the sign-off proved
-  equivalent in release 1.1 and in run 15, was left undecided by its
-  equivalence proof within the sign-off's 20 CPU-second limit in the
-  sign-off runs of 8dfff90 and in CI, and so counts as a survivor there:
-  the proof needs 16.5 to 17.8 CPU seconds alone and more beside other
-  work (`runs/flow_run15.rst`, section 6). The tile former's `held_load`
-  mutant is proved equivalent, as in release 1.1
-  (`runs/mutant_held_load.rst`).
+* Release 1.3 was not timed as one `make signoff` from a clean checkout.
+  Run 16 took the flow to the ECO in 2 h 28 min beside other work, the
+  ECO cleanup took 26 min, and one sign-off run takes about 30 min,
+  with the bridge proofs (80 min on 4 jobs) beside the flow. The sum is
+  inside the 4.5-hour aim on this machine but was not measured in one run.
+* The timing ECO's setup Vt swaps (282 cells, most of them in the
+  reference decoder) left 1,261 nets without wires after its edit, 546 of
+  them changed by the ECO itself, and its incremental route stopped at 428
+  markers in that area. `flow/eco_clean.tcl` reroutes the nets around
+  them (16,297 nets, routed clean in 26 min), and
+  `flow/eco_setup.tcl` then mends setup on the rerouted wires by Vt swaps
+  in place (none were needed in run 16). The cause of the other 715 rerouted nets, most
+  likely the incremental global route's handling of swapped cells, is not
+  traced.
+* Setup at SS is met by 4.0 ps on an output path, and the finishing
+  stage's own summary reads it at -3.1 ps, because `flow/finish.tcl`
+  reads the constraints before the SPEF and so picks another reference
+  register for the port budgets (design review, finding 39). The timing
+  ECO and the views read the SPEF first since release 1.3, and the shift
+  hold at FF rose from +2.1 ps (release 1.2) to +7.6 ps.
+* The bridge's rated proof task (rated clocks under a weaker power-up
+  rule than the integration notes give) is undecided at its 80-minute
+  time-out, so `make signoff` ends with status 2 while the sign-off
+  passes. Every other crossing task gave its expected result
+  (`make bridge-proofs`, 1 h 20 min on 4 jobs, this session).
+* The sign-off's mutant draw catches 28 of 30 (20 of 20 in control).
+  `align_q` inverted where a core reset ends a pending access delays the
+  realignment by one pclk cycle and fails no port check, so the top-level
+  bench, which may not reach inside the design, does not catch it; the
+  realignment check (`realign_check.sv`) catches it in both bridge benches
+  and in the bounded crossing check. The mode select's `rs_delta_sum[2]`
+  mutant is left undecided by its equivalence proof within the sign-off's
+  20 CPU-second limit when the machine is loaded (it needs 16.5 to 17.8 s
+  alone, `runs/flow_run15.rst`, section 6).
+* Design review finding 42 (the eight-lane tile rate with reads at 400
+  cycles) is not reproduced: with a read slave that offers every beat as
+  late as the 400-cycle bound allows, and with the bench's older slave that
+  offers a burst's first beat at 400 cycles, every strip takes 6.996
+  cycles a tile (`rate_late_reads`). The rate misses from about 450
+  cycles (7.016).
+* Interface section 3.3 says that `tready` is low after a frame's last beat
+  until a beat is offered. After a frame that ends with a stream error the
+  block takes the next beat at once in six of the seven `error_hang`
+  cases, and waits one cycle only after an early `tlast` in line 2.
+* With synchronizers that resolve a cycle late (the bridge bench's jitter
+  build), the resynchronization after a core reset ends up to 12.9 pclk
+  cycles after the core leaves reset, against the 12 of interface section
+  9.2, and an access whose setup cycle falls in the 12th cycle takes 9
+  pclk cycles, against the 8 of section 6.1 (seeds 1 and 6 of the bridge
+  bench, one access each).
 * The ECO takes the tree's non-default spacing rule off the clock nets
   before its route; a clock net that it reroutes gets the default rule.
 * The flow repairs hold at FF alone, and the ECO mends SS and TT on the
-  extracted parasitics (run 12's extraction read -21.7 ps at SS before the
-  ECO). The flow's hold margins at global route (17 ps on data pins, 10 ps
-  on scan-in hops) cover the 1st percentile of run 12's estimate gap (12.8
-  and 6.4 ps, `runs/estimate_gap_run12.txt`).
-* The cell count is 70,087 routed (70,093 in release 1.1) against the plan's first estimate of
-  about 50,000 at four lanes, the fewest that the block allows
+  extracted parasitics.
+* The detailed route's first iteration leaves about 22,000 violations,
+  most on M2, which were not traced to cells or areas. The route still
+  takes 64 minutes on 8 threads, 29.5 GB at its peak.
+* The cell count is 70,709 routed against the plan's first
+  estimate of about 50,000 at four lanes, the fewest that the block allows
   (`runs/lanes.rst`); the specification now plans 70,000.
+* The integration notes compare release 1.3 with release 1.2 from the
+  figures recorded for release 1.2, not view by view, because release
+  1.2's views are not on this machine (rebuilding them takes about 4 h).
 
-The RTL is frozen at commit 2aa1f2f (`runs/rtl_freeze.rst`); a later RTL
-change needs a reason from a report, a review finding or a failing test.
-The one change since is the fetcher's R skid buffer (commit 265e2c7), for
-the setup misses of runs 8 and 10.
+## Releases
 
-## Release 1.2: the bridge crossing ECO
+The table gives each release and what it changed.
 
-Release 1.2 redesigns the APB bridge's crossing as an ECO on release 1.1's
-database, so that no decision of either side depends on the order in which
-separately synchronized bits arrive (specification, section 3.3.1). Release
-1.1's RTL and scripts are unchanged, and make rebuilds its database exactly.
-The ECO's RTL and test changes are `eco/bridge_crossing.patch`, which make
-applies to a copy in `build/eco_src`. `flow/eco_bridge.tcl` copies the
-patched bridge into release 1.1's routed database, and release 1.1's timing
-ECO follows it. `signoff/fbc_eco12.toml` signs it off with the same limits,
-a frozen table against release 1.1 and its own goals on the size of the
-change. `make signoff` starts the bridge proofs, signs off release 1.1, then
-makes and signs off the ECO.
+| Release | Layout | Change | Built at |
+|---|---|---|---|
+| 1.0 | run 11 | first sign-off | commit f07ec16, `make signoff` (run 12 rebuilt it exactly) |
+| 1.1 | run 13, timing ECO on run 12's routed block | port-clock and hold buffers of the extracted parasitics | commit 8a293c5, `make signoff` |
+| 1.2 | runs 14 and 15, bridge ECO on release 1.1's database | APB bridge crossing redesigned (specification, section 3.3.1) | commit 8a293c5, `make signoff` |
+| 1.3 | run 16, new layout from RTL | release 1.2's bridge in the sources, the RTL repairs of design review findings 40, 41 and 43, the timing ECO and views reading the SPEF first, and two ECO stages after the timing ECO | this commit, `make signoff` |
 
-Run 15 (`runs/flow_run15.rst`) was one `make signoff SIGNOFF_ARGS=--record
-NUM_CORES=8` from a clean checkout of commit 87235a4 into an empty build
-folder. It signed off both releases in 4 h 11 min with a peak of 34.5 GB:
-SIGNOFF PASS with 28 checks passed on `signoff/fbc.toml` and with 29 on
-`signoff/fbc_eco12.toml`, and every recorded figure equal to
-`runs/signoff.csv`. Every stage gave the figures of run 13 for release 1.1
-and of run 14 (`runs/flow_run14.rst`), which made the ECO from a copy of run
-13's build folder, for release 1.2. The release run on that database in the same checkout, `signoff run
-signoff/fbc_eco12.toml --release --out build/signoff_release15`, read
-SIGNOFF PASS with 30 checks passed and the record check at 21 of 21
-figures, in 17 min. `make` itself ended with status 2, because four PDR
-tasks of the bridge proofs timed out at 80 minutes in that run. Three of
-them are now proved by induction, and the fourth (rated, under a weaker
-power-up rule that the integration notes do not use) stays undecided.
-
-Commit 8dfff90 changes the patch's benches only (the realignment check of
-the bridge benches and proofs, and a segment of the top-level bench's
-resets run at core_clk 16 ns). Its patched RTL is run 15's, so no stage key
-moves. On run 15's database in a clean clone of that commit, `signoff run
-signoff/fbc_eco12.toml` and the release run each read SIGNOFF PASS with 30
-checks passed and the record at 21 of 21, with every figure equal to run
-15's (`runs/flow_run15.rst`, section 6). The table compares release 1.2
-with release 1.1.
-
-| Item | Release 1.1 | Release 1.2 (runs 14 and 15) |
-|---|---|---|
-| Setup at SS | +8.7 ps | +8.6 ps |
-| Hold, func, SS / TT / FF | +24.3 / +13.9 / +3.6 ps | +22.9 / +12.6 / +4.1 ps |
-| Hold, shift, SS / TT / FF | +22.3 / +11.9 / +1.6 ps | +20.9 / +10.6 / +2.1 ps |
-| Port register skew at SS | 38.2 ps | 38.1 ps |
-| Clock-pin slew at TT | 46.0 ps | 52.5 ps |
-| Static IR drop, VDD | 1.49% | 1.50% |
-| DRC, routing, LVS | clean | clean |
-| SLVT share | 2.41% | 2.41% |
-| Cells added / removed / moved | | 618 / 624 / 0 |
-| Mutants caught, sign-off draw | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 |
-
-Hold at SS and TT is 1.3 to 1.4 ps smaller because the port budget's
-reference register moved with a 0.1 ps change of the mean clock arrival,
-on input paths whose cells and wires are unchanged. The clock-pin slew is
-worst on a pclk leaf that lost bridge registers and was rerouted with the
-default rule (run 14's record, section 4).
-
-Release 1.1's four bridge weaknesses are closed by the crossing proofs
-(`runs/bridge_crossing_proofs.rst`), at any ratio of core_clk to pclk, with
-synchronizers whose first stage may resolve a cycle late:
-
-| Weakness of release 1.1 | Closed by |
-|---|---|
-| A burst of core resets starts an access that no master made | performed_unissued and wrong_fields proved (tasks any_ratio and any_ratio_wrong_fields) |
-| A write performed and answered with `pslverr` | any_ratio_error_performed proved |
-| The power-up order of the two resets | any_ratio proves every check with both resets asserted from power-up and either released first |
-| Replay with a slow core clock | any_ratio_replayed proved, bridge bench at every ratio |
-
-The integration notes therefore drop the core-reset spacing rule and the
-power-up order. Both resets must still be asserted from power-up, and the
-proof fails without that. The induction proofs came after run 15's commit
-(commit abe81cb), and the realignment check of the bridge benches and
-proofs after that (`runs/bridge_crossing_proofs.rst`, section 4.6). Their
-patches change only the test and proof files, so run 15's ECO, sign-off
-inputs and figures stand for them too. `make bridge-ci`, part of the test
-command, runs the bounded crossing check, the four induction tasks and the
-patched bridge's two benches on two seeds at each clock ratio.
+Release 1.3 is laid out from the sources, not by an ECO, because its RTL
+repairs touch the tile former, the reference fetcher and the residual
+lanes across the block. The sources now hold the patched bridge, its
+benches and its crossing proofs directly. Release 1.2's ECO is kept in the
+tree, outside the build and CI: its patch and scripts (`eco/`,
+`flow/eco_bridge.tcl`, `flow/eco_bridge.mk`, `signoff/fbc_eco12.toml`,
+`signoff/fbc_eco12_frozen.toml`, `scripts/report_handoff_delta.py`,
+`scripts/report_rerouted_nets.py`) apply to release 1.1's sources and run at
+commit 8a293c5, where `make signoff` rebuilds releases 1.1 and 1.2 in about
+4 h 11 min (run 15). Release 1.1's own bridge proofs (`resync.sby`,
+`late_sync.sby` in `tests/unit/control`) name release 1.1's bridge signals
+and run at that commit too.
 
 ## Building and testing
 
@@ -231,21 +168,26 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's self-test, checks the committed test cases
-against their generator, runs the unit benches, runs `signoff` on the
-function groups (lock, design, bench, coverage, mutants), takes the flow
-through global placement with the floorplan check, runs `signoff --early` on
-that database, runs the project's own checks and their bad-input tests, and
-runs `make bridge-ci` for release 1.2. After the kit is set up, the sources'
-checks and the layout's run in two lanes side by side. On a clean clone of
-commit 53a0fb2 with an empty HOME and `NUM_CORES=4` on this machine,
-`.ci/run` passed in 16 min 19 s (one lane: 25 min 19 s on commit 0049409).
+against their generator, runs the unit benches (with the APB bridge's
+benches at four clock ratios and its bounded crossing proofs), runs the
+top-level bench's eight-lane runs (`make bench-lanes8`), runs `signoff` on
+the function groups (lock, design, bench, coverage, mutants) and the
+four-state reset check on the RTL, takes the flow through global placement
+with the floorplan check, runs `signoff --early` on that database, and runs
+the project's own checks and their bad-input tests. After the kit is set
+up, the sources' checks and the layout's run in two lanes side by side.
+On a clean clone of commit 2201505 with an empty HOME and `NUM_CORES=4`
+on this machine, beside run 16 and the bridge proofs, `.ci/run` passed in
+15 min 18 s, within CI's 20-minute aim.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 scripted timing ECO (`make eco`, on a copy of the routed block in
 `build/fbc_eco`: delay buffers ahead of early port branches and on
 single early port registers, Vt swaps in place for setup, hold buffers at
 every corner), then the whole sign-off and the project's own checks on
-the ECO's layout, the one to be signed off. `make views` writes the hand-off
+the ECO's layout, the one to be signed off, with the APB bridge's crossing
+proofs beside it (`make bridge-proofs`, about 80 minutes on 4 jobs, set by
+the rated task's time-out). `make views` writes the hand-off
 views of that block under `build/fbc_eco/views/`: Liberty at SS, TT and FF (one session a corner, from
 the constraints without set_driving_cell), SDC by mode, SPEF, the abstract
 LEF, the netlist, the GDS, the routed database, the north-edge pin order
@@ -257,13 +199,13 @@ stages' estimates and extraction. Stages are keyed on the content of
 their inputs, so an unchanged stage is not rerun. Synthesis runs in two
 Yosys sessions, so that the netlist repeats exactly (`runs/synth_repeat.rst`),
 and the OpenROAD stages run on a fixed thread count (`NUM_CORES`, 8 by
-default). Two copies of run 12's global-route stage and run 12 itself gave
-equal placement, connectivity and guides (`make dump-database`,
-`runs/grt_repeat.rst`), and run 12 repeated run 11's figures at every
-stage. From an empty build folder, `make signoff` took 2 h 17 min on this
-machine (run 12), and its detailed route and ECO need about 30 and 35 GB
-of memory on 8 threads. `make clock-path` compares the stages of named
-clock paths between the placement estimate and extraction. `LANES` defaults to the top's parameter (4).
+default). The detailed route and the ECO need about 30 and 35 GB of memory
+on 8 threads. `make clock-path` compares the stages of named clock paths
+between the placement estimate and extraction. `LANES` defaults to the
+top's parameter (4). `tests/run_bench.sh` runs the top-level bench at four
+lanes, and `LANES=8 tests/run_bench.sh` at eight, from a copy of the top
+with its default changed, because the sign-off's bench may not set the
+design's parameters.
 
 Tools: the installed `signoff` command (the project's sign-off, required),
 Yosys with read_slang, SymbiYosys with the Yices solver, OpenROAD, OpenSTA, Verilator, Icarus
@@ -278,10 +220,11 @@ without `fakeram_256x128`, which the SRAM release withdraws.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench and simulation models of kit cells |
 | `model/` | Python reference model of the coding |
-| `tests/` | case generator and cases, unit benches, tests of the checks |
+| `tests/` | case generator and cases, unit benches and proofs, tests of the checks |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
+| `eco/` | release 1.2's bridge ECO, kept outside the build |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, port and register behaviour, integration notes, design review |
 | `runs/` | run table, run records, layout picture, sign-off figures |
