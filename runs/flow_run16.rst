@@ -174,8 +174,11 @@ DRC                                           clean on 79 of 392 windows
 
 With that row in ``signoff/pending``, ``signoff run signoff/fbc.toml --out
 build/signoff_open16`` on the same database read SIGNOFF OPEN in 12 min,
-with the record check at 21 of 21 figures of ``runs/signoff.csv``. No
-release run was made, since an open item fails it.
+with the record check at 21 of 21 figures of ``runs/signoff.csv``. Its
+mutant draw caught 28 of 30: the mode select's ``rs_delta_sum[2]`` mutant,
+proved equivalent in the first run, was left undecided at the 20 CPU-second
+limit beside the CI run. No release run was made, since an open item
+fails it.
 
 .. code-block:: text
 

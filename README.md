@@ -44,7 +44,7 @@ on that database in a clean checkout of commit e2209ed, recorded in
 | Power, workload at 909 ps | | 71.2 mW | sign-off power, run 16 |
 | SLVT share | <= 35% | 2.2% | sign-off and Vt mix check, run 16 |
 | Coverage | 90% lines and branches | 98.5% lines, 97.8% branches | sign-off coverage, run 16 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; two more and one more proved equivalent by the sign-off | sign-off mutants, run 16 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 (28 in the second run, see below), 20 of 20 | sign-off mutants, run 16 |
 | Equivalence, gate simulation, crossings | pass | pass | sign-off, run 16 |
 | RTL match | pass | fail: 91 of 11,755 registers of the APB bridge differ (signoff/pending, design review finding 44) | sign-off rtl, run 16 |
 | `make signoff` time | 4.5 h (closure aim) | not timed as one run (see the weaknesses below) | run 16 |
@@ -95,18 +95,18 @@ Known weaknesses, each also in the run records or the design review:
   hold at FF rose from +2.1 ps (release 1.2) to +7.6 ps.
 * The bridge's rated proof task (rated clocks under a weaker power-up
   rule than the integration notes give) is undecided at its 80-minute
-  time-out, so `make signoff` ends with status 2 while the sign-off
-  passes. Every other crossing task gave its expected result
+  time-out, so `make signoff` ends with status 2 on that account too. Every other crossing task gave its expected result
   (`make bridge-proofs`, 1 h 20 min on 4 jobs, this session).
-* The sign-off's mutant draw catches 28 of 30 (20 of 20 in control).
-  `align_q` inverted where a core reset ends a pending access delays the
+* The sign-off's mutant draw catches 29 of 30 in the recording run and 28
+  of 30 in the second run on the same database (20 of 20 in control both
+  times). `align_q` inverted where a core reset ends a pending access delays the
   realignment by one pclk cycle and fails no port check, so the top-level
   bench, which may not reach inside the design, does not catch it; the
   realignment check (`realign_check.sv`) catches it in both bridge benches
   and in the bounded crossing check. The mode select's `rs_delta_sum[2]`
-  mutant is left undecided by its equivalence proof within the sign-off's
-  20 CPU-second limit when the machine is loaded (it needs 16.5 to 17.8 s
-  alone, `runs/flow_run15.rst`, section 6).
+  mutant was proved equivalent in the first run and left undecided within
+  the sign-off's 20 CPU-second limit in the second, beside CI (it needs
+  16.5 to 17.8 s alone, `runs/flow_run15.rst`, section 6).
 * Design review finding 42 (the eight-lane tile rate with reads at 400
   cycles) is not reproduced: with a read slave that offers every beat as
   late as the 400-cycle bound allows, and with the bench's older slave that
@@ -128,8 +128,8 @@ Known weaknesses, each also in the run records or the design review:
 * The flow repairs hold at FF alone, and the ECO mends SS and TT on the
   extracted parasitics.
 * The detailed route's first iteration leaves about 22,000 violations,
-  most on M2, which were not traced to cells or areas. The route still
-  takes 64 minutes on 8 threads, 29.5 GB at its peak.
+  most on M2, which were not traced to cells or areas. The route took 69
+  minutes on 8 threads in run 16, 29.5 GB at its peak.
 * The cell count is 70,709 routed against the plan's first
   estimate of about 50,000 at four lanes, the fewest that the block allows
   (`runs/lanes.rst`); the specification now plans 70,000.
@@ -176,15 +176,18 @@ four-state reset check on the RTL, takes the flow through global placement
 with the floorplan check, runs `signoff --early` on that database, and runs
 the project's own checks and their bad-input tests. After the kit is set
 up, the sources' checks and the layout's run in two lanes side by side.
-On a clean clone of commit 2201505 with an empty HOME and `NUM_CORES=4`
-on this machine, beside run 16 and the bridge proofs, `.ci/run` passed in
-15 min 18 s, within CI's 20-minute aim.
+On a clean clone of commit 59f3342 with an empty HOME and `NUM_CORES=4`
+on this machine, `.ci/run` passed in 12 min 48 s, within CI's 20-minute
+aim (15 min 18 s on commit 2201505, beside run 16 and the bridge proofs).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 scripted timing ECO (`make eco`, on a copy of the routed block in
 `build/fbc_eco`: delay buffers ahead of early port branches and on
 single early port registers, Vt swaps in place for setup, hold buffers at
-every corner), then the whole sign-off and the project's own checks on
+every corner), two stages after it (`flow/eco_clean.tcl` reroutes the
+neighbourhood of any marker that the ECO's route leaves, and
+`flow/eco_setup.tcl` mends setup on the rerouted wires by Vt swaps in
+place), then the whole sign-off and the project's own checks on
 the ECO's layout, the one to be signed off, with the APB bridge's crossing
 proofs beside it (`make bridge-proofs`, about 80 minutes on 4 jobs, set by
 the rated task's time-out). `make views` writes the hand-off
