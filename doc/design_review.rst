@@ -206,8 +206,8 @@ a minor one breaks a figure or a margin of the plan.
 |     | bridge alone fails the frozen placement    |          |                                            |                                |
 |     | item.                                      |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 33  | Proofs with late synchronizers, any ratio, | minor    | Handled. The proofs are a make target with | Crossing proof record; make    |
-|     | any reset order and any power-up state can |          | a time-out per task, started at the        | bridge-ci in CI                |
+| 33  | Proofs with late synchronizers, any ratio, | minor    | Handled. The proofs are a make target with | Crossing proof record; the     |
+|     | any reset order and any power-up state can |          | a time-out per task, started at the        | control unit tests in CI       |
 |     | run for hours, and a check that release    |          | beginning of make signoff. On release 1.1  |                                |
 |     | 1.1 meets can never be shown to fail on    |          | only the checks that its weaknesses name   |                                |
 |     | it.                                        |          | are run, and others are shown non-vacuous  |                                |
