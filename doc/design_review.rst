@@ -290,11 +290,13 @@ a minor one breaks a figure or a margin of the plan.
 |     | strip buffer two cycles after each line's  |          | one-tile strip takes 6 cycles.             |                                |
 |     | first beat.                                |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 44  | Release 1.3: sign-off's RTL match finds 91 | serious  | Open. The equivalence of the final and     | Run 16 record, section 3       |
-|     | of 11,755 registers whose next states      |          | synthesized netlists and the gate-level    |                                |
-|     | differ from the RTL, all in u_apb_bridge,  |          | bench on both pass, and release 1.2's      |                                |
-|     | where synthesis recoded both state         |          | bridge of the same RTL passed the match.   |                                |
-|     | machines (apb_state_q from 3 to 5 flops,   |          | Whether the match or the netlist is at     |                                |
-|     | access_state_q to 4).                      |          | fault is not traced. Listed in             |                                |
-|     |                                            |          | signoff/pending.                           |                                |
+| 44  | Release 1.3: sign-off's RTL match finds 91 | serious  | Open. The equivalence of the final and     | Run 16 record, section 3;      |
+|     | of 11,755 registers whose next states      |          | synthesized netlists and the gate-level    | synthesis log, FSM_RECODE      |
+|     | differ from the RTL, all in u_apb_bridge.  |          | bench on both pass, and release 1.2's      |                                |
+|     | Synthesis recoded its two state machines   |          | bridge of the same RTL passed the match.   |                                |
+|     | to one-hot (apb_state_q from 3 flops to 6, |          | Whether the match or the netlist is at     |                                |
+|     | one of them named take_rdata after the     |          | fault is not traced. Listed in             |                                |
+|     | signal that it equals; access_state_q from |          | signoff/pending.                           |                                |
+|     | 2 to 4), and the tile former's phase_q     |          |                                            |                                |
+|     | from 2 to 4.                               |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

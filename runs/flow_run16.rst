@@ -146,8 +146,10 @@ FF (70,723 instances, 950 ports).
    SIGNOFF FAIL fbc (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every differing register is in the APB bridge, whose two state machines
-synthesis recoded (``apb_state_q`` from three flops to five,
-``access_state_q`` to four). The same groups found the rest sound: the
+synthesis recoded to one-hot (``apb_state_q`` from three flops to six, one
+of them named ``take_rdata`` after the signal that it equals,
+``access_state_q`` from two to four, as the synthesis log's FSM_RECODE
+pass shows). The same groups found the rest sound: the
 final netlist equals the synthesized one register by register (equiv),
 and the bench passes on both netlists from three random starts and from
 all ones (gatesim). Release 1.2's bridge, of the same RTL and synthesis
