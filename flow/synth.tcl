@@ -65,7 +65,12 @@ opt_clean
 # ------------------------------------------------------------------------------
 # No ABC pass and no full-adder cells at this step: the liberty mapping below
 # then builds the adders for delay, which closes timing on ASAP7.
-synth -top fbc -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# No FSM pass either: state registers keep the RTL's encoding and names, so
+# that the sign-off's RTL match pairs each state flop with its RTL register.
+# Recoded to one-hot, the bridge's two state machines and the tile former's
+# phase register took new flops under the old names, and the next states of
+# 91 bridge registers no longer matched the RTL's.
+synth -top fbc -nofsm -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # Flops take the names of the registers that they hold
