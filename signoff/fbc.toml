@@ -76,6 +76,17 @@ stage  = "layout"
 reason = "flops become scan flops after floorplan and are stitched by location after global placement"
 
 # ------------------------------------------------------------------------------
+# Registers that synthesis removed
+# ------------------------------------------------------------------------------
+# The abort marker's context has no reset and its abort bit is only ever
+# loaded with 1, so synthesis ties the bit off. Unpaired, it left the RTL
+# match unable to prove row_ctx's abort bit, which then rests on the check's
+# random cycles.
+[[retimed]]
+registers = ["u_tile_former.abort_ctx_q[9]"]
+reason    = "synthesis replaces the abort bit of the abort marker context, which has no reset and is only ever loaded with 1, by a constant 1"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
