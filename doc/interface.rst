@@ -154,10 +154,11 @@ frame start waits (section 3.1). During line 3 the block takes one beat per
 tile, at most one beat every ``32/LANES`` cycles, and ``tready`` is high only
 in the cycle in which the block can take that beat. A delta tile also waits
 for its reference tile, and every tile waits while the staging buffer is
-full. Discarded beats are accepted in every cycle. After reset and after a
-frame's last beat, ``tready`` is low until a beat is offered. A beat without
-``tuser`` is then taken in the next cycle, and the discarded beats after it in
-every cycle.
+full. Discarded beats are accepted in every cycle. After reset and after the
+last beat of a frame that ends without an error, ``tready`` is low until a
+beat is offered. A beat without ``tuser`` is then taken in the next cycle, and
+the discarded beats after it in every cycle. After a frame that ends with an
+error, ``tready`` may stay high, so the next beat can be taken at once.
 
 A ``tuser`` beat that cuts a frame, or that follows discarded beats, is taken
 at once, because ``tready`` comes from a flip-flop. The start of its frame
