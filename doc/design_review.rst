@@ -19,7 +19,7 @@ from the review of the plan for release 1.2, the ECO that redesigns the APB
 bridge's crossing, and rows 34 to 37 give the four weaknesses of release
 1.1's bridge that the ECO addresses. Findings 40 to 43 are defects of
 release 1.2's RTL found at the block's ports, which release 1.3 repairs in a
-new layout, and finding 44 comes from release 1.3's sign-off. For each, the Fix column says how the specification, the ECO or
+new layout, and finding 44 comes from run 16's sign-off. For each, the Fix column says how the specification, the ECO or
 the repair handles it.
 
 2. Findings
@@ -280,9 +280,17 @@ a minor one breaks a figure or a margin of the plan.
 |     | reference beat offered as late as 400      |          | that offers every beat as late as the      | lanes, in CI                   |
 |     | cycles after its address, strips were      |          | 400-cycle bound allows, every strip takes  |                                |
 |     | reported to take 7.246 cycles a tile       |          | 6.996 cycles a tile at 400 cycles and      |                                |
-|     | against 7.                                 |          | 7.016 at 450, so the margin is about 50    |                                |
-|     |                                            |          | cycles. No RTL change was made without a   |                                |
-|     |                                            |          | failing case.                              |                                |
+|     | against 7.                                 |          | 7.016 at 450. Probe runs outside the bench |                                |
+|     |                                            |          | (not committed) gave 6.996 at 400 also     |                                |
+|     |                                            |          | with the delta frame at the key frame's    |                                |
+|     |                                            |          | pixels plus 1, 2 or 4, or unchanged, with  |                                |
+|     |                                            |          | three other slave readings, with arming 0  |                                |
+|     |                                            |          | to 6,000 cycles ahead, eight other seeds   |                                |
+|     |                                            |          | and release 1.2's RTL. The miss starts at  |                                |
+|     |                                            |          | about 448 cycles, when the 224-word        |                                |
+|     |                                            |          | payload ring (448 cycles of line 3)        |                                |
+|     |                                            |          | empties before its refills return. No RTL  |                                |
+|     |                                            |          | change was made without a failing case.    |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 43  | Release 1.2: at eight lanes a one-tile     | minor    | Closed in release 1.3. Rows 0 to 2 of tile | rate_one_tile at eight lanes,  |
 |     | strip takes 8 cycles against 7, because    |          | 0 are held in registers loaded with each   | in CI                          |
@@ -290,13 +298,17 @@ a minor one breaks a figure or a margin of the plan.
 |     | strip buffer two cycles after each line's  |          | one-tile strip takes 6 cycles.             |                                |
 |     | first beat.                                |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 44  | Release 1.3: sign-off's RTL match finds 91 | serious  | Open. The equivalence of the final and     | Run 16 record, section 3;      |
-|     | of 11,755 registers whose next states      |          | synthesized netlists and the gate-level    | synthesis log, FSM_RECODE      |
-|     | differ from the RTL, all in u_apb_bridge.  |          | bench on both pass, and release 1.2's      |                                |
-|     | Synthesis recoded its two state machines   |          | bridge of the same RTL passed the match.   |                                |
-|     | to one-hot (apb_state_q from 3 flops to 6, |          | Whether the match or the netlist is at     |                                |
-|     | one of them named take_rdata after the     |          | fault is not traced. Listed in             |                                |
-|     | signal that it equals; access_state_q from |          | signoff/pending.                           |                                |
-|     | 2 to 4), and the tile former's phase_q     |          |                                            |                                |
-|     | from 2 to 4.                               |          |                                            |                                |
+| 44  | Release 1.3, run 16: sign-off's RTL match  | serious  | Closed in release 1.3 by run 17. Synthesis | Run 17 record; sign-off rtl    |
+|     | finds 91 of 11,755 registers whose next    |          | runs without its FSM pass (synth -nofsm),  |                                |
+|     | states differ from the RTL, all in         |          | so every state register keeps the RTL's    |                                |
+|     | u_apb_bridge. Synthesis recoded its two    |          | encoding and names. The one other register |                                |
+|     | state machines to one-hot (apb_state_q     |          | without a partner, the abort bit of the    |                                |
+|     | from 3 flops to 6, one of them named       |          | tile former's abort marker context, which  |                                |
+|     | take_rdata after the signal that it        |          | synthesis ties to 1, is listed in the      |                                |
+|     | equals; access_state_q from 2 to 4), and   |          | sign-off configuration as removed by       |                                |
+|     | the tile former's phase_q from 2 to 4.     |          | synthesis. The match on run 17's floorplan |                                |
+|     |                                            |          | netlist then passed 7 of 7 items. Why the  |                                |
+|     |                                            |          | match failed on the recoded netlist, which |                                |
+|     |                                            |          | passed equivalence and the gate-level      |                                |
+|     |                                            |          | bench, was not traced.                     |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

@@ -112,11 +112,9 @@ Known weaknesses, each also in the run records or the design review:
   late as the 400-cycle bound allows, and with the bench's older slave that
   offers a burst's first beat at 400 cycles, every strip takes 6.996
   cycles a tile (`rate_late_reads`). The rate misses from about 450
-  cycles (7.016).
-* Interface section 3.3 says that `tready` is low after a frame's last beat
-  until a beat is offered. After a frame that ends with a stream error the
-  block takes the next beat at once in six of the seven `error_hang`
-  cases, and waits one cycle only after an early `tlast` in line 2.
+  cycles (7.016). Probe runs outside the bench with other delta pixels,
+  slave readings, arming times and seeds, and on release 1.2's RTL, gave
+  the same figure at 400 cycles (design review, finding 42).
 * With synchronizers that resolve a cycle late (the bridge bench's jitter
   build), the resynchronization after a core reset ends up to 12.9 pclk
   cycles after the core leaves reset, against the 12 of interface section
