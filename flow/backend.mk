@@ -150,7 +150,7 @@ $(ECO_BUILD)/5_route.odb: $(KEYS)/eco_setup.key | $(ECO_BUILD)/5_route_clean.odb
 	  > $(LOGS)/7_eco_setup.log 2>&1 || (tail -20 $(LOGS)/7_eco_setup.log; exit 1)
 	env ECO_DIR=$(ECO_BUILD) ECO_SETUP_STEP=apply $(OPENROAD) flow/eco_setup.tcl \
 	  >> $(LOGS)/7_eco_setup.log 2>&1 || (tail -20 $(LOGS)/7_eco_setup.log; exit 1)
-	@grep -E "^(rerouted|swapped|Vt swaps)" $(LOGS)/7_eco_setup.log
+	@grep -E "^(rerouted|swapped|slew|Slew|Vt swaps)" $(LOGS)/7_eco_setup.log
 
 $(addprefix $(ECO_BUILD)/6_final,.odb .def .v .gds $(CORNERS:%=_%.spef)) &: $(ECO_BUILD)/5_route.odb
 	env BUILD_DIR=$(ECO_BUILD) $(GUI_ENV) $(OPENROAD) flow/finish.tcl \

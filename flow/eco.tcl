@@ -236,9 +236,12 @@ set early_aim   30.0
 # clock gate that drives a long wire up to 40 ps slower than extraction (run
 # 12: the writer's gate, 131 ps estimated against 89 ps extracted), so the
 # tree comes out late elsewhere, as for the tile former's group behind
-# port_clock_delay_5 (+7.4 to +40.0 ps). The delay buffer nearest the root is
-# taken out, one a round, while the group's latest register is beyond the
-# aim and its earliest stays within it without that buffer's stage.
+# port_clock_delay_5 (+7.4 to +40.0 ps). The tree builder's own delay chains
+# count too, where a link drives one load only (run 17: seven delaybuf cells
+# ahead of the tile former's gate, its group at +26 to +67 ps). The delay
+# buffer nearest the root is taken out, one a round, while the group's latest
+# register is beyond the aim and its earliest stays within it without that
+# buffer's stage.
 proc stage_delay {inst} {
   sta::worst_slack_cmd max
   set input [get_pins [$inst getName]/A]
@@ -265,6 +268,9 @@ proc root_delay_buffer {root} {
       return NULL
     }
     if {[string match port_clock_delay_* [$cell getName]]} {
+      return $cell
+    }
+    if {[string match delaybuf_* [$cell getName]] && [llength [[$driver getNet] getITerms]] == 2} {
       return $cell
     }
     set iterm [clock_input $cell]

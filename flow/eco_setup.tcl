@@ -189,6 +189,75 @@ set vt_swaps [swap_setup "Setup swap"]
 puts "Vt swaps: $vt_swaps"
 figures swapped
 
+# ------------------------------------------------------------------------------
+# Slew by Vt swap
+# ------------------------------------------------------------------------------
+# A driver too weak for its wire gets the next faster Vt, in place, while its
+# hold slack allows. Run 17: the flow's hold buffer on s_axis_tlast
+# (HB4xp67, R) gave 329 ps at SS against the kit's 320 ps, with 95 ps of
+# hold slack left.
+proc slew_drivers {} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set log [utl::teeStringEnd]
+  set pins [regexp -all -inline -line {^\S+(?=\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$)} $log]
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "eco_setup: [sta::max_slew_violation_count] slew violations, [llength $pins] read from the report"
+  }
+  set drivers {}
+  foreach name $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "eco_setup: slew violation on $name, which is no instance pin"
+    }
+    foreach member [[$iterm getNet] getITerms] {
+      if {[$member isOutputSignal]} {
+        dict set drivers [[$member getInst] getName] $member
+      }
+    }
+  }
+  return $drivers
+}
+
+proc swap_slew {} {
+  global swap_hold_guard vt_step db
+  set total 0
+  for {set round 0} {$round < 3} {incr round} {
+    set swaps {}
+    dict for {name iterm} [slew_drivers] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+      set target ${base}_ASAP7_75t_[dict get $vt_step $vt]
+      set dont 0
+      foreach pattern $::dont_use {
+        if {[string match $pattern $target]} {set dont 1}
+      }
+      foreach pattern $::hold_cells {
+        if {[string match $pattern $target]} {set dont 0}
+      }
+      set new [$db findMaster $target]
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      if {$dont || $new eq "NULL" || [hold_slack $pin] < $swap_hold_guard} continue
+      lappend swaps $inst $new
+    }
+    foreach {inst new} $swaps {
+      $inst swapMaster $new
+    }
+    set swapped [expr {[llength $swaps] / 2}]
+    puts [format "Slew swap round %d: %d slew violations, %d drivers swapped" \
+      $round [sta::max_slew_violation_count] $swapped]
+    incr total $swapped
+    if {!$swapped} break
+  }
+  return $total
+}
+
+puts "Slew swaps: [swap_slew]"
+puts "Slew violations left: [sta::max_slew_violation_count]"
+figures slew
+
 set handle [open $swap_list w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
