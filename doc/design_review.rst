@@ -298,16 +298,20 @@ a minor one breaks a figure or a margin of the plan.
 |     | strip buffer two cycles after each line's  |          | one-tile strip takes 6 cycles.             |                                |
 |     | first beat.                                |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 44  | Release 1.3, run 16: sign-off's RTL match  | serious  | Closed in release 1.3 by run 17. Synthesis | Run 17 record; sign-off rtl    |
-|     | finds 91 of 11,755 registers whose next    |          | runs without its FSM pass (synth -nofsm),  |                                |
-|     | states differ from the RTL, all in         |          | so every state register keeps the RTL's    |                                |
-|     | u_apb_bridge. Synthesis recoded its two    |          | encoding and names. The one other register |                                |
-|     | state machines to one-hot (apb_state_q     |          | without a partner, the abort bit of the    |                                |
-|     | from 3 flops to 6, one of them named       |          | tile former's abort marker context, which  |                                |
-|     | take_rdata after the signal that it        |          | synthesis ties to 1, is listed in the      |                                |
-|     | equals; access_state_q from 2 to 4), and   |          | sign-off configuration as removed by       |                                |
-|     | the tile former's phase_q from 2 to 4.     |          | synthesis. The match on run 17's floorplan |                                |
-|     |                                            |          | netlist then passed 7 of 7 items. Why the  |                                |
+| 44  | Release 1.3, run 16: sign-off's RTL match  | serious  | Mended in the flow, open for release 1.3.  | Run 17 record; sign-off rtl    |
+|     | finds 91 of 11,755 registers whose next    |          | Synthesis runs without its FSM pass (synth |                                |
+|     | states differ from the RTL, all in         |          | -nofsm), so every state register keeps the |                                |
+|     | u_apb_bridge. Synthesis recoded its two    |          | RTL's encoding and names, and the abort    |                                |
+|     | state machines to one-hot (apb_state_q     |          | bit of the tile former's abort marker      |                                |
+|     | from 3 flops to 6, one of them named       |          | context, which synthesis ties to 1, is     |                                |
+|     | take_rdata after the signal that it        |          | listed in the sign-off configuration as    |                                |
+|     | equals; access_state_q from 2 to 4), and   |          | removed by synthesis. The match then       |                                |
+|     | the tile former's phase_q from 2 to 4.     |          | passed 7 of 7 items on run 17's floorplan  |                                |
+|     |                                            |          | and final netlists. Run 17 failed port     |                                |
+|     |                                            |          | register skew and slew instead, and its    |                                |
+|     |                                            |          | ECO rerun left 255 router markers, so      |                                |
+|     |                                            |          | release 1.3 remains run 16's database and  |                                |
+|     |                                            |          | the item stays in signoff/pending. Why the |                                |
 |     |                                            |          | match failed on the recoded netlist, which |                                |
 |     |                                            |          | passed equivalence and the gate-level      |                                |
 |     |                                            |          | bench, was not traced.                     |                                |

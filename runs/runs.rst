@@ -82,4 +82,15 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 16     1f547f2     ECO route    +11.1      0.0        +6.6      n/a       428    70,709      flow_run16.rst
 16     79cd1b8     ECO cleanup  +3.6       0.0        +9.6      n/a       0      70,709      flow_run16.rst
 16     e2209ed     sign-off     +4.0       0.0        +7.6      n/a       0      70,709      flow_run16.rst
+17     be782a8     synthesis    n/a        n/a        n/a       n/a       n/a    65,370      flow_run17.rst
+17     be782a8     placement    +1.1       0.0        -9.3      n/a       n/a    64,999      flow_run17.rst
+17     be782a8     clock tree   -0.7       -0.9       0.0       n/a       n/a    69,364      flow_run17.rst
+17     be782a8     global rt.   -7.3       -21.7      +9.5      0 gcells  n/a    70,909      flow_run17.rst
+17     be782a8     route        n/a        n/a        n/a       n/a       0      70,909      flow_run17.rst
+17     be782a8     route, RC    -11.7      -83.2      -3.6      n/a       0      70,909      flow_run17.rst
+17     be782a8     ECO route    +6.4       0.0        +4.4      n/a       0      71,265      flow_run17.rst
+17     be782a8     ECO setup    +6.3       0.0        +10.0     n/a       0      71,265      flow_run17.rst
+17     5e06bae     sign-off     +6.3       0.0        +7.0      n/a       0      71,265      flow_run17.rst
+17     f570728     ECO route    +5.4       0.0        +4.4      n/a       67     71,356      flow_run17.rst
+17     f570728     ECO cleanup  +9.9       0.0        +8.9      n/a       255    71,356      flow_run17.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

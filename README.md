@@ -66,7 +66,22 @@ that best routed database with the open item listed. Its hand-off views are in
 `build/fbc_eco/views`, linked at SS, TT and FF (70,723 instances, 950 ports). The
 integration notes, section 10, list the changes since release 1.2.
 Releases 1.1 and 1.2 are built at commit 8a293c5 (section Releases below).
-signoff/pending holds the RTL match. The RTL was frozen at commit 2aa1f2f
+signoff/pending holds the RTL match.
+
+The RTL match is mended in the flow of this commit, which release 1.3 was
+not laid out with (`runs/flow_run17.rst`). Synthesis now runs without its
+FSM pass, so state registers keep the RTL's encoding, and the one register
+that synthesis ties off is listed for the match. Run 17, a new layout with
+that synthesis, passed the match (7 of 7 items) but failed port register
+skew (65.4 ps at SS against 45.45) and slew (two pins at 329.7 ps against
+320). The ECO now takes out links of the tree builder's delay chain ahead
+of a late port group and mends slew by Vt swaps. Its rerun on run 17's
+routed block put every port register within 42.1 ps of the mean and
+mended the slew, but its cleanup route ended with 255 markers, so no
+layout of this commit's flow is clean yet and release 1.3 stays run 16's
+database.
+
+The RTL was frozen at commit 2aa1f2f
 (`runs/rtl_freeze.rst`), and each change since has a reason from a report,
 a review finding or a failing test: the fetcher's R skid buffer (commit
 265e2c7), release 1.2's bridge, and release 1.3's repairs.
@@ -87,6 +102,9 @@ Known weaknesses, each also in the run records or the design review:
   in place (none were needed in run 16). The cause of the other 715 rerouted nets, most
   likely the incremental global route's handling of swapped cells, is not
   traced.
+* The ECO's cleanup stage stopped three times on pins without access
+  points (DRT-1231) in run 17's ECO rerun and ended with 255 markers after
+  rerouting 7,745 nets; the cause of the stops is not traced.
 * Setup at SS is met by 4.0 ps on an output path, and the finishing
   stage's own summary reads it at -3.1 ps, because `flow/finish.tcl`
   reads the constraints before the SPEF and so picks another reference
@@ -144,9 +162,11 @@ The table gives each release and what it changed.
 | 1.0 | run 11 | first sign-off | commit f07ec16, `make signoff` (run 12 rebuilt it exactly) |
 | 1.1 | run 13, timing ECO on run 12's routed block | port-clock and hold buffers of the extracted parasitics | commit 8a293c5, `make signoff` |
 | 1.2 | runs 14 and 15, bridge ECO on release 1.1's database | APB bridge crossing redesigned (specification, section 3.3.1) | commit 8a293c5, `make signoff` |
-| 1.3 | run 16, new layout from RTL | release 1.2's bridge in the sources, the RTL repairs of design review findings 40, 41 and 43, the timing ECO and views reading the SPEF first, and two ECO stages after the timing ECO | this commit, `make signoff` |
+| 1.3 | run 16, new layout from RTL | release 1.2's bridge in the sources, the RTL repairs of design review findings 40, 41 and 43, the timing ECO and views reading the SPEF first, and two ECO stages after the timing ECO | commit e2209ed, `make signoff` |
 
-Release 1.3 is laid out from the sources, not by an ECO, because its RTL
+The flow of this commit differs from release 1.3's in synthesis (no FSM
+pass) and in two ECO rules (section Status), so `make signoff` here builds
+run 17's layout with its ECO rerun, not release 1.3's. Release 1.3 is laid out from the sources, not by an ECO, because its RTL
 repairs touch the tile former, the reference fetcher and the residual
 lanes across the block. The sources now hold the patched bridge, its
 benches and its crossing proofs directly. Release 1.2's ECO is kept in the
@@ -176,7 +196,8 @@ the project's own checks and their bad-input tests. After the kit is set
 up, the sources' checks and the layout's run in two lanes side by side.
 On a clean clone of commit 59f3342 with an empty HOME and `NUM_CORES=4`
 on this machine, `.ci/run` passed in 12 min 48 s, within CI's 20-minute
-aim (15 min 18 s on commit 2201505, beside run 16 and the bridge proofs).
+aim. On commit f570728 it passed in 18 min 42 s beside run 17's ECO
+cleanup on 8 threads.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 scripted timing ECO (`make eco`, on a copy of the routed block in
