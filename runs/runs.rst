@@ -93,4 +93,6 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 17     5e06bae     sign-off     +6.3       0.0        +7.0      n/a       0      71,265      flow_run17.rst
 17     f570728     ECO route    +5.4       0.0        +4.4      n/a       67     71,356      flow_run17.rst
 17     f570728     ECO cleanup  +9.9       0.0        +8.9      n/a       255    71,356      flow_run17.rst
+17     f570728     sign-off,    +9.9       0.0        +6.8      n/a       255    71,356      flow_run17.rst,
+                   timing                                                                      section 4
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

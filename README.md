@@ -77,7 +77,8 @@ skew (65.4 ps at SS against 45.45) and slew (two pins at 329.7 ps against
 320). The ECO now takes out links of the tree builder's delay chain ahead
 of a late port group and mends slew by Vt swaps. Its rerun on run 17's
 routed block put every port register within 42.1 ps of the mean and
-mended the slew, but its cleanup route ended with 255 markers, so no
+mended the slew, and sign-off's timing groups passed on it (port skew
+41.5 ps at SS, setup +9.9 ps), but its cleanup route ended with 255 markers, so no
 layout of this commit's flow is clean yet and release 1.3 stays run 16's
 database.
 
