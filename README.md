@@ -197,8 +197,8 @@ the project's own checks and their bad-input tests. After the kit is set
 up, the sources' checks and the layout's run in two lanes side by side.
 On a clean clone of commit 59f3342 with an empty HOME and `NUM_CORES=4`
 on this machine, `.ci/run` passed in 12 min 48 s, within CI's 20-minute
-aim. On commit f570728 it passed in 18 min 42 s beside run 17's ECO
-cleanup on 8 threads.
+aim. On commit 58bc81e it passed in 12 min 31 s, and on commit f570728
+in 18 min 42 s beside run 17's ECO cleanup on 8 threads.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 scripted timing ECO (`make eco`, on a copy of the routed block in
