@@ -367,9 +367,9 @@ Each burst is issued only when its space in the window is reserved. The
 decoder reads the window with priority over returning read data. A job whose
 frame falls back to a key frame, or whose frame ends with an error, is
 abandoned: no further reads are issued for it, and its data is discarded.
-A burst of the job that waits behind another on the AR channel is dropped,
-and rows of the job already sent to the lanes pass them without waiting for
-their reference.
+A burst of the job that waits behind another on the AR channel is dropped.
+A row of the job already sent to the lanes is coded against its reference
+tile if the lanes hold it, and otherwise goes on without waiting for it.
 
 5.4 Coding pipeline
 -------------------

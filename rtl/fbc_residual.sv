@@ -100,16 +100,19 @@ module fbc_residual #(
   logic [511:0] ref_q_tile;
   logic [1:0]   ref_q_id;
   logic         needs_reference;
+  logic         waits_reference;
   logic         reference_match;
   logic         reference_drop;
   logic         reference_consume;
   logic         tile_done;
 
-  // Rows of an abandoned job go on without their reference, which never comes
-  assign needs_reference   = !row_q_ctx.key && !row_q_ctx.abort && !row_abandoned[row_q_ctx.ref_id];
+  // A row of an abandoned job uses its reference if it is already held, and
+  // otherwise goes on without it, because the job's data is discarded
+  assign needs_reference   = !row_q_ctx.key && !row_q_ctx.abort;
+  assign waits_reference   = needs_reference && !row_abandoned[row_q_ctx.ref_id];
   assign reference_match   = ref_q_valid && (ref_q_id == row_q_ctx.ref_id);
-  assign reference_drop    = row_q_valid && needs_reference && ref_q_valid && !reference_match;
-  assign reference_consume = tile_done && needs_reference;
+  assign reference_drop    = row_q_valid && waits_reference && ref_q_valid && !reference_match;
+  assign reference_consume = tile_done && needs_reference && reference_match;
   assign ref_ready         = !ref_q_valid || reference_drop || reference_consume;
 
   always_ff @(posedge gated_clk) begin
@@ -144,7 +147,7 @@ module fbc_residual #(
 
   // Row 3 and abort markers close a record, which needs the output slot
   assign tile_end  = row_q_ctx.abort || (row_q_index == 2'd3);
-  assign lane_step = row_q_valid && (reference_match || !needs_reference) &&
+  assign lane_step = row_q_valid && (reference_match || !waits_reference) &&
                      !(tile_end && out_valid);
   assign row_done  = lane_step && (HALVES == 1 || upper_half || row_q_ctx.abort);
   assign tile_done = row_done && tile_end;

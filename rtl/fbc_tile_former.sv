@@ -495,9 +495,9 @@ module fbc_tile_former
   // Row register loads, written out from flops alone so that no port input
   // reaches the strip macros through the read that follows
   assign row_taken[0] = row_free && in_frame && !abort_pending_q && (phase_q == 2'd0) &&
-                        strip_ready_q[0];
+                        strip_ready_q[0] && (tile_q != 8'd0);
   assign row_taken[1] = row_free && in_frame && !abort_pending_q && (phase_q == 2'd1) &&
-                        strip_ready_q[1];
+                        strip_ready_q[1] && (tile_q != 8'd0);
   assign row_taken[2] = row_free && in_frame && !abort_pending_q && (phase_q == 2'd2) &&
                         strip_ready_q[2] && (tile_q != 8'd0);
 
@@ -658,7 +658,7 @@ module fbc_tile_former
   always_ff @(posedge former_clk) begin
     if (state_q == STATE_SEEK && state_final == STATE_OFFER) begin
       fs_camera_q <= s_axis_tdest;
-    end else if (state_q != STATE_START && state_final == STATE_START) begin
+    end else if (state_final == STATE_START && (state_q != STATE_START || skid_pop)) begin
       fs_camera_q <= skid_next[0].dest;
     end
   end
