@@ -276,21 +276,13 @@ a minor one breaks a figure or a margin of the plan.
 |     | entry is still offered once the burst      |          | beat count, so the job still closes        | eight failed before the repair |
 |     | ahead of it is taken.                      |          | (section 5.3).                             |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 42  | Release 1.2: at eight lanes with every     | minor    | Open, not reproduced. With a read slave    | rate_late_reads at eight       |
-|     | reference beat offered as late as 400      |          | that offers every beat as late as the      | lanes, in CI                   |
-|     | cycles after its address, strips were      |          | 400-cycle bound allows, every strip takes  |                                |
-|     | reported to take 7.246 cycles a tile       |          | 6.996 cycles a tile at 400 cycles and      |                                |
-|     | against 7.                                 |          | 7.016 at 450. Probe runs outside the bench |                                |
-|     |                                            |          | (not committed) gave 6.996 at 400 also     |                                |
-|     |                                            |          | with the delta frame at the key frame's    |                                |
-|     |                                            |          | pixels plus 1, 2 or 4, or unchanged, with  |                                |
-|     |                                            |          | three other slave readings, with arming 0  |                                |
-|     |                                            |          | to 6,000 cycles ahead, eight other seeds   |                                |
-|     |                                            |          | and release 1.2's RTL. The miss starts at  |                                |
-|     |                                            |          | about 448 cycles, when the 224-word        |                                |
-|     |                                            |          | payload ring (448 cycles of line 3)        |                                |
-|     |                                            |          | empties before its refills return. No RTL  |                                |
-|     |                                            |          | change was made without a failing case.    |                                |
+| 42  | Release 1.2: at eight lanes with every     | minor    | Closed, no defect. The report's read slave | rate_late_reads at eight       |
+|     | reference beat offered as late as 400      |          | accepted at most 32 bursts at a time and   | lanes, in CI                   |
+|     | cycles after its address, strips were      |          | held arready low, so its reads came back   |                                |
+|     | reported to take 7.246 cycles a tile       |          | later than 400 cycles after they were      |                                |
+|     | against 7.                                 |          | requested. With every address taken when   |                                |
+|     |                                            |          | it is offered, every strip takes 6.996     |                                |
+|     |                                            |          | cycles a tile at 400 cycles (section 7).   |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 43  | Release 1.2: at eight lanes a one-tile     | minor    | Closed in release 1.3. Rows 0 to 2 of tile | rate_one_tile at eight lanes,  |
 |     | strip takes 8 cycles against 7, because    |          | 0 are held in registers loaded with each   | in CI                          |

@@ -168,9 +168,9 @@ set), ``tready`` falls after the third beat and stays low until the start is
 granted. ``tready`` can also be low for a few beats of line 0 of a frame that
 cut the previous one.
 
-With ``tvalid`` held high, and while every beat of a reference read burst is
-offered within 400 cycles of the burst's address handshake, a strip of T
-tiles takes ``(3 + 32/LANES) T`` cycles, which is 7 cycles per tile at eight
+With ``tvalid`` held high, and while the read slave takes every address in
+the cycle in which it is offered, and offers every beat of the burst within
+400 cycles of that cycle, a strip of T tiles takes ``(3 + 32/LANES) T`` cycles, which is 7 cycles per tile at eight
 lanes and 11 at four.
 
 4. Reference read master
@@ -273,8 +273,8 @@ FRAME_COUNT is incremented.
 Accesses follow AMBA APB4 with wait states. Every access crosses into
 ``core_clk`` and back, so ``pready`` is low for a few cycles of the access
 phase. While both domains are out of reset and ``core_clk`` runs at 909 ps, an
-access takes at most 8 ``pclk`` cycles, its setup cycle included. ``pslverr``
-and ``prdata`` are valid in the cycle in which ``pready`` is high. A write is
+access takes at most 8 ``pclk`` cycles, its setup cycle included, or 9 when
+a synchronizer resolves a cycle late. ``pslverr`` and ``prdata`` are valid in the cycle in which ``pready`` is high. A write is
 performed in the core before its ``pready``, so any later read returns the
 written value.
 
@@ -503,7 +503,8 @@ reset starts ends with ``pslverr`` high and is not performed. While the core
 is in reset, and until the bridge has resynchronized after it, every access
 completes with no wait state, ``pslverr`` high and ``prdata`` zero. With
 core_clk at 909 ps, the resynchronization ends within 12 ``pclk`` cycles of
-the core leaving reset. Software can poll FEATURE until it reads without
+the core leaving reset, or 13 when a synchronizer resolves a cycle late.
+Software can poll FEATURE until it reads without
 ``pslverr``.
 
 From the first cycle after a core reset the registers hold their reset

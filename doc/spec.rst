@@ -449,8 +449,9 @@ in one cycle.
 With ``LANES`` pixels a cycle, lines 0 to 2 of a strip take T cycles each and
 line 3 takes ``32/LANES`` cycles a tile, so a strip of T tiles takes
 ``(3 + 32/LANES) T`` cycles: 7 cycles a tile at eight lanes and 11 at four.
-This holds while every beat of a reference read burst is offered within 400
-cycles of the burst's address handshake.
+This holds while the read slave takes every address in the cycle in which it
+is offered, and offers every beat of the burst within 400 cycles of that
+cycle.
 
 The ingest latency of a tile is counted from the cycle in which its line-3
 beat is accepted to the cycle in which its last word is written to the

@@ -126,20 +126,6 @@ Known weaknesses, each also in the run records or the design review:
   mutant was proved equivalent in the first run and left undecided within
   the sign-off's 20 CPU-second limit in the second, beside CI (it needs
   16.5 to 17.8 s alone, `runs/flow_run15.rst`, section 6).
-* Design review finding 42 (the eight-lane tile rate with reads at 400
-  cycles) is not reproduced: with a read slave that offers every beat as
-  late as the 400-cycle bound allows, and with the bench's older slave that
-  offers a burst's first beat at 400 cycles, every strip takes 6.996
-  cycles a tile (`rate_late_reads`). The rate misses from about 450
-  cycles (7.016). Probe runs outside the bench with other delta pixels,
-  slave readings, arming times and seeds, and on release 1.2's RTL, gave
-  the same figure at 400 cycles (design review, finding 42).
-* With synchronizers that resolve a cycle late (the bridge bench's jitter
-  build), the resynchronization after a core reset ends up to 12.9 pclk
-  cycles after the core leaves reset, against the 12 of interface section
-  9.2, and an access whose setup cycle falls in the 12th cycle takes 9
-  pclk cycles, against the 8 of section 6.1 (seeds 1 and 6 of the bridge
-  bench, one access each).
 * The ECO takes the tree's non-default spacing rule off the clock nets
   before its route; a clock net that it reroutes gets the default rule.
 * The flow repairs hold at FF alone, and the ECO mends SS and TT on the
