@@ -434,6 +434,11 @@ module fbc_tb;
   // The error beat becomes line_error one edge after its handshake and job_abort one edge later
   localparam int ABANDON_CYCLES = 2;
 
+  // How the next frame's descriptor meets a dropped one-beat item
+  localparam int FOLLOW_UNARMED = 0;
+  localparam int FOLLOW_ARMED   = 1;
+  localparam int FOLLOW_CUT     = 2;
+
   // Test procedures live in a class, because Verilator inlines a module's
   // tasks at every call and the runs would expand to an enormous coroutine.
   class Bench;
@@ -446,6 +451,7 @@ module fbc_tb;
     logic [31:0]     read_value = '0;
     longint unsigned left_reset = 0;
     bit              count_reached = 0;
+    bit              stream_done = 0;
 
     task automatic core_edges(int count);
       repeat (count) @(posedge core_early);
@@ -1755,6 +1761,266 @@ module fbc_tb;
     endtask
 
     // ========================================================================
+    // Run: error_strip
+    // ========================================================================
+
+    // A delta frame that ends with a stream error after whole strips. The
+    // model's coding of the frame without the error is the expected image of
+    // those strips, header and payload words alike. A tuser cut needs the
+    // next descriptor armed first, so reads are held back until it is armed,
+    // which stops the frame at its first line-3 beat.
+    task automatic strip_error_case(string name, int index, int camera, int kind, int line, int beat);
+      StreamJob job;
+      StreamJob next_job;
+      bit cut = kind == STREAM_CUT;
+      int lead = $urandom_range(300);
+      string where = $sformatf("error_strip, %s, stream %0d cycles after the arm", name, lead);
+
+      job = prepare(index, camera, 0);
+      job.area.label = $sformatf("%s, %s", job.area.label, name);
+      job.label = job.area.label;
+      job.error_kind = kind;
+      job.error_line = line;
+      job.error_beat = beat;
+      job.area.strips_expected = line / 4;
+      read_paused = cut;
+      arm(job.area);
+      core_edges(lead);
+      send(job);
+      wait_taken(job);
+      if (cut) begin
+        next_job = prepare(index + 1, camera, 0);
+        next_job.hold = 1;
+        send(next_job);
+        arm(next_job.area);
+        next_job.hold = 0;
+        read_paused = 0;
+        wait_taken(next_job);
+      end
+
+      // Completed strips as in the frame without the error
+      wait_sent(job);
+      frame_finished(job.area, 1);
+      if (cut) begin
+        wait_sent(next_job);
+        frame_finished(next_job.area, 0);
+      end
+      settle(where);
+      clear_events();
+    endtask
+
+    // An error on a random beat of lines 0 to 2 of a strip after the first.
+    // At one tile a strip the only beat of a line is its last.
+    task automatic random_strip_error(int index, int camera);
+      FrameCase frame = cases[index];
+      int line = 4 * $urandom_range(frame.strips - 1, 1) + $urandom_range(2);
+      int beat = $urandom_range(frame.tiles - 1);
+      int kind = STREAM_EARLY_TLAST;
+      string error = "early tlast";
+      if (beat == frame.tiles - 1) begin
+        kind = STREAM_NO_TLAST;
+        error = "missing tlast";
+      end
+      strip_error_case($sformatf("%0d-pixel frame, late writes, %s on line %0d beat %0d", frame.width, error,
+                                 line, beat), index, camera, kind, line, beat);
+    endtask
+
+    task automatic run_error_strip();
+      StreamJob key;
+      read_latency_min  = 20;
+      read_latency_max  = 200;
+      write_latency_min = 1;
+      write_latency_max = 4;
+      for (int i = 0; i < 2; i++) begin
+        key = prepare(3 * i, 2 + i, 0);
+        run(key);
+        wait_sent(key);
+        frame_finished(key.area, 0);
+      end
+      settle("error_strip: key frames");
+      clear_events();
+
+      // First beat of strip 1, right behind strip 0's last tile
+      strip_error_case("early tlast on line 4 beat 0", 1, 2, STREAM_EARLY_TLAST, 4, 0);
+      strip_error_case("tuser cut on line 4 beat 0", 1, 2, STREAM_CUT, 4, 0);
+
+      // Late write responses stall the lanes at times, most often at one tile
+      // a strip, so rows of a strip's last tile can still be in the lanes when
+      // a later beat carries the error
+      write_latency_min = 300;
+      write_latency_max = 700;
+      strip_error_case("late writes, early tlast on line 8 beat 0", 1, 2, STREAM_EARLY_TLAST, 8, 0);
+      strip_error_case("8-pixel frame, late writes, missing tlast on line 20 beat 0", 4, 3, STREAM_NO_TLAST,
+                       20, 0);
+      for (int i = 0; i < 6; i++) begin
+        random_strip_error(1, 2);
+        random_strip_error(4, 3);
+      end
+
+      write_latency_min = 1;
+      write_latency_max = 4;
+      for (int i = 1; i < 4; i++) begin
+        strip_error_case($sformatf("early tlast on line 4 beat 0, round %0d", i), 1, 2, STREAM_EARLY_TLAST, 4, 0);
+      end
+    endtask
+
+    // ========================================================================
+    // Run: narrow_stall
+    // ========================================================================
+
+    // The next frame's tuser beat is taken only once this frame's stream has
+    // gone, so a frame that stops is named here with its place in the stream.
+    // These frames take at most about 600 cycles from the next arm.
+    task automatic wait_streamed(StreamJob job, string where);
+      longint unsigned limit = core_cycle + 5000;
+      while (!job.finished && core_cycle < limit) @(posedge core_early);
+      stream_done = job.finished;
+      if (!stream_done) begin
+        fail($sformatf("%s: %s, %0dx%0d, stopped at line %0d beat %0d (%0d of %0d beats taken)", where,
+                       job.label, job.frame.width, job.frame.height, job.beats_taken / job.frame.tiles,
+                       job.beats_taken % job.frame.tiles, job.beats_taken, job.frame.tiles * job.frame.height));
+      end
+    endtask
+
+    // A stopped block is left by a core reset with both slaves. The frames
+    // started before it are not checked. The next frame is held back until
+    // its descriptor is armed again, so its tuser beat does not wait. The
+    // reset lasts several pclk cycles, because an access that starts before
+    // the bridge has seen a shorter one can be refused after wait states.
+    task automatic leave_stall(StreamJob job, StreamJob next_job);
+      if (next_job != null) next_job.hold = 1;
+      core_reset(64);
+      leave_core_reset();
+      wait_bridge(left_reset);
+      wait_sent(job);
+      if (next_job != null) begin
+        arm(next_job.area);
+        next_job.hold = 0;
+      end
+    endtask
+
+    // Key frames of two to four tiles a strip, back to back with tvalid held
+    // high. Header rows wait on late write responses, so the lanes stall at
+    // times while lines 0 to 2 arrive.
+    task automatic run_narrow_stall();
+      StreamJob jobs [6];
+      write_latency_min = 150;
+      write_latency_max = 400;
+      for (int round = 0; round < 6; round++) begin
+        string where = $sformatf("narrow_stall round %0d", round);
+        int counted = 0;
+        for (int i = 0; i < 6; i++) begin
+          jobs[i] = prepare((i + round) % 6, (i + 5 * round) % 12, 0);
+          arm(jobs[i].area);
+          send(jobs[i]);
+          if (i > 0) begin
+            wait_streamed(jobs[i - 1], where);
+            if (!stream_done) begin
+              leave_stall(jobs[i - 1], jobs[i]);
+              counted = i;
+            end
+          end
+          wait_taken(jobs[i]);
+        end
+        wait_streamed(jobs[5], where);
+        if (!stream_done) begin
+          leave_stall(jobs[5], null);
+          counted = 6;
+        end
+        for (int i = counted; i < 6; i++) frame_finished(jobs[i].area, 0);
+        settle(where);
+      end
+    endtask
+
+    // ========================================================================
+    // Run: drop_follow
+    // ========================================================================
+
+    // A frame of the camera ends with an error, so the block discards beats
+    // up to the next tuser. A one-beat item of another tdest comes next, and
+    // the camera's next frame right behind it. Both tuser beats are taken
+    // into the skid buffer before the item is dropped. The frame must then
+    // start with the armed descriptor, whether that was armed before the
+    // item came or long after. In the cut case the item's tuser ends the
+    // first frame. The next frame is 2,048 pixels wide, so that CTRL is read
+    // well before its line 3.
+    task automatic follow_case(int mode, int camera);
+      StreamJob first;
+      StreamJob item;
+      StreamJob follow;
+      int tdest = $urandom_range(1) ? 12 + $urandom_range(3) : (camera + 1 + $urandom_range(10)) % 12;
+      string how = "descriptor armed late";
+      string where;
+      longint unsigned limit;
+
+      if (mode == FOLLOW_ARMED) how = "descriptor armed first";
+      if (mode == FOLLOW_CUT) how = "item cuts the frame before";
+      where = $sformatf("drop_follow, %s, camera %0d behind a one-beat item of tdest %0d", how, camera, tdest);
+      first = prepare(0, camera, 0);
+      first.error_kind = (mode == FOLLOW_CUT) ? STREAM_CUT : STREAM_EARLY_TLAST;
+      first.error_line = 0;
+      first.error_beat = 2;
+      first.area.strips_expected = 0;
+      follow = prepare(1, camera, 0);
+      follow.label = $sformatf("%s behind the item", follow.label);
+      item = new(follow.frame, $sformatf("one-beat item of tdest %0d", tdest), tdest);
+      item.expect_drop = 1;
+      item.error_kind = STREAM_CUT;
+      item.error_line = 0;
+      item.error_beat = 1;
+
+      run(first);
+      if (mode == FOLLOW_ARMED) begin
+        wait_sent(first);
+        arm(follow.area);
+      end
+      send(item);
+      send(follow);
+      wait_taken(item);
+      if (mode != FOLLOW_ARMED) begin
+        core_edges(2000);
+        events_model[STATUS_DESC_NEEDED] = 1;
+        arm(follow.area);
+      end
+
+      // The frame starts, so ARM clears, within a few cycles of the drop
+      limit = core_cycle + 100;
+      do reg_read(REG_CTRL);
+      while (read_value[0] && core_cycle < limit);
+      wait_sent(first);
+      frame_finished(first.area, 1);
+      events_model[STATUS_FRAME_ERROR] = 1;
+
+      // A dropped frame leaves the descriptor armed, so the frame is sent
+      // again to be coded, and the next case starts with nothing armed
+      if (read_value[0]) begin
+        fail($sformatf("%s: frame not started, %0d of its beats taken, CTRL reads 0x%08h", where,
+                       follow.beats_taken, read_value));
+        follow.expect_drop = 1;
+        wait_sent(follow);
+        follow = new_job(follow.area, 0);
+        send(follow);
+      end
+      wait_taken(follow);
+      wait_sent(follow);
+      frame_finished(follow.area, 0);
+      settle(where);
+      clear_events();
+    endtask
+
+    task automatic run_drop_follow();
+      read_latency_min  = 20;
+      read_latency_max  = 100;
+      write_latency_min = 5;
+      write_latency_max = 30;
+      for (int round = 0; round < 2; round++) begin
+        follow_case(FOLLOW_UNARMED, 4 + round);
+        follow_case(FOLLOW_ARMED, 7 + round);
+        follow_case(FOLLOW_CUT, 10 + round);
+      end
+    endtask
+
+    // ========================================================================
     // Runs: rate_late_reads and rate_one_tile
     // ========================================================================
 
@@ -1869,6 +2135,9 @@ module fbc_tb;
         bench.load_run_cases("abandon_burst");
         bench.run_abandon_burst();
       end
+      "error_strip":  bench.run_error_strip();
+      "narrow_stall": bench.run_narrow_stall();
+      "drop_follow":  bench.run_drop_follow();
       "rate_late_reads": bench.run_rate_late_reads();
       "rate_one_tile":   bench.run_rate_one_tile();
       default:      fail($sformatf("no run named %s", test_name));

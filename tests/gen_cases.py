@@ -209,6 +209,25 @@ RUNS = {
         (192, 16, D, STYLE_DELTA, 0, 0),
         (192, 16, D, STYLE_DELTA, 0, 0),
     ],
+    "error_strip": [
+        (64, 12, K, STYLE_NOISE, None, None),
+        (64, 12, D, STYLE_NUDGED, 0, 0),
+        (64, 12, D, STYLE_NUDGED, 0, 0),
+        (8, 64, K, STYLE_NOISE, None, None),
+        (8, 64, D, STYLE_NUDGED, 3, 3),
+    ],
+    "narrow_stall": [
+        (16, 64, K, STYLE_NOISE, None, None),
+        (16, 32, K, STYLE_NOISE, None, None),
+        (24, 64, K, STYLE_NOISE, None, None),
+        (24, 32, K, STYLE_NOISE, None, None),
+        (32, 64, K, STYLE_NOISE, None, None),
+        (32, 32, K, STYLE_NOISE, None, None),
+    ],
+    "drop_follow": [
+        (64, 4, K, STYLE_KEY, None, None),
+        (2048, 4, K, STYLE_KEY, None, None),
+    ],
     "rate_late_reads": [
         (2048, 16, K, STYLE_NOISE, None, None),
         (2048, 16, D, STYLE_NUDGED, 0, 0),
