@@ -127,8 +127,9 @@ unit-tests:
 bench:
 	tests/run_bench.sh
 
-# The rate runs need eight lanes, which the sign-off's bench does not build
-LANES8_RUNS ?= +test=rate_late_reads +test=rate_one_tile +test=error_hang +test=abandon_burst
+# Runs at eight lanes, which the sign-off's bench does not build
+LANES8_RUNS ?= +test=rate_late_reads +test=rate_one_tile +test=error_hang +test=abandon_burst \
+               +test=narrow_stall +test=drop_follow
 
 bench-lanes8:
 	LANES=8 tests/run_bench.sh $(LANES8_RUNS)

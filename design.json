@@ -71,7 +71,7 @@
       "+test=latency",
       "+test=narrow",
       "+test=key_chain",
-      "+test=abandon"
+      "+test=hazards"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2115,7 +2115,7 @@ module fbc_tb;
 
     bench = new();
     first_cases = test_name;
-    if (test_name == "abandon") first_cases = "error_hang";
+    if (test_name == "abandon" || test_name == "hazards") first_cases = "error_hang";
     bench.start_run(first_cases);
     case (test_name)
       "workload":   bench.run_workload();
@@ -2138,6 +2138,17 @@ module fbc_tb;
       "error_strip":  bench.run_error_strip();
       "narrow_stall": bench.run_narrow_stall();
       "drop_follow":  bench.run_drop_follow();
+      "hazards": begin
+        bench.run_error_hang();
+        bench.load_run_cases("abandon_burst");
+        bench.run_abandon_burst();
+        bench.load_run_cases("error_strip");
+        bench.run_error_strip();
+        bench.load_run_cases("narrow_stall");
+        bench.run_narrow_stall();
+        bench.load_run_cases("drop_follow");
+        bench.run_drop_follow();
+      end
       "rate_late_reads": bench.run_rate_late_reads();
       "rate_one_tile":   bench.run_rate_one_tile();
       default:      fail($sformatf("no run named %s", test_name));
