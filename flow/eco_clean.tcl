@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco_clean.tcl    Reroute around the ECO route's last violations
+# eco_clean.tcl    Reroute the block after the ECO route's violations
 # ------------------------------------------------------------------------------
 source flow/settings.tcl
 source flow/load.tcl
@@ -49,64 +49,20 @@ if {![llength $markers]} {
 # ------------------------------------------------------------------------------
 # Nets to reroute
 # ------------------------------------------------------------------------------
-# Every net named by a marker, and every net of at most 12 pins with a pin
-# within 3 um of a marker, loses its wires and keeps its guide. The router
-# then has the neighbourhood to itself, as in the block's first detailed
-# route, which left no violation there. Larger nets keep their wires unless
-# a marker names them, since they reach far beyond it.
-set grow 3.0
-set small_net 12
-set boxes {}
-set reroute {}
-foreach marker $markers {
-  lassign $marker nets x0 y0 x1 y1
-  lappend boxes [list [expr {($x0 - $grow) * $units}] [expr {($y0 - $grow) * $units}] \
-                      [expr {($x1 + $grow) * $units}] [expr {($y1 + $grow) * $units}]]
-  foreach {- name} [regexp -all -inline {net:(\S+)} $nets] {
-    dict set reroute $name 1
-  }
-}
-
-proc in_boxes {x y boxes} {
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {![in_boxes $x $y $boxes]} {
+# Every signal net loses its wires and keeps the ECO's guide, so the router
+# starts over as in the block's first detailed route, which ended clean. A
+# reroute of the markers' neighbourhood alone (run 16: 428 markers, clean in
+# 26 min) stopped three times on DRT-1231 in run 17's ECO rerun and left 255
+# markers that no later iteration moved. Clock nets keep the tree's wires.
+set destroyed 0
+set clock_nets 0
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} &&
-        [llength [$net getITerms]] <= $small_net} {
-      dict set reroute [$net getName] 1
-    }
-  }
-}
-
-set destroyed 0
-dict for {name -} $reroute {
-  # The report escapes brackets as the database does, mostly
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL"} {
-    if {$name in {VDD VSS}} {
-      continue
-    }
-    error "eco_clean: marker net $name is not in the database"
-  }
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {$type eq "CLOCK"} {
+    incr clock_nets
     continue
   }
   if {[$net getWire] ne "NULL"} {
@@ -114,7 +70,7 @@ dict for {name -} $reroute {
     incr destroyed
   }
 }
-puts "Nets rerouted around the markers: $destroyed"
+puts "Nets rerouted: $destroyed, clock nets kept: $clock_nets"
 
 # ------------------------------------------------------------------------------
 # Route
