@@ -19,7 +19,9 @@ from the review of the plan for release 1.2, the ECO that redesigns the APB
 bridge's crossing, and rows 34 to 37 give the four weaknesses of release
 1.1's bridge that the ECO addresses. Findings 40 to 43 are defects of
 release 1.2's RTL found at the block's ports, which release 1.3 repairs in a
-new layout, and finding 44 comes from run 16's sign-off. For each, the Fix column says how the specification, the ECO or
+new layout, and finding 44 comes from run 16's sign-off. Findings 45 to 47
+are defects of release 1.3's RTL found at the block's ports, which release
+1.4 repairs in a new layout. For each, the Fix column says how the specification, the ECO or
 the repair handles it.
 
 2. Findings
@@ -307,4 +309,22 @@ a minor one breaks a figure or a margin of the plan.
 |     |                                            |          | match failed on the recoded netlist, which |                                |
 |     |                                            |          | passed equivalence and the gate-level      |                                |
 |     |                                            |          | bench, was not traced.                     |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 45  | Release 1.3: when a stream error ended a   | serious  | Closed in release 1.4. A row of an         | error_strip, in the hazards    |
+|     | delta frame after a complete strip, the    |          | abandoned job is coded against its         | run; its cases with the error  |
+|     | strip's last tile was packed against the   |          | reference tile if the lanes hold it, and   | on a strip's first beat failed |
+|     | previous tile's reference, because every   |          | only otherwise goes on without it (section | at four lanes before the       |
+|     | row of the abandoned job went on without   |          | 5.3).                                      | repair                         |
+|     | its reference.                             |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 46  | Release 1.3: with the lanes stalled during | serious  | Closed in release 1.4. Rows from the strip | narrow_stall, at four and      |
+|     | lines 0 to 2, tile 0 took tile 1's row     |          | buffer are never taken for tile 0, whose   | eight lanes, in the hazards    |
+|     | from the strip buffer and cleared its      |          | rows come from their own registers         | run and in CI                  |
+|     | ready flag, so tile 1 waited forever and   |          | (section 5.4).                             |                                |
+|     | the frame never finished.                  |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 47  | Releases 1.2 and 1.3: a frame whose tuser  | minor    | Closed in release 1.4. After each drop the | drop_follow, at four and eight |
+|     | beat waited behind a dropped one-beat item |          | frame start takes the camera of the tuser  | lanes, in the hazards run and  |
+|     | was dropped too, because its frame start   |          | beat then at the head of the skid buffer.  | in CI                          |
+|     | carried the dropped beat's camera.         |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
