@@ -258,6 +258,272 @@ puts "Slew swaps: [swap_slew]"
 puts "Slew violations left: [sta::max_slew_violation_count]"
 figures slew
 
+# ------------------------------------------------------------------------------
+# Port register skew by clock buffer Vt swap
+# ------------------------------------------------------------------------------
+# The cleanup's reroute moves port register clocks against the ECO's reading
+# (run 18: the writer's response registers at +54.6 ps from the mean at SS,
+# +38.7 ps in the ECO). The latest port register's clock buffers go one Vt
+# faster in place, from its leaf up, one a round, until every port register
+# lies within the aim.
+set skew_aim 43.0
+
+# Registers reached from a port through at most 40 combinational cells, as
+# the ECO counts them
+proc port_registers {bterm direction} {
+  set found {}
+  set seen {}
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        set io [$iterm getIoType]
+        if {($direction eq "in" && $io ne "INPUT") || ($direction eq "out" && $io ne "OUTPUT")} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_io [$other getIoType]
+          if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} {
+            continue
+          }
+          if {($direction eq "in" && $other_io eq "OUTPUT") || ($direction eq "out" && $other_io eq "INPUT")} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set port_regs {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(s_axis_|m_ref_|m_out_|scan_in|scan_out)} [$bterm getName]]} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  dict for {name inst} [port_registers $bterm $direction] {
+    dict set port_regs [string map {\\ {}} $name] $inst
+  }
+}
+
+# Port registers with their offsets from the mean core_clk arrival at SS, in
+# ps, earliest first
+proc port_offsets {} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set sum 0.0
+  dict for {pin corners} $latencies {
+    set sum [expr {$sum + [dict get $corners ss]}]
+  }
+  set mean [expr {$sum / [dict size $latencies]}]
+  set offsets {}
+  dict for {pin corners} $latencies {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $::port_regs $name]} {
+      lappend offsets [list [dict get $::port_regs $name] [expr {([dict get $corners ss] - $mean) * 1e12}]]
+    }
+  }
+  return [lsort -real -index 1 $offsets]
+}
+
+# The buffers of a register's clock path, from its leaf up to the first cell
+# that is no buffer (a clock gate or the clock port)
+proc clock_buffers {inst} {
+  set buffers {}
+  set iterm NULL
+  foreach candidate [$inst getITerms] {
+    if {[[$candidate getMTerm] getSigType] eq "CLOCK"} {
+      set iterm $candidate
+    }
+  }
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      break
+    }
+    lappend buffers $cell
+    set iterm [$cell findITerm A]
+  }
+  return $buffers
+}
+
+# The next Vt of a cell in the given order, or NULL
+proc vt_next {inst order} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt] || ![dict exists $order $vt]} {
+    return NULL
+  }
+  return [$::db findMaster ${base}_ASAP7_75t_[dict get $order $vt]]
+}
+
+proc swap_skew {} {
+  global skew_aim vt_step
+  set total 0
+  for {set round 0} {$round < 12} {incr round} {
+    set offsets [port_offsets]
+    lassign [lindex $offsets end] latest late
+    lassign [lindex $offsets 0] earliest early
+    puts [format "Port registers, round %d: %.1f ps (%s) to %.1f ps (%s) from the mean"       $round $early [$earliest getName] $late [$latest getName]]
+    if {$late <= $skew_aim} {
+      break
+    }
+    set swapped 0
+    foreach buffer [clock_buffers $latest] {
+      set new [vt_next $buffer $vt_step]
+      if {$new ne "NULL"} {
+        puts "Clock buffer [$buffer getName] to [$new getName]"
+        $buffer swapMaster $new
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} {
+      puts "No clock buffer left to swap above [$latest getName]"
+      break
+    }
+    incr total
+  }
+  return $total
+}
+
+puts "Clock buffer swaps for port skew: [swap_skew]"
+figures skew
+
+# ------------------------------------------------------------------------------
+# Hold by Vt swap
+# ------------------------------------------------------------------------------
+# Hold misses of a few ps after the reroute (run 18: m_out_wready into
+# u_writer.w_head_next[1], -1.3 ps at FF in func and -3.3 ps in shift, whose
+# hold uncertainty is 2 ps larger) are mended without new cells or wires. The
+# data cells of a path go one Vt slower while their setup slack allows, and
+# then the capture register's leaf clock buffer and its parent go one Vt
+# faster, one a round. Higher buffers are left alone, since they move the
+# launch of many other paths as well. The aim covers the shift mode's larger
+# hold uncertainty and this stage's extraction, which read the worst of them
+# 2 ps better than sign-off.
+set hold_aim 6.0
+set hold_clock_levels 2
+set slow_step {SL L L R}
+set slow_setup_guard [expr {$setup_margin + 15.0}]
+
+# The data cells of a hold path, from the last port or register output on.
+# A port's budget hangs on a reference register's clock, whose buffers come
+# first on the path and must stay as they are. The path lists its pins from
+# the endpoint back.
+proc hold_cells {path_end} {
+  set cells {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[$pin is_top_level_port]} {
+      set cells {}
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[is_sequential $inst]} {
+      if {[$pin is_driver]} {
+        set cells {}
+      }
+      continue
+    }
+    if {[$pin is_driver]} {
+      dict set cells [$inst getName] [list $inst $pin]
+    }
+  }
+  return [dict values $cells]
+}
+
+proc setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+proc swap_hold {} {
+  global hold_aim hold_clock_levels slow_step slow_setup_guard vt_step
+  set total 0
+  set clocked {}
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_aim \
+                -group_path_count 1000 -endpoint_path_count 1]
+    set count [llength $ends]
+    set paths {}
+    foreach path_end $ends {
+      set end_pin [[$path_end vertex] pin]
+      set capture NULL
+      if {![$end_pin is_top_level_port]} {
+        set capture [sta::sta_to_db_inst [$end_pin instance]]
+      }
+      lappend paths $capture [hold_cells $path_end]
+    }
+    set plan {}
+    foreach {capture path_cells} $paths {
+      set cells {}
+      foreach cell $path_cells {
+        lassign $cell inst pin
+        set new [vt_next $inst $slow_step]
+        if {$new ne "NULL" && [setup_slack $pin] >= $slow_setup_guard} {
+          lappend cells $inst $new
+        }
+      }
+      lappend plan $capture $cells
+    }
+    set swapped 0
+    foreach {capture cells} $plan {
+      if {[llength $cells]} {
+        foreach {inst new} $cells {
+          if {[[$inst getMaster] getName] ne [$new getName]} {
+            $inst swapMaster $new
+            incr swapped
+          }
+        }
+        continue
+      }
+      # One clock buffer of the capture register a round
+      if {$capture eq "NULL" || [dict exists $clocked [$capture getName] $round]} continue
+      foreach buffer [lrange [clock_buffers $capture] 0 [expr {$hold_clock_levels - 1}]] {
+        set new [vt_next $buffer $vt_step]
+        if {$new ne "NULL"} {
+          puts "Clock buffer [$buffer getName] to [$new getName] for [$capture getName]"
+          $buffer swapMaster $new
+          dict set clocked [$capture getName] $round 1
+          incr swapped
+          break
+        }
+      }
+    }
+    puts [format "Hold swap round %d: %d endpoints under %.0f ps, %d cells swapped" \
+      $round $count $hold_aim $swapped]
+    incr total $swapped
+    if {!$swapped} break
+  }
+  return $total
+}
+
+puts "Hold swaps: [swap_hold]"
+figures hold
+
+incr vt_swaps [swap_setup "Setup swap after skew and hold"]
+figures final
+set offsets [port_offsets]
+puts [format "Port registers after the swaps: %.1f to %.1f ps from the mean" \
+  [lindex $offsets 0 1] [lindex $offsets end 1]]
+
 set handle [open $swap_list w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
