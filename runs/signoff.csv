@@ -3,21 +3,21 @@ fbc,bench_cycles_per_tile,10.9766
 fbc,bench_ingest_latency_max,9
 fbc,bench_lanes,4
 fbc,bench_narrow_cycles_per_tile,10.85
-fbc,cell_area_um2,10473.6
+fbc,cell_area_um2,10372.8
 fbc,core_area_um2,36739.9
 fbc,die_area_um2,38519.8
 fbc,die_aspect,2
-fbc,excepted_endpoints,3188
+fbc,excepted_endpoints,3170
 fbc,exceptions,11
-fbc,hold_slack_ns,0.007604
+fbc,hold_slack_ns,0.003132
 fbc,max_delays_ns,10.909
 fbc,period_ns,0.909
-fbc,power_mw,71.222
-fbc,setup_slack_ns,0.003963
-fbc,synth_cells,64591
+fbc,power_mw,71.2524
+fbc,setup_slack_ns,0.003647
+fbc,synth_cells,65176
 fbc,tile_rate_ratio,0.997873
-fbc,timed_endpoints,49711
-fbc,wire_length_um,578418
+fbc,timed_endpoints,49675
+fbc,wire_length_um,579256
 fbc_eco12,bench_cycles_per_tile,10.9766
 fbc_eco12,bench_ingest_latency_max,9
 fbc_eco12,bench_lanes,4
