@@ -292,23 +292,19 @@ a minor one breaks a figure or a margin of the plan.
 |     | strip buffer two cycles after each line's  |          | one-tile strip takes 6 cycles.             |                                |
 |     | first beat.                                |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 44  | Release 1.3, run 16: sign-off's RTL match  | serious  | Mended in the flow, open for release 1.3.  | Run 17 record; sign-off rtl    |
-|     | finds 91 of 11,755 registers whose next    |          | Synthesis runs without its FSM pass (synth |                                |
-|     | states differ from the RTL, all in         |          | -nofsm), so every state register keeps the |                                |
-|     | u_apb_bridge. Synthesis recoded its two    |          | RTL's encoding and names, and the abort    |                                |
-|     | state machines to one-hot (apb_state_q     |          | bit of the tile former's abort marker      |                                |
-|     | from 3 flops to 6, one of them named       |          | context, which synthesis ties to 1, is     |                                |
-|     | take_rdata after the signal that it        |          | listed in the sign-off configuration as    |                                |
-|     | equals; access_state_q from 2 to 4), and   |          | removed by synthesis. The match then       |                                |
-|     | the tile former's phase_q from 2 to 4.     |          | passed 7 of 7 items on run 17's floorplan  |                                |
-|     |                                            |          | and final netlists. Run 17 failed port     |                                |
-|     |                                            |          | register skew and slew instead, and its    |                                |
-|     |                                            |          | ECO rerun left 255 router markers, so      |                                |
-|     |                                            |          | release 1.3 remains run 16's database and  |                                |
-|     |                                            |          | the item stays in signoff/pending. Why the |                                |
-|     |                                            |          | match failed on the recoded netlist, which |                                |
-|     |                                            |          | passed equivalence and the gate-level      |                                |
-|     |                                            |          | bench, was not traced.                     |                                |
+| 44  | Release 1.3, run 16: sign-off's RTL match  | serious  | Closed in release 1.4. Synthesis runs      | Runs 17 and 18; sign-off rtl   |
+|     | finds 91 of 11,755 registers whose next    |          | without its FSM pass (synth -nofsm), so    |                                |
+|     | states differ from the RTL, all in         |          | every state register keeps the RTL's       |                                |
+|     | u_apb_bridge. Synthesis recoded its two    |          | encoding and names, and the abort bit of   |                                |
+|     | state machines to one-hot (apb_state_q     |          | the tile former's abort marker context,    |                                |
+|     | from 3 flops to 6, one of them named       |          | which synthesis ties to 1, is listed in    |                                |
+|     | take_rdata after the signal that it        |          | the sign-off configuration as removed by   |                                |
+|     | equals; access_state_q from 2 to 4), and   |          | synthesis. The match passed 7 of 7 items   |                                |
+|     | the tile former's phase_q from 2 to 4.     |          | on run 17's netlists and on run 18, the    |                                |
+|     |                                            |          | layout of release 1.4. Why it failed on    |                                |
+|     |                                            |          | the recoded netlist, which passed          |                                |
+|     |                                            |          | equivalence and the gate-level bench, was  |                                |
+|     |                                            |          | not traced.                                |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 45  | Release 1.3: when a stream error ended a   | serious  | Closed in release 1.4. A row of an         | error_strip, in the hazards    |
 |     | delta frame after a complete strip, the    |          | abandoned job is coded against its         | run; its cases with the error  |

@@ -35,16 +35,16 @@ pclk        10 ns       300 ps           10 ps            APB side, ``irq``
 The chip balances its clock tree to the block's clock latency at its port
 registers, the mean arrival from the clock pin to the registers on port
 paths. The table gives the figures of the block's own tree, from the
-sign-off of run 16 after its ECO, with extracted parasitics. Every
+sign-off of run 18 after its ECO, with extracted parasitics. Every
 core_clk port register lies within 45.45 ps of the mean (5% of the
-period), the farthest at 28.1 ps at SS
-(``u_ref_fetch.header_address_q[25]``).
+period), the farthest at 42.9 ps at SS
+(``u_writer.w_ring_data_q[452]``).
 
 ==========  ==========  ==========  ==========  =============================
 Clock       SS          TT          FF          Port registers
 ==========  ==========  ==========  ==========  =============================
-core_clk    603 ps      448 ps      362 ps      2,022 (func), 2,020 (shift)
-pclk        88 ps       65 ps       52 ps       86 (func), 84 (shift)
+core_clk    626 ps      465 ps      375 ps      2,020 (func), 2,018 (shift)
+pclk        89 ps       66 ps       53 ps       85 (func), 83 (shift)
 ==========  ==========  ==========  ==========  =============================
 
 Both clocks must run while their resets are asserted, because every
@@ -235,24 +235,24 @@ to the block's M9 pins adds to this, so the chip must hold its own drop at
 the pins within the share of the chip budget that it leaves outside the
 block.
 
-Two analyses of run 16's database after its ECO give the drop, on
+Two analyses of run 18's database after its ECO give the drop, on
 different loads. The flow's power analysis (``make power``) takes each
 SRAM at 1.5 mW, as the specification states (21 mW for the fourteen), and
-the logic at the tool's default activity, 145 mW in all. The sign-off
-takes the activity of the workload and the SRAM view's own power, 71.2 mW
+the logic at the tool's default activity, 149 mW in all. The sign-off
+takes the activity of the workload and the SRAM view's own power, 71.3 mW
 in all. The sign-off's figure is the one judged against the limit, and the
 chip's share is taken from it. The table gives both.
 
 ==========  ========================  ========================  ===============
 Rail        Flow, SRAM at 1.5 mW      Sign-off, workload        Left to the
-            (145 mW)                  (71.2 mW)                 chip of 3%
+            (149 mW)                  (71.3 mW)                 chip of 3%
 ==========  ========================  ========================  ===============
-VDD         23.1 mV (3.29%)           10.4 mV (1.48%)           10.6 mV (1.52%)
-VSS         18.3 mV (2.62%)           8.8 mV (1.26%)            12.2 mV (1.74%)
+VDD         23.7 mV (3.39%)           12.8 mV (1.83%)           8.2 mV (1.17%)
+VSS         21.8 mV (3.11%)           8.4 mV (1.19%)            12.6 mV (1.81%)
 ==========  ========================  ========================  ===============
 
-The flow's VDD drop lies above 3% because the default activity puts most
-of the 145 mW in the logic.
+The flow's drops lie above 3% because the default activity puts most of
+the 149 mW in the logic.
 
 8. Hand-off views
 =================
@@ -285,8 +285,8 @@ against the same macro set.
 
 The views were linked as the chip reads them, the netlist with the kit's
 abstracts and the block's abstract, and the kit's Liberty with the block's,
-in one session per corner (``make link-views``). For run 16 after its ECO,
-the netlist linked with 70,723 instances at SS, TT and FF, and its 950
+in one session per corner (``make link-views``). For run 18 after its ECO,
+the netlist linked with 71,484 instances at SS, TT and FF, and its 950
 signal ports matched the abstract's and the Liberty's pins one for one.
 
 9. Estimates
@@ -297,12 +297,66 @@ model has only a typical view, so the timing figures of paths through the
 macros are estimates, derated by 10% at every corner, and the macros'
 power and their share of the IR drop are estimates too. The kit states no
 antenna rules, so antennas were not judged. The DRC figures come from the
-flow's KLayout deck on a sample of windows (79 of 392 in run 16's
+flow's KLayout deck on a sample of windows (79 of 392 in run 18's
 sign-off), with the markers of the 17 rules that stock blocks also break
 left out.
 
-10. Changes since release 1.2
+10. Changes since release 1.3
 =============================
+
+Release 1.4 is a new layout of the block from its sources, which hold
+three repairs of release 1.3's RTL. The ports, the north-edge order, the
+clocks and their constraints, the modes, the registers and the reset rules
+are those of release 1.3. Every view must be taken again, because placement
+and routing are new.
+
+10.1 Behaviour at the ports
+---------------------------
+
+The table lists the cases in which release 1.4 behaves differently at the
+ports. Each is a repair of release 1.3 (design review, findings 45 to 47),
+and the last one also of release 1.2.
+
++------------------------------+------------------------------+------------------------------+
+| Case                         | Release 1.3                  | Release 1.4                  |
++==============================+==============================+==============================+
+| A delta frame ends with a    | The strip's last tile can be | Every tile of the completed  |
+| stream error after a         | written coded against the    | strips is written as in a    |
+| complete strip               | previous tile's reference.   | frame without the error.     |
++------------------------------+------------------------------+------------------------------+
+| The lanes stall while lines  | Tile 0 can take a row of     | Every strip is taken at the  |
+| 0 to 2 of a strip arrive     | tile 1, and the frame never  | stated rate.                 |
+| (late write responses)       | finishes.                    |                              |
++------------------------------+------------------------------+------------------------------+
+| A frame's ``tuser`` beat     | The frame is dropped too.    | The frame starts with the    |
+| waits behind a dropped       |                              | armed descriptor.            |
+| one-beat item                |                              |                              |
++------------------------------+------------------------------+------------------------------+
+
+10.2 Layout
+-----------
+
+Release 1.4 was placed and routed anew from the same floorplan, so the
+ports, their pins and the north-edge order are those of sections 4.1 and
+4.2. Every port arc, clock latency and parasitic changed. The release 1.3
+views were not compared with the new ones view by view. The table compares
+the figures that the notes give for both releases.
+
+========================================  ===============  ===============
+Figure                                    Release 1.3      Release 1.4
+========================================  ===============  ===============
+core_clk mean arrival, SS / TT / FF       603 / 448 / 362  626 / 465 / 375
+pclk mean arrival, SS / TT / FF           88 / 65 / 52     89 / 66 / 53
+Farthest core_clk port register at SS     28.1 ps          42.9 ps
+Hold in shift mode at FF                  +7.6 ps          +3.1 ps
+Instances of the linked netlist           70,723           71,484
+========================================  ===============  ===============
+
+The chip must therefore balance its tree to release 1.4's latencies and
+time its paths to the block on release 1.4's Liberty views.
+
+11. Changes from release 1.2 to release 1.3
+============================================
 
 Release 1.3 is a new layout of the block from its sources, which hold
 release 1.2's APB bridge and four repairs of the coding path. The ports,
@@ -310,7 +364,7 @@ the north-edge order, the clocks and their constraints, the modes, the
 registers and the reset rules are those of release 1.2. Every view must be
 taken again, because placement and routing are new.
 
-10.1 Behaviour at the ports
+11.1 Behaviour at the ports
 ---------------------------
 
 The table lists the cases in which release 1.3 behaves differently at the
@@ -336,7 +390,7 @@ ports. Each is a repair of release 1.2 (design review, findings 40, 41 and
 The released block has four lanes, so the last row applies only to a build
 with ``LANES`` = 8.
 
-10.2 Layout
+11.2 Layout
 -----------
 
 Release 1.3 was placed and routed anew from the same floorplan, so the
@@ -361,13 +415,13 @@ Instances of the linked netlist           70,101           70,723
 The chip must therefore balance its tree to release 1.3's latencies and
 time its paths to the block on release 1.3's Liberty views.
 
-11. Changes from release 1.1 to release 1.2
+12. Changes from release 1.1 to release 1.2
 ============================================
 
 Release 1.2 is compared with release 1.1 view by view. A figure of 0.0 means
 that the two views agree.
 
-11.1 Ports and north-edge order
+12.1 Ports and north-edge order
 -------------------------------
 
 The netlist declares 61 ports (950 bits) in release 1.2 against 61 (950
@@ -375,7 +429,7 @@ bits) in release 1.1, and the north-edge order holds 826 pins against 826.
 The port list is identical line by line.
 The north-edge order is identical line by line.
 
-11.2 Port timing
+12.2 Port timing
 ----------------
 
 The tables give, for each port group, the largest change of any value of the
@@ -421,7 +475,7 @@ Group                      Ports  Arcs         Added / removed  Largest (ps)  Ar
 clocks, resets, ``irq``    5      16 / 16      0 / 0            +15.5         irq pclk rising_edge cell_rise
 =========================  =====  ===========  ===============  ============  =====================================================
 
-11.3 Clock latency
+12.3 Clock latency
 ------------------
 
 The mean clock arrival is the figure against which the port budgets count.
@@ -442,7 +496,7 @@ pclk      TT      66.2      68.4      +2.2    47.1 to 63.5    49.3 to 67.6
 pclk      FF      53.5      55.2      +1.7    39.4 to 54.5    41.1 to 58.2
 ========  ======  ========  ========  ======  ==============  ==============
 
-11.4 Scan chains
+12.4 Scan chains
 ----------------
 
 Each chain is followed in the netlist from ``scan_in[i]`` through the SI
@@ -469,7 +523,7 @@ Chain  Flops 1.1  Flops 1.2  Change
 15     103        98         -5
 =====  =========  =========  ======
 
-11.5 APB, reset and clock rules
+12.5 APB, reset and clock rules
 -------------------------------
 
 The table lists the rules of the APB slave, the resets and the clocks that

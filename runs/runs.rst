@@ -95,4 +95,17 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 17     f570728     ECO cleanup  +9.9       0.0        +8.9      n/a       255    71,356      flow_run17.rst
 17     f570728     sign-off,    +9.9       0.0        +6.8      n/a       255    71,356      flow_run17.rst,
                    timing                                                                      section 4
+18     9ec3bc8     synthesis    n/a        n/a        n/a       n/a       n/a    65,292      flow_run18.rst
+18     9ec3bc8     placement    +0.9       0.0        -10.4     n/a       n/a    64,701      flow_run18.rst
+18     9ec3bc8     clock tree   -0.4       -0.4       +0.2      n/a       n/a    69,603      flow_run18.rst
+18     9ec3bc8     global rt.   -5.3       -7.3       +9.8      0 gcells  n/a    71,068      flow_run18.rst
+18     9ec3bc8     route        n/a        n/a        n/a       n/a       0      71,068      flow_run18.rst
+18     9ec3bc8     route, RC    -29.7      -703.0     -8.6      n/a       0      71,068      flow_run18.rst
+18     2ee90fc     ECO route    +3.5       0.0        +10.0     n/a       66     71,470      flow_run18.rst
+18     2ee90fc     ECO cleanup  -7.3       -11.3      +0.7      n/a       0      71,470      flow_run18.rst
+18     2ee90fc     ECO setup    +6.5       0.0        +0.7      n/a       0      71,470      flow_run18.rst
+18     6fb68f5     sign-off     +4.1       0.0        -3.3      n/a       0      71,470      flow_run18.rst
+18     4d00392     ECO setup    +6.5       0.0        +6.6      n/a       0      71,470      flow_run18.rst
+18     4d00392     sign-off     +3.6       0.0        +3.1      n/a       0      71,470      flow_run18.rst
+18     0fc3863     release      +3.6       0.0        +3.1      n/a       0      71,470      flow_run18.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================
