@@ -185,7 +185,7 @@ up, the sources' checks and the layout's run in two lanes side by side.
 On a clean clone of commit 59f3342 with an empty HOME and `NUM_CORES=4`
 on this machine, `.ci/run` passed in 12 min 48 s, within CI's 20-minute
 aim. On commit 2ee90fc it passed in 12 min 56 s, beside run 18's detailed
-route on 8 threads.
+route on 8 threads, and on commit 56a2a0b, release 1.4's, in 12 min 14 s.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 scripted timing ECO (`make eco`, on a copy of the routed block in
