@@ -324,8 +324,8 @@ and the last one also of release 1.2.
 | stream error after a         | written coded against the    | strips is written as in a    |
 | complete strip               | previous tile's reference.   | frame without the error.     |
 +------------------------------+------------------------------+------------------------------+
-| The lanes stall while lines  | Tile 0 can take a row of     | Every strip is taken at the  |
-| 0 to 2 of a strip arrive     | tile 1, and the frame never  | stated rate.                 |
+| The lanes stall while lines  | Tile 0 can take a row of     | Every frame finishes, and    |
+| 0 to 2 of a strip arrive     | tile 1, and the frame never  | tile 0 takes its own rows.   |
 | (late write responses)       | finishes.                    |                              |
 +------------------------------+------------------------------+------------------------------+
 | A frame's ``tuser`` beat     | The frame is dropped too.    | The frame starts with the    |

@@ -154,9 +154,11 @@ frame start waits (section 3.1). During line 3 the block takes one beat per
 tile, at most one beat every ``32/LANES`` cycles, and ``tready`` is high only
 in the cycle in which the block can take that beat. A delta tile also waits
 for its reference tile, and every tile waits while the staging buffer is
-full. Discarded beats are accepted in every cycle. After reset and after the
-last beat of a frame that ends without an error, ``tready`` is low until a
-beat is offered. A beat without ``tuser`` is then taken in the next cycle, and
+full. Discarded beats are accepted in every cycle, except that after a
+stream error in lines 0 to 2 the four beats that follow the erroneous beat
+can wait up to three cycles in all. After reset and after the last beat of
+a frame that ends without an error, ``tready`` is low until a beat is
+offered. A beat without ``tuser`` is then taken in the next cycle, and
 the discarded beats after it in every cycle. After a frame that ends with an
 error, ``tready`` may stay high, so the next beat can be taken at once.
 
@@ -499,12 +501,14 @@ CTRL.STOP and wait for STATUS.IDLE before it resets the core. The stream
 source keeps its beat, and ``tready`` stays low while the core is in reset.
 
 The APB side sees a core reset of any length. An access pending when the core
-reset starts ends with ``pslverr`` high and is not performed. While the core
-is in reset, and until the bridge has resynchronized after it, every access
-completes with no wait state, ``pslverr`` high and ``prdata`` zero. With
-core_clk at 909 ps, the resynchronization ends within 12 ``pclk`` cycles of
-the core leaving reset, or 13 when a synchronizer resolves a cycle late.
-Software can poll FEATURE until it reads without
+reset starts ends with ``pslverr`` high and is not performed. An access set
+up within 4 core_clk cycles and 4 ``pclk`` cycles after ``core_rst_n`` falls
+can get wait states, and then either ends so or completes normally. While
+the core is in reset, and until the bridge has resynchronized after it,
+every access completes with no wait state, ``pslverr`` high and ``prdata``
+zero. With core_clk at 909 ps, the resynchronization ends within 12
+``pclk`` cycles of the core leaving reset, or 13 when a synchronizer
+resolves a cycle late. Software can poll FEATURE until it reads without
 ``pslverr``.
 
 From the first cycle after a core reset the registers hold their reset

@@ -125,15 +125,6 @@ Known weaknesses, each also in the run records or the design review:
   (`runs/lanes.rst`); the specification now plans 70,000.
 * The integration notes compare release 1.4 with release 1.3 from the
   figures recorded for release 1.3, not view by view.
-* A draft of the `hazards` run once saw `tready` low for one discarded
-  beat, after a frame that began right behind discarded beats ended with
-  an early `tlast` on beat 2 of line 0, where interface section 3.3 has
-  discarded beats accepted in every cycle. It was not analysed, and no
-  committed run reaches that case.
-* An access set up within about 4 pclk cycles of a core reset's start can
-  get wait states before its error reply, because the bridge takes it
-  before it has seen the reset. Interface section 9.2 gives no window for
-  this; the bridge bench allows one core_clk cycle and 4 pclk cycles.
 * The `error_strip` cases with slow write responses and the error on a
   later beat of lines 0 to 2 did not fail on release 1.3's RTL, and the
   `narrow_stall` frames 24 and 32 pixels wide seldom stall at four lanes,
