@@ -164,8 +164,9 @@ error, ``tready`` may stay high, so the next beat can be taken at once.
 
 A ``tuser`` beat that cuts a frame, or that follows discarded beats, is taken
 at once, because ``tready`` comes from a flip-flop. The start of its frame
-then takes two cycles, which a three-entry skid buffer covers. If that start
-is not granted at once (no descriptor armed, no writer context free, or STOP
+then takes two cycles, which a three-entry skid buffer covers, except that
+the fourth beat of a frame whose ``tuser`` beat follows discarded beats can
+wait one cycle. If that start is not granted at once (no descriptor armed, no writer context free, or STOP
 set), ``tready`` falls after the third beat and stays low until the start is
 granted. ``tready`` can also be low for a few beats of line 0 of a frame that
 cut the previous one.
