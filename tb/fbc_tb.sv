@@ -403,6 +403,17 @@ module fbc_tb;
       $display("FIGURE ingest_latency_max %0d", latency_figure);
       $display("FIGURE lanes %0d", lanes);
     end
+
+    // Waits under the discarded-beat allowances of the stream source
+    if (u_stream.error_windows != 0) begin
+      $display("stream errors in lines 0 to 2: %0d, beats after %0d of them waited, at most %0d cycles in all",
+               u_stream.error_windows, u_stream.window_waits_seen, u_stream.window_waits_most);
+    end
+    if (u_stream.frames_behind_discard != 0) begin
+      $display("frames behind discarded beats: %0d, fourth beat waited in %0d", u_stream.frames_behind_discard,
+               u_stream.fourth_beat_waits);
+    end
+
     if (error_count == 0) begin
       $display("run %s: %0d core cycles", test_name, core_cycle);
       $display("BENCH PASS");

@@ -35,26 +35,57 @@ module fbc_tb_stream_source (
     tdest  = '0;
   end
 
-  // A frame whose tuser cut the previous frame starts behind discarded beats,
-  // and its start may hold tready low for a few beats of line 0
+  // A frame whose tuser cut the previous frame may see tready low for a few
+  // beats of line 0
   bit started_by_cut = 0;
   bit next_started_by_cut = 0;
 
+  // A frame whose tuser beat follows discarded beats (after a stream error, a
+  // dropped frame or a core reset) starts while those beats still fill the
+  // skid buffer, so its fourth beat may wait one cycle
+  localparam int FOURTH_BEAT       = 3;
+  localparam int FOURTH_BEAT_CYCLES = 1;
+  bit last_discarded = 0;
+  bit behind_discard = 0;
+  int fourth_waits = 0;
+
   // tready is low after a frame's last beat until a beat is offered, so the
-  // next beat may wait one cycle. An error beat is the last beat of its frame.
+  // next beat may wait one cycle. An error beat in line 3 counts as a last beat.
   bit after_end = 0;
   bit end_waited = 0;
+
+  // After an early or missing tlast in lines 0 to 2 of a strip, the four
+  // discarded beats that follow may wait three cycles in all
+  localparam int ERROR_WINDOW_BEATS  = 4;
+  localparam int ERROR_WINDOW_CYCLES = 3;
+  int window_beats = 0;
+  int window_waits = 0;
+
+  // Waits seen under the two allowances
+  int error_windows = 0;
+  int window_waits_most = 0;
+  int window_waits_seen = 0;
+  int frames_behind_discard = 0;
+  int fourth_beat_waits = 0;
 
   task automatic send(StreamJob item);
     jobs.push_back(item);
   endtask
 
-  // Beats of a frame that the block must take at once
+  // Beats that the block discards
   function automatic bit discarding();
     if (job.expect_drop && job.taken) return 1;
     if (job.error_seen) return 1;
     if (job.reset_hit && core_rst_n && settle > 5) return 1;
     return 0;
+  endfunction
+
+  function automatic void close_window();
+    if (window_beats == 0 && window_waits == 0) return;
+    if (window_waits > window_waits_most) window_waits_most = window_waits;
+    if (window_waits > 0) window_waits_seen++;
+    window_beats = 0;
+    window_waits = 0;
   endfunction
 
   function automatic bit quiet(int position_line, int position_beat);
@@ -75,6 +106,8 @@ module fbc_tb_stream_source (
     end else begin
       settle = 0;
       after_end = 0;
+      last_discarded = 0;
+      close_window();
       if (active) begin
         if (job.taken) job.reset_hit = 1;
       end
@@ -84,8 +117,15 @@ module fbc_tb_stream_source (
     if (active && presenting) begin
       automatic int strip_line = line % 4;
       automatic bit first = (line == 0 && beat == 0);
+      automatic bit fourth = (line * job.frame.tiles + beat == FOURTH_BEAT);
       if (core_checks_on && core_rst_n && !tready) begin
-        if (discarding() && after_end && !end_waited) begin
+        if (discarding() && window_beats > 0) begin
+          window_waits++;
+          if (window_waits > ERROR_WINDOW_CYCLES) begin
+            fail($sformatf("%s: beats after the error on line %0d beat %0d wait %0d cycles, limit %0d (line %0d, beat %0d)",
+                           job.label, job.error_line, job.error_beat, window_waits, ERROR_WINDOW_CYCLES, line, beat));
+          end
+        end else if (discarding() && after_end && !end_waited) begin
           end_waited = 1;
         end else if (discarding() && after_end) begin
           fail($sformatf("%s: first beat after the frame's last beat (line %0d, beat %0d) waits more than one cycle",
@@ -94,14 +134,34 @@ module fbc_tb_stream_source (
           fail($sformatf("%s: discarded beat (line %0d, beat %0d) not taken at once", job.label, line, beat));
         end else if (job.taken && !job.reset_hit && !first && strip_line != 3 &&
                      !(started_by_cut && line == 0)) begin
-          fail($sformatf("%s: tready low in line %0d beat %0d", job.label, line, beat));
+          if (behind_discard && fourth) begin
+            fourth_waits++;
+            if (fourth_waits == 1) fourth_beat_waits++;
+            if (fourth_waits > FOURTH_BEAT_CYCLES) begin
+              fail($sformatf("%s: fourth beat (line %0d, beat %0d) behind discarded beats waits %0d cycles, limit %0d",
+                             job.label, line, beat, fourth_waits, FOURTH_BEAT_CYCLES));
+            end
+          end else begin
+            fail($sformatf("%s: tready low in line %0d beat %0d", job.label, line, beat));
+          end
         end
       end
       if (accepted) begin
         automatic bit error_beat = job.error_kind != 0 && line == job.error_line && beat == job.error_beat;
         automatic bit final_beat = line == job.frame.height - 1 && beat == job.frame.tiles - 1;
-        after_end = !discarding() && !job.reset_hit && (error_beat || final_beat);
+        automatic bit early_error = error_beat && strip_line != 3 && !discarding() && !job.reset_hit;
+        last_discarded = discarding() || job.expect_drop || job.reset_hit;
+        if (window_beats > 0 && discarding()) begin
+          window_beats--;
+          if (window_beats == 0) close_window();
+        end
+        after_end = !discarding() && !job.reset_hit && (error_beat || final_beat) && !early_error;
         end_waited = 0;
+        if (early_error) begin
+          close_window();
+          window_beats = ERROR_WINDOW_BEATS;
+          error_windows++;
+        end
         if (first) job.taken = 1;
         job.beats_taken++;
         if (strip_line == 0 && beat == 0 && !discarding()) begin
@@ -139,6 +199,7 @@ module fbc_tb_stream_source (
         job.finished = 1;
         active = 0;
         next_started_by_cut = cut;
+        close_window();
       end
     end
     if (!active && jobs.size() != 0) begin
@@ -147,6 +208,9 @@ module fbc_tb_stream_source (
         active = 1;
         started_by_cut = next_started_by_cut;
         next_started_by_cut = 0;
+        behind_discard = last_discarded;
+        fourth_waits = 0;
+        if (behind_discard) frames_behind_discard++;
         job.strip_start_cycle = new[job.frame.strips];
         job.strip_end_cycle = new[job.frame.strips];
         line = 0;
