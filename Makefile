@@ -129,7 +129,7 @@ bench:
 
 # Runs at eight lanes, which the sign-off's bench does not build
 LANES8_RUNS ?= +test=rate_late_reads +test=rate_one_tile +test=error_hang +test=abandon_burst \
-               +test=narrow_stall +test=drop_follow
+               +test=narrow_stall +test=drop_follow +test=discard_follow
 
 bench-lanes8:
 	LANES=8 tests/run_bench.sh $(LANES8_RUNS)

@@ -2032,6 +2032,101 @@ module fbc_tb;
     endtask
 
     // ========================================================================
+    // Run: discard_follow
+    // ========================================================================
+
+    // A 2,048x4 frame ends with an early tlast on line 0 beat 2, or is dropped
+    // for its tdest, so the block discards about a thousand beats. The
+    // camera's next frame follows them with tvalid held high and ends with
+    // an error in lines 0 to 2 of a strip, so its own discarded beats follow
+    // the error at once. Its descriptor is armed during the discard, or
+    // before the dropped frame, which leaves it armed.
+    task automatic discard_case(bit dropped, int camera, int tiles);
+      StreamJob lead;
+      StreamJob follow;
+      int line = 4 * $urandom_range(1) + $urandom_range(2);
+      int beat = $urandom_range(tiles - 1);
+      int kind = (beat == tiles - 1) ? STREAM_NO_TLAST : STREAM_EARLY_TLAST;
+      int tdest = $urandom_range(1) ? 12 + $urandom_range(3) : (camera + 1 + $urandom_range(10)) % 12;
+      string lead_name = "an early tlast";
+      string error = (kind == STREAM_NO_TLAST) ? "missing tlast" : "early tlast";
+      string where;
+      longint unsigned limit;
+
+      if (dropped) lead_name = $sformatf("a frame dropped for tdest %0d", tdest);
+      where = $sformatf("discard_follow, %0d-pixel frame of camera %0d behind %s, %s on line %0d beat %0d",
+                        8 * tiles, camera, lead_name, error, line, beat);
+      follow = prepare(tiles, camera, 0);
+      follow.area.label = $sformatf("%s, %s on line %0d beat %0d", follow.area.label, error, line, beat);
+      follow.label = follow.area.label;
+      follow.error_kind = kind;
+      follow.error_line = line;
+      follow.error_beat = beat;
+      follow.area.strips_expected = line / 4;
+
+      // Lead frame, dropped or ended on line 0, and the next frame behind it
+      if (dropped) begin
+        lead = new(cases[0], $sformatf("2048x4 frame dropped for tdest %0d", tdest), tdest);
+        lead.expect_drop = 1;
+        arm(follow.area);
+        send(lead);
+        send(follow);
+        wait_taken(lead);
+      end else begin
+        lead = prepare(0, camera, 0);
+        lead.error_kind = STREAM_EARLY_TLAST;
+        lead.error_line = 0;
+        lead.error_beat = 2;
+        lead.area.strips_expected = 0;
+        run(lead);
+        send(follow);
+
+        // The DESC registers are written only once the lead frame has cleared ARM
+        limit = core_cycle + 100;
+        do reg_read(REG_CTRL);
+        while (read_value[0] && core_cycle < limit);
+        if (read_value[0]) fatal($sformatf("%s: lead frame taken, CTRL still reads 0x%08h", where, read_value));
+        arm(follow.area);
+        if (lead.finished) fail($sformatf("bench: %s: descriptor armed after the discarded beats", where));
+      end
+
+      // Completed strips as in the frame without the error
+      wait_taken(follow);
+      wait_sent(lead);
+      if (dropped) events_model[STATUS_FRAME_ERROR] = 1;
+      else frame_finished(lead.area, 1);
+      wait_sent(follow);
+      frame_finished(follow.area, 1);
+      settle(where);
+      clear_events();
+    endtask
+
+    // Every width from 1 to 32 tiles behind each kind of lead frame, the two
+    // kinds in turn and the widths in random order
+    task automatic shuffle_widths(ref int widths [32]);
+      foreach (widths[i]) widths[i] = i + 1;
+      for (int i = 31; i > 0; i--) begin
+        int j = $urandom_range(i);
+        int swap = widths[i];
+        widths[i] = widths[j];
+        widths[j] = swap;
+      end
+    endtask
+
+    task automatic run_discard_follow();
+      int early_widths [32];
+      int drop_widths [32];
+      write_latency_min = 5;
+      write_latency_max = 30;
+      shuffle_widths(early_widths);
+      shuffle_widths(drop_widths);
+      for (int i = 0; i < 32; i++) begin
+        discard_case(0, i % 12, early_widths[i]);
+        discard_case(1, (i + 5) % 12, drop_widths[i]);
+      end
+    endtask
+
+    // ========================================================================
     // Runs: rate_late_reads and rate_one_tile
     // ========================================================================
 
@@ -2149,6 +2244,7 @@ module fbc_tb;
       "error_strip":  bench.run_error_strip();
       "narrow_stall": bench.run_narrow_stall();
       "drop_follow":  bench.run_drop_follow();
+      "discard_follow": bench.run_discard_follow();
       "hazards": begin
         bench.run_error_hang();
         bench.load_run_cases("abandon_burst");
@@ -2159,6 +2255,8 @@ module fbc_tb;
         bench.run_narrow_stall();
         bench.load_run_cases("drop_follow");
         bench.run_drop_follow();
+        bench.load_run_cases("discard_follow");
+        bench.run_discard_follow();
       end
       "rate_late_reads": bench.run_rate_late_reads();
       "rate_one_tile":   bench.run_rate_one_tile();

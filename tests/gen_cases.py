@@ -228,6 +228,10 @@ RUNS = {
         (64, 4, K, STYLE_KEY, None, None),
         (2048, 4, K, STYLE_KEY, None, None),
     ],
+    "discard_follow": (
+        [(2048, 4, K, STYLE_KEY, None, None)]
+        + [(8 * tiles, 8, K, STYLE_KEY, None, None) for tiles in range(1, 33)]
+    ),
     "rate_late_reads": [
         (2048, 16, K, STYLE_NOISE, None, None),
         (2048, 16, D, STYLE_NUDGED, 0, 0),
