@@ -43,7 +43,7 @@ module fbc_tb_stream_source (
   // A frame whose tuser beat follows discarded beats (after a stream error, a
   // dropped frame or a core reset) starts while those beats still fill the
   // skid buffer, so its fourth beat may wait one cycle
-  localparam int FOURTH_BEAT       = 3;
+  localparam int FOURTH_BEAT        = 3;
   localparam int FOURTH_BEAT_CYCLES = 1;
   bit last_discarded = 0;
   bit behind_discard = 0;
