@@ -21,8 +21,9 @@ bridge's crossing, and rows 34 to 37 give the four weaknesses of release
 release 1.2's RTL found at the block's ports, which release 1.3 repairs in a
 new layout, and finding 44 comes from run 16's sign-off. Findings 45 to 47
 are defects of release 1.3's RTL found at the block's ports, which release
-1.4 repairs in a new layout. For each, the Fix column says how the specification, the ECO or
-the repair handles it.
+1.4 repairs in a new layout. Finding 48 compares release 1.4's stream
+handshake with the Rudderfish-FBC Ports and Registers. For each, the Fix
+column says how the specification, the ECO or the repair handles it.
 
 2. Findings
 ===========
@@ -323,4 +324,17 @@ a minor one breaks a figure or a margin of the plan.
 |     | beat waited behind a dropped one-beat item |          | frame start takes the camera of the tuser  | lanes, in the hazards run and  |
 |     | was dropped too, because its frame start   |          | beat then at the head of the skid buffer.  | in CI                          |
 |     | carried the dropped beat's camera.         |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 48  | Release 1.4: tready is low in cycles that  | minor    | Not a defect of the RTL, which is          | discard_follow, at four and    |
+|     | section 3.3 of the Rudderfish-FBC Ports    |          | unchanged. No beat is lost, AXI4-Stream    | eight lanes, in the hazards    |
+|     | and Registers did not allow. After a       |          | allows the waits, and no rate is set for   | run and in CI                  |
+|     | stream error in lines 0 to 2, the four     |          | these beats. Section 3.3 of the Ports and  |                                |
+|     | discarded beats that follow wait up to     |          | Registers now states both waits, and the   |                                |
+|     | three cycles in all, because the skid      |          | stream source checks them as bounds.       |                                |
+|     | buffer counts a certain pop only in the    |          |                                            |                                |
+|     | frame state. A frame whose tuser beat      |          |                                            |                                |
+|     | follows discarded beats holds its fourth   |          |                                            |                                |
+|     | beat one cycle, because up to two          |          |                                            |                                |
+|     | discarded beats are still in the skid      |          |                                            |                                |
+|     | buffer ahead of the tuser beat.            |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

@@ -125,6 +125,11 @@ Known weaknesses, each also in the run records or the design review:
   (`runs/lanes.rst`); the specification now plans 70,000.
 * The integration notes compare release 1.4 with release 1.3 from the
   figures recorded for release 1.3, not view by view.
+* The stream source fails a frame behind discarded beats whose start is
+  not granted at once (no descriptor armed, no writer context free, or
+  STOP set) when `tready` stays low from its fourth beat, which Ports and
+  Registers section 3.3 allows, and it does not check that such a frame's
+  `tuser` beat is taken at once. No run reaches the first case.
 * The `error_strip` cases with slow write responses and the error on a
   later beat of lines 0 to 2 did not fail on release 1.3's RTL, and the
   `narrow_stall` frames 24 and 32 pixels wide seldom stall at four lanes,
