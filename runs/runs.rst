@@ -108,4 +108,14 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 18     4d00392     ECO setup    +6.5       0.0        +6.6      n/a       0      71,470      flow_run18.rst
 18     4d00392     sign-off     +3.6       0.0        +3.1      n/a       0      71,470      flow_run18.rst
 18     0fc3863     release      +3.6       0.0        +3.1      n/a       0      71,470      flow_run18.rst
+19     9e0449d     synthesis    n/a        n/a        n/a       n/a       n/a    65,292      flow_run19.rst
+19     9e0449d     placement    +0.9       0.0        -10.4     n/a       n/a    64,701      flow_run19.rst
+19     9e0449d     clock tree   -0.4       -0.4       +0.2      n/a       n/a    69,603      flow_run19.rst
+19     9e0449d     global rt.   -5.3       -7.3       +9.8      0 gcells  n/a    71,068      flow_run19.rst
+19     9e0449d     route        n/a        n/a        n/a       n/a       0      71,068      flow_run19.rst
+19     9e0449d     route, RC    -29.7      -703.0     -8.6      n/a       0      71,068      flow_run19.rst
+19     9e0449d     ECO route    +3.5       0.0        +10.0     n/a       66     71,470      flow_run19.rst
+19     9e0449d     ECO cleanup  -7.3       -11.3      +0.7      n/a       0      71,470      flow_run19.rst
+19     9e0449d     ECO setup    +6.5       0.0        +6.6      n/a       0      71,470      flow_run19.rst
+19     d63a2d6     sign-off     +3.6       0.0        +3.1      n/a       0      71,470      flow_run19.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

@@ -57,11 +57,19 @@ build/signoff_release18` on the same database in a clean checkout of
 commit 0fc3863, read SIGNOFF PASS with 29 groups passed and the record check at
 21 of 21 figures, in 11 min 54 s.
 
+Run 19 (`runs/flow_run19.rst`) rebuilt the layout into an empty build
+folder from commit 9e0449d, which holds run 18's inputs, and repeated
+every stage's figures exactly. `make signoff-block SIGNOFF_ARGS=--record`
+on it, in a clean checkout of commit d63a2d6 with the bench's new
+`discard_follow` run, read SIGNOFF PASS with 28 groups passed and the
+same recorded figures, and the project's own checks passed beside it.
+
 ## Status
 
 Release 1.4 is declared by this README and signed off. It is run 18's
 ECO database (`build/fbc_eco/6_final.odb` and its GDS), laid out from the
-sources of this commit, which `make signoff` rebuilds. Its hand-off views
+sources of this commit, which `make signoff` rebuilds (run 19 did so
+exactly). Its hand-off views
 are in `build/fbc_eco/views`, linked at SS, TT and FF (71,484 instances,
 950 ports). The integration notes, section 10, list the changes since
 release 1.3. Release 1.3 is run 16's database, built at commit e2209ed,
@@ -76,11 +84,11 @@ a review finding or a failing test: the fetcher's R skid buffer (commit
 Known weaknesses, each also in the run records or the design review:
 
 * Release 1.4 was not timed as one `make signoff` from a clean checkout.
-  Run 18 took the flow to the views and power analysis in 3 h 3 min,
-  with the ECO cleanup's full reroute (38 min), and one sign-off run
-  takes about 12 min. The bridge proofs (80 min on 4 jobs) were not run
-  beside it this time. The sum is inside the 4.5-hour aim on this machine
-  but was not measured in one run.
+  Run 19 took the flow from an empty build folder to the views and power
+  analysis in 2 h 56 min, with the ECO cleanup's full reroute (38 min),
+  and its sign-off took 12 min 43 s. The bridge proofs (80 min on 4 jobs)
+  were not run beside it. The sum is inside the 4.5-hour aim on this
+  machine but was not measured in one run.
 * The timing ECO's incremental route leaves router markers (66 in run 18,
   after one stop on a pin without an access point, DRT-1231), so
   `flow/eco_clean.tcl` destroys every signal net's wires and routes the
@@ -103,8 +111,8 @@ Known weaknesses, each also in the run records or the design review:
   Every other crossing task gave its expected result
   (`make bridge-proofs`, 1 h 20 min on 4 jobs, in an earlier session).
 * The sign-off's mutant draw caught 29 of 30 in run 18's recording
-  sign-off and 28 of 30 in its first sign-off and in the release run (20
-  of 20 in control each time).
+  sign-off and 28 of 30 in its first sign-off, in the release run and in
+  run 19's sign-off (20 of 20 in control each time).
   `align_q` inverted where a core reset ends a pending access delays the
   realignment by one pclk cycle and fails no port check, so the top-level
   bench, which may not reach inside the design, does not catch it; the
@@ -181,7 +189,9 @@ up, the sources' checks and the layout's run in two lanes side by side.
 On a clean clone of commit 59f3342 with an empty HOME and `NUM_CORES=4`
 on this machine, `.ci/run` passed in 12 min 48 s, within CI's 20-minute
 aim. On commit 2ee90fc it passed in 12 min 56 s, beside run 18's detailed
-route on 8 threads, and on commit 56a2a0b, release 1.4's, in 12 min 14 s.
+route on 8 threads, on commit 56a2a0b, release 1.4's, in 12 min 14 s,
+and on commit d63a2d6, with the `discard_follow` run, in 12 min 44 s,
+beside run 19's clock tree and global route.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 scripted timing ECO (`make eco`, on a copy of the routed block in
