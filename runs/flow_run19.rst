@@ -91,8 +91,18 @@ mutants                                       29 of 30              28 of 30
 ============================================  ====================  ====================
 
 The mutant draw's survivors were ``rs_delta_sum[2]`` and ``align_q``, as
-in run 18's first sign-off and release run. Coverage did not rise with the
-new run, which exercises the skid buffer's existing paths.
+in run 18's first sign-off and release run. Line and branch coverage
+stayed at run 18's figures with the new run.
+
+The release run, ``signoff run signoff/fbc.toml --release --out
+build/signoff_release19`` in a clean checkout of commit 461a2bb on the same
+build folder, read SIGNOFF PASS with 29 groups passed and the record check
+at 21 of 21 figures, in 13 min 29 s, with the same two mutant survivors.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 4. Run Time
 ===========

@@ -118,4 +118,5 @@ Run    Commit      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   
 19     9e0449d     ECO cleanup  -7.3       -11.3      +0.7      n/a       0      71,470      flow_run19.rst
 19     9e0449d     ECO setup    +6.5       0.0        +6.6      n/a       0      71,470      flow_run19.rst
 19     d63a2d6     sign-off     +3.6       0.0        +3.1      n/a       0      71,470      flow_run19.rst
+19     461a2bb     release      +3.6       0.0        +3.1      n/a       0      71,470      flow_run19.rst
 =====  ==========  ===========  =========  =========  ========  ========  =====  ==========  =======================

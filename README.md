@@ -63,6 +63,10 @@ every stage's figures exactly. `make signoff-block SIGNOFF_ARGS=--record`
 on it, in a clean checkout of commit d63a2d6 with the bench's new
 `discard_follow` run, read SIGNOFF PASS with 28 groups passed and the
 same recorded figures, and the project's own checks passed beside it.
+The release run on it, `signoff run signoff/fbc.toml --release --out
+build/signoff_release19` in a clean checkout of commit 461a2bb, read
+SIGNOFF PASS with 29 groups passed and the record check at 21 of 21
+figures, in 13 min 29 s.
 
 ## Status
 
@@ -112,7 +116,7 @@ Known weaknesses, each also in the run records or the design review:
   (`make bridge-proofs`, 1 h 20 min on 4 jobs, in an earlier session).
 * The sign-off's mutant draw caught 29 of 30 in run 18's recording
   sign-off and 28 of 30 in its first sign-off, in the release run and in
-  run 19's sign-off (20 of 20 in control each time).
+  run 19's sign-off and release run (20 of 20 in control each time).
   `align_q` inverted where a core reset ends a pending access delays the
   realignment by one pclk cycle and fails no port check, so the top-level
   bench, which may not reach inside the design, does not catch it; the
