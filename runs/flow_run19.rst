@@ -127,8 +127,11 @@ sign-off, own checks beside it         12 min      13 min      n/a
 5. Not Run
 ==========
 
-* ``make signoff`` was not run as one target, so the bridge's crossing
-  proofs were not run with it.
+* ``make signoff`` was not run as one target. The bridge's crossing
+  proofs ran after the sign-off (``make bridge-proofs PROOF_JOBS=4`` in
+  the checkout of commit d63a2d6, 80 min): 13 of the 14 tasks gave their
+  expected result, and the rated task stopped undecided at its 80-minute
+  time-out, as before.
 * The cause of the ECO route's DRT-1231 stop and markers was not traced.
 * The views were not compared file by file with run 18's, which are no
   longer on the machine. The stage figures above are the comparison.

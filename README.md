@@ -91,7 +91,7 @@ Known weaknesses, each also in the run records or the design review:
   Run 19 took the flow from an empty build folder to the views and power
   analysis in 2 h 56 min, with the ECO cleanup's full reroute (38 min),
   and its sign-off took 12 min 43 s. The bridge proofs (80 min on 4 jobs)
-  were not run beside it. The sum is inside the 4.5-hour aim on this
+  ran after the sign-off, not beside the flow. The sum is inside the 4.5-hour aim on this
   machine but was not measured in one run.
 * The timing ECO's incremental route leaves router markers (66 in run 18,
   after one stop on a pin without an access point, DRT-1231), so
@@ -112,8 +112,9 @@ Known weaknesses, each also in the run records or the design review:
 * The bridge's rated proof task (rated clocks under a weaker power-up
   rule than the integration notes give) is undecided at its 80-minute
   time-out, so `make signoff` ends with status 2 on that account too.
-  Every other crossing task gave its expected result
-  (`make bridge-proofs`, 1 h 20 min on 4 jobs, in an earlier session).
+  Every other crossing task gave its expected result, and rated timed
+  out again (`make bridge-proofs PROOF_JOBS=4` in the checkout of commit
+  d63a2d6 after run 19's sign-off, 1 h 20 min).
 * The sign-off's mutant draw caught 29 of 30 in run 18's recording
   sign-off and 28 of 30 in its first sign-off, in the release run and in
   run 19's sign-off and release run (20 of 20 in control each time).
